@@ -182,10 +182,13 @@ high whenever the core domain is out of reset. A return is installed only if
 its slice is still waiting for that line. Any other return is dropped and
 counted in the slice's FILL_DROP counter.
 
-L2 must cancel every outstanding fill of this block, including one held at
-``l2fill_``, before ``rst_n`` is released. A fill that was requested before a
-core reset can otherwise meet a new miss on the same line and install codes
-that software has since rewritten.
+The L2's port logic for this block must be reset with ``rst_n``, and its
+reset must cancel every outstanding fill of this block, including one held at
+``l2fill_``. ``l2fill_valid`` may fall without a transfer while ``rst_n`` is
+low, which is the only exception to the valid/ready rule. A fill that was
+requested before a core reset could otherwise meet a new miss on the same line
+and install codes that software has since rewritten. ``rst_n`` must stay low
+for at least 8 ``clk`` cycles.
 
 5 Throughput and latency
 ========================
@@ -201,7 +204,9 @@ samples its completion. The rate of one tap per clock holds while
 
     R <= ROB_DEPTH - 9   (R <= 55 with 64 entries)
 
-and falls when R is larger.
+and falls when R is larger. The bound follows from the entry's life, which
+is R + 8 cycles from its allocation at the tap's first surface read to the
+acceptance of its descriptor.
 
 5.2 Latency
 -----------
@@ -298,8 +303,8 @@ e     Name         Counts
 ====  ===========  ======================================================
 
 Every tap makes at most one lookup, so a replayed tap is not counted twice. A
-tap whose surface entry is not valid makes none. Events reach the counters a
-few cycles after they happen.
+tap whose surface entry is not valid makes none. An event is counted at most
+16 ``clk`` cycles after the edge at which it happens.
 
 7 Tag word and check code
 =========================
@@ -354,26 +359,35 @@ CONTROL write clearing counters during traffic     Events before the write may o
 9.1 Core reset
 --------------
 
-``rst_n`` is asserted asynchronously. Every flip-flop of the core domain
-enters reset within four ``clk`` edges, so ``clk`` must run while ``rst_n`` is
-low. The reset empties the ROBs, the replay and request queues, the miss
+``rst_n`` is asserted asynchronously and must stay low for at least 8
+``clk`` cycles. Every flip-flop of the core domain enters reset within four
+``clk`` edges after ``rst_n`` falls, so ``clk`` must run while ``rst_n`` is
+low. Until then the ports keep working, and a transfer that they take in those
+edges is either completed or lost in the reset. The reset empties the ROBs, the replay and request queues, the miss
 state, the arbiter and the broadcast, clears the cache valid bits, the
 surface valid flags, the staging registers and the event counters, and
-restarts the ROB entries at 0. The clear table, the tag macros and the line
-arrays keep their contents, but every line is invalid. Software must write the
-surface entries again after a core reset.
+restarts the ROB entries at 0. It also clears the error-injection mask, the
+pseudo-LRU state and the previous-fill state. The clear table, the tag macros
+and the line arrays keep their contents, but every line is invalid. Software
+must write the surface entries again after a core reset, and must repeat a
+SURFACE or CLEAR write that answered SLVERR because of a core reset, since such
+a write may have reached only some of the slices.
 
 While the core domain is in reset, ``tap_ready``, ``desc_valid``,
 ``l1req_valid``, ``l2req_valid`` and ``l2fill_ready`` are low and completions
 on ``l1cmp_`` are dropped. All of them resume within 16 ``clk`` cycles after
 ``rst_n`` rises. The texture L1 must be reset with ``rst_n``, since a
 completion for a request issued before the reset would mark a new entry done.
-An access on the register port during a core reset answers SLVERR.
+An access on the register port during a core reset answers SLVERR. So may an
+access that starts within 8 ``axi_clk`` cycles after ``rst_n`` rises. Later
+accesses are served.
 
 9.2 Register-port reset
 -----------------------
 
-``axi_rst_n`` resets the AXI4-Lite engine alone. While it is in reset,
+``axi_rst_n`` resets the AXI4-Lite engine alone. It is asserted
+asynchronously, and the engine enters reset within four ``axi_clk`` edges
+after ``axi_rst_n`` falls. While the engine is in reset,
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
 ``s_axi_rvalid`` are low. They resume within 8 ``axi_clk`` cycles after
 ``axi_rst_n`` rises. An access that had already passed to the core domain

@@ -125,11 +125,17 @@ entry done at edge C + 1, and the descriptor is offered after edge C + 2.
 ---------------------------
 
 Every accepted tap is held in a four-entry replay queue from its acceptance
-until it passes the tag stage. The surface read takes the oldest tap that has
-not been issued.
+until it passes the tag stage. The surface read takes the oldest tap that
+has not been issued. A tap's ROB entry is allocated once, at its first
+surface read, and kept in the queue, so a replayed tap keeps its entry. When
+no entry is free, the surface read waits and the tap stays in the queue.
 
-When a tap misses at edge 3, the taps behind it at edges 1 and 2 are squashed,
-``tap_ready`` falls, and the slice is stopped. The miss register keeps the
+A miss is decided at edge 3 and registered there, which keeps the squash
+and the stop off the fixed tag cycle. At edge 4 the taps behind the missing
+tap are squashed, the issue of taps stops and ``tap_ready`` falls. In the
+cycle after the miss, the tap behind it is masked in the tag stage, so it
+makes no lookup and raises no event. The missing tap leaves the replay queue
+for the miss register. The miss register keeps the
 missing tap's line address, offset, ROB entry, victim way and a stale flag,
 and a fill request is sent up the slice's lane. One miss is outstanding per
 slice.
@@ -141,14 +147,15 @@ has failed its check since, the next way (modulo 4) is taken instead.
 
 A fill beat of kind fill is taken by the slice when it names this slice, the
 slice is stopped and the beat's line address equals the miss register's. The
-waiting tap then takes its code from the beat and continues at edge 4 of the
-table above. Unless the miss is stale, the line and its tag word are written
-into the victim way at the next edge, with its valid bit set. The squashed
-taps are then issued again in order from the surface read, and ``tap_ready``
+beat is taken while it sits in the slice's broadcast register. At that edge
+the waiting tap's code is registered from the beat (its edge 4 of the table
+above) and, unless the miss is stale, the line and its tag word are written
+into the victim way with its valid bit set. The squashed taps are issued
+again in order from the surface read from the next edge, and ``tap_ready``
 rises again. Every other fill beat is ignored.
 
-An invalidate clears all 256 valid bits in one cycle and loads the
-error-injection mask. If a miss is outstanding, it becomes stale: its fill
+An invalidate clears all 256 valid bits, the pseudo-LRU state and the
+previous-fill state in one cycle, and loads the error-injection mask. If a miss is outstanding, it becomes stale: its fill
 serves the waiting tap and is not installed.
 
 No stage after the tag compare ever stalls. Fetch requests pass through an
@@ -162,7 +169,12 @@ port and never loses a request.
 
 The ROB holds ``ROB_DEPTH`` entries of 160 bits in flip-flops, each entry
 behind its own clock gate. Entries are allocated at the tail in tap order at
-edge 1. One entry is kept in reserve because ``tap_ready`` is registered. An
+edge 1, the tap's first surface read. The surface read checks for a free
+entry in the same cycle, from the entries in use and those returned by the
+descriptor port, so no entry needs to be kept in reserve for the registered
+``tap_ready``. A tap that finds no free entry waits in the replay queue, and
+``tap_ready`` covers only the queue. An entry is in use for R + 8 cycles, so
+one tap per clock holds while R <= ``ROB_DEPTH`` - 9. An
 entry is written once, at edge 6, with the complete descriptor and a state
 of done (clear and error) or waiting (constant and compressed). A completion
 whose tag names a waiting entry marks it done. Any other completion is dropped

@@ -66,4 +66,11 @@ package dcr_pkg;
     return {(^tag) ^ (^low), low};
   endfunction
 
+  // Slice sizes
+  localparam int REPLAY_DEPTH   = 4;
+  localparam int REQUEST_DEPTH  = 8;
+  localparam int WAYS           = 4;
+  localparam int SETS           = 64;
+  localparam int SURFACE_SLOTS  = 32;
+
 endpackage

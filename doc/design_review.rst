@@ -1,0 +1,304 @@
+.. ============================================================================
+.. design_review.rst   Faults found in the plan and their fixes
+.. ============================================================================
+
+==========================
+Rancagua-DCR design review
+==========================
+
+1 Method
+========
+
+The plan was reviewed three times by reviewers who had no part in it and were
+given only the requirements and the plan. Each reviewer worked concrete cases
+through it (traffic sequences cycle by cycle, resets, budgets, floorplan and
+pin counts) and reported only faults that could be shown with a failing case.
+The first review covered the original plan. The second listed further cases
+against the same plan. The third covered the plan after the fixes of the first
+two, as written in the design and interface specifications.
+
+Bench runs are named by their plusargs (for example ``test=misses``). The
+runs and flow stages named below are those that cover each case. A case whose
+cover is not built yet says so.
+
+2 First review
+==============
+
+The faults of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A ready input seen only through a flip-flop loses or repeats a
+       transfer when the receiver drops ready one cycle after taking the
+       previous one (``l1req_``, ``desc_``, ``l2req_``).
+     - serious
+     - Inputs registered, outputs from flip-flops, and each incoming ready
+       drives only the enable of a two-entry output stage.
+     - ``test=stalls``; port timing in sign-off
+   * - R2
+     - A fill in flight across an invalidate is installed as valid, and later
+       taps hit codes that software has replaced.
+     - serious
+     - An invalidate marks the outstanding miss stale. A stale fill serves
+       its waiting tap and is not installed. The write response waits until
+       the beat has left the last slice.
+     - ``test=misses``; messages model
+   * - R3
+     - A tap held behind a miss has its surface word only on the macro
+       output, and a surface write during the hold gives it a wrong code
+       address. A low ``l1req_ready`` had no stall.
+     - serious
+     - Four-entry replay queue with squash and reissue from the surface
+       read. Eight-entry fetch queue with credit-based tap acceptance, so no
+       stage after the tag compare stalls.
+     - ``test=tables``, ``test=stalls``; pipeline model
+   * - R4
+     - A fill or completion requested before ``rst_n`` lands on new traffic
+       after it.
+     - serious
+     - A fill is installed only while its slice waits for that line. The
+       texture L1 and the L2 port logic must be reset with ``rst_n``.
+     - ``test=core_reset``; interface specification, section 4 and 9
+   * - R5
+     - The request toggle of the register crossing has one end in each reset
+       domain, so a reset of one side alone creates or answers an access.
+     - serious
+     - In-reset flags in both directions. While either is set, each side's
+       copy of the other's toggle follows it, and the engine answers SLVERR.
+     - ``test=axi_reset``, ``test=core_reset``, ``test=registers``
+   * - R6
+     - A stuck bit in one tag macro hangs the slice: the check fails, the
+       fill replaces the same way, and the replay fails again.
+     - serious
+     - The missing tap takes its code from the fill beat. A way that failed
+       after the previous fill of its set is not chosen again.
+     - ``test=errors`` (error-injection mask); pipeline model
+   * - R7
+     - The rate claim fails near the ROB depth, since an entry lives for the
+       L1 round trip plus the pipeline.
+     - serious
+     - Exact bound on the L1 round trip stated at the ports and measured on
+       both sides of it.
+     - ``test=fetch_inside``, ``test=fetch_beyond``
+   * - R8
+     - The nine macros do not fit in two rows with their pins facing usable
+       channels.
+     - serious
+     - Macros back to back in R0/MY pairs around pin channels of at least
+       14 um, ROB in the east 60%.
+     - slice floorplan stage and the floorplan check
+   * - R9
+     - The top's port and clock buffers have no legal place.
+     - serious
+     - Slice pins in the band beside the channel north of the slice, port and
+       clock buffers in 10 um channels with rows and taps.
+     - top floorplan and placement stages, channel check
+   * - R10
+     - An IR split of 1% slice and 2% top fails at the top.
+     - serious
+     - 0.5% slice and 2.5% top, bumps given as feed points across each pad.
+     - sign-off ``ir`` at both levels (not run yet)
+   * - R11
+     - The locked cell counts are twice the estimates.
+     - minor
+     - Kept as a ceiling. ``ROB_DEPTH`` is set from the first synthesis and
+       placement and reported with figures.
+     - run table
+   * - R12
+     - Hits and misses counted twice on a replay.
+     - minor
+     - Counted at the tap's single lookup.
+     - ``test=misses`` counter check
+   * - R13
+     - A tap on an invalid surface slot looks up a garbage address.
+     - minor
+     - It skips the lookup and gives an error descriptor.
+     - ``test=errors``
+   * - R14
+     - ROB allocation used the unregistered ``tap_valid``.
+     - minor
+     - Allocation at edge 1 from the registered tap.
+     - ``test=fetch_beyond`` (ROB full)
+   * - R15
+     - A clear-table write and read of one entry in one cycle is undefined.
+     - minor
+     - Bypass gives the new color.
+     - ``test=tables``
+   * - R16
+     - The phase of ``axi_clk`` against ``clk`` is never stated.
+     - minor
+     - Within 20 ps at the pins, modelled in the SDC.
+     - sign-off timing (not run yet)
+   * - R17
+     - ``scan_out`` in ``func`` falls under the catch-all budget.
+     - minor
+     - Scan outputs on the south edge with a commented false path in
+       ``func``.
+     - sign-off exceptions check (not run yet)
+   * - R18
+     - Placed cells exceed synthesis by hold and clock buffers.
+     - minor
+     - Synthesis and placed counts reported separately.
+     - run table
+
+3 Second review
+===============
+
+The cases of the second review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - A one-cycle ``axi_rst_n`` pulse while an invalidate is in flight. The
+       core's late response toggle answers the next read with the wrong data,
+       and every later access gets its predecessor's response.
+     - serious
+     - A core that sees the engine's reset flag while busy finishes the
+       access without a response toggle, and takes the next request only
+       afterwards.
+     - ``test=axi_reset``
+   * - N2
+     - A fill held by L2 across a core reset meets a new miss on the same
+       line and installs codes that software has since rewritten.
+     - serious
+     - The L2 port logic must be reset with ``rst_n``, which cancels every
+       outstanding fill, and ``rst_n`` is at least 8 cycles long.
+     - interface rule; ``test=core_reset`` checks that a fill with no
+       waiting miss is dropped and counted
+   * - N3
+     - A fetch tag is reused while its earlier descriptor waits in the
+       output stage.
+     - serious
+     - An entry is freed only when its descriptor is accepted. The filter
+       accepts a fetched descriptor only once it holds that tag's data.
+     - ``test=stalls``, ``test=fetch_beyond``
+   * - N4
+     - The asynchronous assertion of a reset reaches synchronous-reset logic
+       at an arbitrary time, so a toggle can clear an edge before its reset
+       flag is set.
+     - serious
+     - Two plain flip-flops after each synchronizer drive every synchronous
+       reset and the flag.
+     - crossing check in sign-off (not run yet); ``test=axi_reset``
+   * - N5
+     - The valid bits of the surface table are undefined after reset.
+     - serious
+     - Surface valid flags in flip-flops, cleared by ``rst_n``.
+     - ``test=core_reset``, ``test=errors``
+   * - N6
+     - The top's clock tree balanced to the slice clock pins clocks the
+       slices' registers one internal insertion delay after the top's.
+     - serious
+     - The top's registers are balanced to the slices' register arrival at
+       each corner.
+     - clock tree stage of the top (not built yet)
+
+4 Review of the changed plan
+============================
+
+The faults of the third review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With 64 entries and R = 55 every tap fetched, the registered
+       ``tap_ready`` cannot see the entries freed at the next two edges, so a
+       filter stall lets a tap in with no entry. A safe rule gives 0.97 taps
+       per clock at R = 55.
+     - serious
+     - The entry is allocated at the tap's first surface read, which checks
+       for a free entry in the same cycle and otherwise waits, with the tap
+       kept in the replay queue. The registered ``tap_ready`` then covers only
+       the queue, and R <= ``ROB_DEPTH`` - 9 holds (55 at 64 entries).
+     - ``test=fetch_inside`` (R = 55), ``test=fetch_beyond`` (R = 56)
+   * - F2
+     - No port tells L2 to cancel its fills, and dropping ``l2fill_valid``
+       without a transfer breaks the handshake rule.
+     - serious
+     - The L2 port logic is reset with ``rst_n``, a falling
+       ``l2fill_valid`` during reset is the stated exception, and ``rst_n``
+       has a minimum width of 8 cycles.
+     - interface rule
+   * - F3
+     - The register port's handshake outputs stay live for up to three
+       ``axi_clk`` edges after ``axi_rst_n`` falls.
+     - minor
+     - The entry into reset is bounded at four edges in the interface
+       specification. A transfer taken in those edges completes or is lost.
+     - ``test=axi_reset``
+   * - F4
+     - The SLVERR window after ``rst_n`` rises is not bounded.
+     - minor
+     - An access that starts within 8 ``axi_clk`` cycles after ``rst_n``
+       rises may answer SLVERR.
+     - ``test=core_reset``
+   * - F5
+     - A CLEAR write cut by a core reset reaches only some slices.
+     - minor
+     - Software repeats a table write that answered SLVERR because of a
+       core reset.
+     - interface rule
+   * - F6
+     - Replayed taps could be allocated new ROB entries, leaving holes.
+     - minor
+     - An entry is allocated once, at the tap's first surface read, and kept
+       in the replay queue.
+     - ``test=misses``
+   * - F7
+     - The replay queue overflows if the missing tap stays in it.
+     - minor
+     - The missing tap leaves the queue for the miss register.
+     - ``test=misses``; pipeline model
+   * - F8
+     - A stuck check bit in one way makes two lines take turns in the other
+       ways, so two lookups in three miss.
+     - minor
+     - None. The rule prevents a hang, which is its purpose. A stuck bit is
+       a fault that TAG_ERROR reports, and the loss of rate under it is
+       accepted.
+     - ``test=errors``
+   * - F9
+     - The reset and invalidate behaviour of the injection mask, the
+       pseudo-LRU state and the previous-fill state is unstated.
+     - minor
+     - ``rst_n`` clears all three. An invalidate clears the pseudo-LRU and
+       previous-fill state and loads the mask.
+     - ``test=errors``
+   * - F10
+     - The delay from an event to its counter is not bounded.
+     - minor
+     - At most 16 ``clk`` cycles.
+     - ``test=registers``
+
+The third review also worked the following cases and found them sound: the
+fixed tag cycle (about 285 ps of slack in a 1.0 ns cycle), the check code
+(SECDED, 13 inputs at most per parity tree), the field widths, the code map,
+the latency table, the pin counts of a slice edge, the short ``axi_rst_n``
+pulse during an invalidate, a core reset with an access open, the broadcast
+ordering of fills and invalidates, a surface write during a miss, the
+counters under replay, the FILL_DROP count at the top and the fetch-queue
+credit rule. It noted one risk that it could not show: the top's port
+registers, clocked at the slices' register arrival, leave about 420 ps on
+``l2req_``, against an estimated arrival of about 350 ps.

@@ -1,0 +1,23 @@
+// ============================================================================
+// dcr_sram_64x28.sv   Wrapper of the 64 x 28 single-port SRAM
+// ============================================================================
+
+module dcr_sram_64x28 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [5:0]  address,
+  input  logic [27:0] write_data,
+  output logic [27:0] read_data
+);
+
+  fakeram7_64x28 u_macro (
+    .rd_out  (read_data),
+    .wd_in   (write_data),
+    .addr_in (address),
+    .we_in   (write),
+    .ce_in   (enable),
+    .clk     (clk)
+  );
+
+endmodule

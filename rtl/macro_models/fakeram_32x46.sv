@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram_32x46.sv   Behavioural model of the 32 x 46 SRAM macro
+// ============================================================================
+
+module fakeram_32x46 (
+  output logic [45:0] rd_out,
+  input  logic [45:0] wd_in,
+  input  logic [4:0]  addr_in,
+  input  logic        we_in,
+  input  logic        ce_in,
+  input  logic        clk
+);
+
+  logic [45:0] memory [32];
+
+  // The output goes unknown on an idle edge, so logic that relies on a held
+  // read word fails in simulation.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
