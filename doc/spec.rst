@@ -293,3 +293,409 @@ delay at that corner. The slice clock pins arrive within 20 ps of each other,
 the top's ``clk`` and ``axi_clk`` registers are delayed to the slices'
 register arrival, and the port registers of both levels lie within 30 ps of
 the mean arrival.
+
+8 Floorplan
+===========
+
+8.1 Slice
+---------
+
+The slice's data flow runs from west to east. Taps enter at the north end of
+the west edge, the lookup runs along a spine at mid-height, and descriptors
+and the L1 ports leave at the north end of the east edge. The broadcast
+enters on the north edge and leaves on the south edge directly below, and the
+lanes run the other way. The clock pin sits in the middle of the north edge.
+
+Every macro has its signal pins on its west edge (M4) in R0, so an MY macro
+has them on its east edge. The macros stand in two rows in the west 41% of
+the core, in R0/MY pairs that face each other across a pin channel of 16 um.
+The channel holds the macros' pin logic and the hold buffers of their inputs,
+and must be at least 14 um wide. The rows are placed as follows:
+
+- North row: line-array half 0 (MY) and half 1 (R0) around one channel.
+- South row: the four tag macros in one column (MY, way 0 at the top),
+  facing clear-table half 0 (R0) across a channel. Half 1 (MY) stands back
+  to back with half 0, with its pins toward the ROB.
+- Spine: the surface table (R0) at the west end, with its pins toward the
+  tap pins.
+
+A band of 14.04 um between the west core edge and the macros keeps room for
+the tap port beside its pins. Bands of 4.32 um (16 rows) along the north and
+south core edges keep the macros off those edges, so that the broadcast and
+lane registers sit beside their pins. The ROB, the descriptor port and the
+fetch port fill the east 59% of the core over its full height. Rows are cut
+1 um around every macro, which is the macro keep-out, and tap cells are
+placed every 25 um.
+
+The macro positions of the slice floorplan run are listed below, as the
+lower-left corner in die coordinates. The north row moves with the core
+height, since it is placed 4.32 um below the north core edge.
+
+==============================================  ======  =======  =======  =====
+Macro instance                                  Orient  x (um)   y (um)   Pins
+==============================================  ======  =======  =======  =====
+``u_line_array.g_half[0].u_line/u_macro``       MY       15.120   54.672  east
+``u_line_array.g_half[1].u_line/u_macro``       R0       47.844   54.672  west
+``u_surface_lookup.u_surface/u_macro``          R0       15.120   38.448  west
+``u_tag_stage/g_way[0].u_tag/u_macro``          MY       15.120   23.424  east
+``u_tag_stage/g_way[1].u_tag/u_macro``          MY       15.120   17.424  east
+``u_tag_stage/g_way[2].u_tag/u_macro``          MY       15.120   11.424  east
+``u_tag_stage/g_way[3].u_tag/u_macro``          MY       15.120    5.424  east
+``u_clear_table.g_half[0].u_clear/u_macro``     R0       45.792    5.424  west
+``u_clear_table.g_half[1].u_clear/u_macro``     MY       54.162    5.424  east
+==============================================  ======  =======  =======  =====
+
+The channel between the line-array halves is 16.004 um, and the channel
+between the tag column and clear-table half 0 is 16.042 um, after the macros
+are snapped to the site and the M4 track.
+
+8.2 Top
+-------
+
+The eight slices stand in one column in R0, ``u_slice0`` under the top's
+logic strip on the north edge and ``u_slice7`` at the south edge, each 1.08 um
+(20 sites) in from the west and east die edges. The slice pitch is the slice
+height plus 10 um, rounded up to whole rows, which makes every channel
+between neighbours 10.26 um high. The channels hold rows and tap cells for
+the top's port buffers and clock buffers. A strip of 13 rows (3.51 um) along
+the south edge holds the scan output buffers. The logic strip is sized for
+the top's cells at 50% and is never lower than a channel. Rows remain only
+in the strips and channels, because the row cut keeps two rows clear above
+and below each slice and removes the short rows beside it. The placement
+halo of each slice is one row smaller than the row cut, so that the power
+grid can still drop vias on the outer rails of each channel.
+
+The block's pins for slice k lie in the band beside the channel north of
+slice k, taps on the west edge and descriptors and L1 ports on the east edge.
+For ``u_slice0`` this band lies in the logic strip. Each pin takes the slot
+that keeps the order of the slice pins that it reaches, so the wires through
+the port buffers in the channel do not cross. On the north edge the register
+port starts at the west corner. The L2 fill return, the clock, reset and scan
+group, and the L2 request are each centred above the ``u_slice0`` pins that
+they feed (the broadcast inputs, the clock pin and the lane outputs), and are
+pushed apart where they would overlap. The scan outputs leave on the south
+edge below the scan outputs of ``u_slice7``.
+
+9 Power and routing
+===================
+
+9.1 Layers
+----------
+
+The routing layers of each level are listed below.
+
+=========  ==================  ======================  ===========
+Level      Signals             Power                   Supply pins
+=========  ==================  ======================  ===========
+Slice      M1 to M6            M1, M2, M5 and M6       M6
+Top        M1 to M7            M1, M2, M7, M8 and M9   M9
+=========  ==================  ======================  ===========
+
+The slice's flow routes signals on M2 to M6 and its clock on M4 to M6, and
+leaves M1 to the rails and the cells' own pins. The top's clock trunk runs on
+M7 over the slices, with its buffers in the channels. The slice's grid ends
+on its M6 straps, which are its supply pins. The top joins them from
+M7, which also drops straight to the rails of the strips and channels, so M3
+to M6 stay free there for the block pins. M8 and M9 carry the current from
+the feed points over the whole block.
+
+9.2 Power grid
+--------------
+
+The straps of both grids are listed below (um). The rails follow the rows.
+
+=========  =======  =================  =======  =======  =======  ======
+Level      Layer    Use                Width    Spacing  Pitch    Offset
+=========  =======  =================  =======  =======  =======  ======
+Slice      M1, M2   Rails              0.018    --       rows     --
+Slice      M5       Straps             0.120    0.072    5.40     0.300
+Slice      M5       Over each macro    0.120    0.072    2.70     0.600
+Slice      M6       Straps             0.288    0.096    5.40     0.513
+Top        M1, M2   Rails              0.018    --       rows     --
+Top        M7       Straps             0.544    0.096    10.80    2.000
+Top        M8       Straps             1.600    1.100    5.40     1.000
+Top        M9       Straps             1.600    1.100    5.40     1.000
+=========  =======  =================  =======  =======  =======  ======
+
+The macro supply pins are M4 rails across the whole macro, which the M5
+straps over each macro pick up and join to M6. The slice's north and south
+pins step over the tracks of the M5 straps. The default via arrays through
+V6 and V8 break the cut spacing rules, so every connection through V6 takes a
+cut pitch of 0.078 um and the connection from M8 to M9 a cut pitch of
+0.114 um.
+
+9.3 IR drop
+-----------
+
+The static drop is at most 3% per rail. Because the drops of the two levels
+add, the limit is shared out as 0.5% inside a slice, from its M6 supply pins,
+and 2.5% in the top, from the feed points to the slice pins. A slice's grid
+drops little from its pins, while the top carries the current of the whole
+block on its M8 and M9 straps.
+
+For IR analysis each macro draws the power listed below, on top of the
+standard cells' power at the workload's activity.
+
+======================  ===========  =====  ===========
+Macro                   Power (mW)   Count  Slice (mW)
+======================  ===========  =====  ===========
+``fakeram_256x64``      4.0          2      8.0
+``fakeregfile_64x64``   2.5          2      5.0
+``fakeram7_64x28``      1.5          4      6.0
+``fakeram_32x46``       1.0          1      1.0
+Total                                9      20.0
+======================  ===========  =====  ===========
+
+The macros of the block thus draw 160 mW. The top is fed at the bumps on its
+M9 straps, each bump given as feed points spread across its pad. The bump
+pitch is not fixed yet. The top's grid script places no feed points and the
+top's sign-off configuration lists none, so the IR analysis of the top has
+not been set up.
+
+10 Sizes and margins
+====================
+
+Every figure names its source. Run figures come from the first synthesis,
+floorplan and placement of the slice at ``ROB_DEPTH`` = 64, and from the top
+floorplan and pin runs. The timing figures come from an analysis of the first
+placement's database with the functional constraints, an ideal clock and
+placement parasitics. Every timing figure that rests on a macro is an
+estimate, because the macros have a typical view only.
+
+10.1 Slice area
+---------------
+
+The area of one slice is listed below.
+
+==========================================  ==============  ========================
+Item                                        Value           Source
+==========================================  ==============  ========================
+Standard cells                              33,378          Run, first synthesis
+Flip-flops                                  13,149          Run, first synthesis
+Clock gates                                 64              Run, first synthesis
+ROB cells                                   18,870          Run, first synthesis
+Standard-cell area                          5,980.7 um2     Run, first synthesis
+Buffers removed before placement            95.4 um2        1,169 synthesis buffers
+Cell area at the floorplan                  5,885.3 um2     Run, slice floorplan
+Macro area, nine macros                     2,291.9 um2     Macro LEF sizes
+Cells and macros                            8,177.2 um2     Sum
+==========================================  ==============  ========================
+
+The ROB takes 57% of the cells and 4,121.7 um2 (69%) of the standard-cell
+area, mostly in its 10,448 flip-flops. The slice has 39% more cells than the
+estimate of about 24,000, and 70% of the ceiling of 48,000. Eight slices and
+the top (12,240 cells at its first synthesis) hold 279,264 cells before
+placement, against about 205,000 placed cells planned for the block.
+
+10.2 Slice outline
+------------------
+
+The floorplan script sets the core from the cell and macro area at a
+utilization of 53% and a width-to-height ratio of 1.546. The core width is
+rounded up to 0.432 um (eight sites) and the height to whole rows (0.27 um).
+A margin of 1.08 um on every side gives the die. The outline of the slice
+floorplan run is derived below.
+
+====================================  ========================================  ======================
+Quantity                              Derivation                                Value
+====================================  ========================================  ======================
+Core area                             8,177.2 / 0.53                            15,428.7 um2
+Core width                            sqrt(15,428.7 x 1.546), 358 x 0.432       154.656 um
+Core height                           15,428.7 / 154.656, 370 rows              99.900 um
+Utilization                           8,177.2 / (154.656 x 99.900)              52.9%
+Die                                   Core plus 2 x 1.08                        156.816 x 102.060 um
+Least core height for the macro rows  2 x 4.32 + 42.0 + 28.0 + 11.2 + 4 x 1     93.84 um
+Height margin over the macro rows     99.900 - 93.84                            6.06 um
+Macro columns                         14.04 + 16.72 + 16.0 + 16.72              63.5 um (41%)
+ROB region                            154.656 - 63.5                            91.2 um (59%)
+====================================  ========================================  ======================
+
+The script raises the core to the macro rows' height if the area gives less,
+which does not happen at this size. The line-array pair is 49.4 um wide and
+the south row 47.4 um, so the line-array pair sets the width of the macro
+columns.
+
+10.3 Block outline
+------------------
+
+The top floorplan script derives the outline from the slice abstract and the
+top's cell area, as listed below. The run column is the top floorplan run,
+which was made with an earlier slice abstract of 150.012 x 97.200 um and a
+top netlist with 1,081.2 um2 of cells. The estimate applies the same rules to
+the slice outline of section 10.2 and the top's first synthesis (1,623.2
+um2), and holds until the top floorplan is run again.
+
+====================  =========================================  ==========  ==========
+Quantity              Rule                                       Run (um)    Estimate
+====================  =========================================  ==========  ==========
+Width                 Slice width + 2 x 1.08                     152.172     158.976
+Slice pitch           Slice height + 10, up to whole rows        107.460     112.320
+Channel               Slice pitch - slice height                 10.260      10.260
+Logic strip           Top cell area / 0.5 / width, whole rows    14.310      20.520
+South strip           13 rows                                    3.510       3.510
+Height                South strip + 8 slices + 7 channels        867.240     912.330
+                      + logic strip
+Aspect                Height / width                             1 : 5.70    1 : 5.74
+====================  =========================================  ==========  ==========
+
+The channel check of the top floorplan run found seven channels of 10.260 um
+against the limit of 12 um. The rows of that run cover 12,243.8 um2 in the
+strips and channels.
+
+10.4 Pins
+---------
+
+The pin counts of each slice edge, from the slice pin run, are listed below.
+
+=====  =====  =====  =====================  ============================  ===========
+Edge   Pins   Layer  Pitch                  Span                          Edge length
+=====  =====  =====  =====================  ============================  ===========
+North  440    M5     0.240 um (5 tracks)    117.2 um (x = 33.6 to 150.8)  156.8 um
+South  401    M5     0.240 um (5 tracks)    Below the north pins          156.8 um
+West   66     M4     0.192 um (4 tracks)    12.5 um from the north end    102.1 um
+East   220    M4     0.144 um (3 tracks)    31.5 um from the north end    102.1 um
+=====  =====  =====  =====================  ============================  ===========
+
+The north pins use 75% of the edge, including a gap of 0.36 um at each M5
+supply strap (every 5.4 um) and gaps of at least 2 um around the clock group,
+which leaves 39.6 um. The west and east pins must lie within 40 um of the
+north end of their edge, which the east pins meet with 7.4 um to spare. The broadcast
+crosses each channel straight, because every ``bcast_out_*`` pin sits
+directly below its ``bcast_in_*`` pin. Place j of ``lane_in`` sits below place
+j + 1 of ``lane_out``, so a lane runs straight through the slice and moves one
+place (33 pins, about 8.2 um) east as it crosses the channel.
+
+The block's pins, from the top pin run on the earlier slice abstract of
+section 10.3, are listed below.
+
+=====  =====  ======  ===================================================
+Edge   Pins   Layer   Placement
+=====  =====  ======  ===================================================
+North  314    M5      0.192 um (4 tracks), x = 2.0 to 109.6 um
+West   528    M4, M6  66 a slice, every fourth track of the band
+East   1,760  M4, M6  220 a slice, on about 60% of the tracks of the band
+South  9      M5      Below the scan outputs of ``u_slice7``
+=====  =====  ======  ===================================================
+
+The east band of a slice is one channel high (10.26 um) and has about 360
+tracks on M4 and M6, so its 220 pins leave little room. If the top cannot
+route them, the channels can grow to their limit of 12 um.
+
+10.5 Fixed tag cycle
+--------------------
+
+The tag read, the 22-bit compare, the check and the way select fill one cycle,
+from the edge at which the tag macros capture the set to the edge at which
+the line arrays capture {set, way}. Before placement the cycle was budgeted
+from the views alone. Of the 1000 ps period, 30 ps of setup uncertainty,
+240 ps of macro clock to output (218 ps typical plus the 10% derate) and
+55 ps of address setup (50 ps typical, taken 10% higher) leave 675 ps for the
+compare, the check, the way select and the wire.
+
+The first placement of the slice gives the path below at SS, with an ideal
+clock and placement parasitics. Its longest leg is the check, because check
+bit 5 is a parity of up to 22 tag bits.
+
+==================================================================  =======
+Segment of the worst path from a tag macro                          ps
+==================================================================  =======
+Tag macro clock to output, 218 typical plus 10% derate              239.8
+Check parity, four XOR levels and an inverter                       240.0
+Check match, hit and way encode, three levels                       130.2
+Address multiplexer, buffer and wire to the line array              102.7
+Arrival                                                             712.7
+Required, 1000 less 30 uncertainty and 50 setup                     920.0
+Slack                                                               207.3
+==================================================================  =======
+
+The constraints derate only the macros' delays, so the setup is checked at
+50 ps. The worst path into the line-array address (128.6 ps of slack) starts
+at the code-address register instead, whose tag bits reach the compares of
+all four ways through a buffer tree of 242 ps. Because the macros have a
+typical view only, these figures are estimates.
+
+10.6 Other long paths
+---------------------
+
+The worst path of the slice and the paths through the line-array read, the
+clear-table read and the ROB release are listed below, from the same
+placement run.
+
+=====================================================  =======  ========  =======
+Path (ps)                                              Arrival  Required  Slack
+=====================================================  =======  ========  =======
+Code-address register to ``tap_ready``, worst          840.5    950.2     109.7
+ROB head register to the descriptor output stage       811.9    950.6     138.7
+Clear-table read to a ROB entry                        604.6    925.7     321.1
+Line-array read to the code register                   523.2    950.1     427.0
+=====================================================  =======  ========  =======
+
+The line-array read goes through the half select by the top bit of the code
+offset and the 8-to-1 code select, which is one 2-to-1 level more than an
+unsplit array would need. The ROB release is a flat AND-OR select of 64
+entries of 160 bits from the one-hot head register. Nearly half of its delay
+(389 ps) is the buffer tree that carries each head bit to the 160 gates of
+its entry.
+
+10.7 Port budgets
+-----------------
+
+Every data and valid input is registered at the port and every output comes
+from a flip-flop. The share inside the block covers the port buffer and the
+wire between the pin and the flip-flop. For a ready input it also covers the
+enable tree of the two-entry output stage (about 320 flip-flops for
+``desc_ready`` and 100 for ``l1req_ready``). The inside share is the period
+less the outside budget and the setup uncertainty of 30 ps. The budgets hold
+at the block's pins and at the slice's own ports alike. They are listed
+below, with the slack at the slice's ports in the first placement run.
+
+================================  =========  =========  ==================
+Port                              Outside    Inside     Slack, slice (ps)
+================================  =========  =========  ==================
+``tap_valid``, ``tap_data``       350 ps     620 ps     176.5
+``tap_ready``                     350 ps     620 ps     400.7
+``desc_valid``, ``desc_data``     400 ps     570 ps     308.3
+``desc_ready``                    400 ps     570 ps     129.1
+``l1req_valid``, ``l1req_data``   450 ps     520 ps     349.5
+``l1req_ready``                   450 ps     520 ps     180.6
+``l1cmp_*``                       450 ps     520 ps     313.3
+Broadcast and lanes in            500 ps     470 ps     294.2
+Broadcast and lanes out           500 ps     470 ps     164.4
+``l2req_*``, ``l2fill_*``         550 ps     420 ps     Top only
+``s_axi_*``                       1000 ps    970 ps     Top only
+``scan_*`` in ``scan_shift``      2000 ps    7970 ps    Not run
+================================  =========  =========  ==================
+
+The broadcast and lane ports take half the cycle on each side, because both
+ends are registers in neighbouring slices. The AXI4-Lite budget is taken
+from the 2.0 ns period of ``axi_clk``, and the scan budget from the 10 ns
+shift period. ``rst_n`` and ``axi_rst_n`` are bounded only by a maximum delay
+of 1.0 ns to their synchronizers. The L2 ports leave the least room, because
+the top's port registers are clocked at the slices' register arrival. Their
+arrival at the north pins, which includes that clock latency, is estimated
+at about 350 ps against the 420 ps inside.
+
+10.8 ROB depth
+--------------
+
+``ROB_DEPTH`` is chosen from the first placement of the slice, which adds the
+repair buffers to the synthesis count, and from the clock tree and hold
+repair once they are built. The choice weighs the placed cell count against
+the planned size and the rate bound against the texture L1's round trip. The
+figures found so far at each depth are listed below. The rate bound is that
+of the Rancagua-DCR interface specification, section 5.1.
+
+==========  ==========  =================  ===============  =================
+Depth       Rate bound  Slice cells,       ROB cells,       Slice cells,
+            R           synthesis          synthesis        first placement
+==========  ==========  =================  ===============  =================
+32          23          Not run            Not run          Not run
+48          39          Not run            Not run          Not run
+64          55          33,378             18,870           35,547
+96          87          Not run            Not run          Not run
+==========  ==========  =================  ===============  =================
+
+At 64 entries the first placement holds 13,149 flip-flops and 3,342
+buffers, and its cells take 7,142.0 um2, which fills 61.1% of the core. It
+meets setup at SS with 109.7 ps to spare and misses hold at FF by up to
+13.2 ps (255.6 ps in all), before hold repair and with an ideal clock.

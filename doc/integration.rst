@@ -1,0 +1,242 @@
+.. ============================================================================
+.. integration.rst   Rancagua-DCR notes for chip integration
+.. ============================================================================
+
+==============================
+Rancagua-DCR integration notes
+==============================
+
+1 Design
+========
+
+Rancagua-DCR is the delta-color-compression resolver of one graphics cluster.
+It contains eight identical resolver slices in one column under a logic strip,
+and is placed once in each cluster. Its ports, formats and registers are
+specified in the Rancagua-DCR interface specification, and its inside in the
+Rancagua-DCR design specification. These notes list what the chip must
+provide and what it receives.
+
+2 Hand-off
+==========
+
+The block is handed over as the views listed below. The status column says
+which views the flow builds today.
+
+=======================  =================================  ====================================
+View                     Form                               Status
+=======================  =================================  ====================================
+Layout                   GDS of ``dcr_slice`` and of        Not built. The flow ends at
+                         ``dcr_top`` with the slices        placement.
+Abstracts                LEF of ``dcr_slice`` and of        Slice LEF built from the placed
+                         ``dcr_top``                        slice. Block LEF not built.
+Timing views             Liberty at SS, TT and FF of        Slice views built with an ideal
+                         ``dcr_slice`` and ``dcr_top``      clock. Block views not built.
+Netlists                 Verilog of both levels             Synthesized netlists built. Final
+                                                            netlists with scan chains and
+                                                            clock trees not built.
+Parasitics               SPEF of both levels at each        Not built. Extraction follows
+                         corner                             routing.
+Constraints              SDC of both levels for ``func``    Written
+                         and ``scan_shift``
+Memory map               Section 9 below                    Written
+=======================  =================================  ====================================
+
+The constraints are ``constraints/dcr_top_func.sdc`` and
+``constraints/dcr_top_scan_shift.sdc`` for the block, and the two
+``dcr_slice`` files for the slice. The macros inside the block have a
+typical Liberty view only, which the slice's constraints use at every corner
+with a 10% derate. Timing figures of paths through the macros are therefore
+estimates.
+
+3 Outline and pins
+==================
+
+The block is a tall rectangle with an outline of about 1:6, whose size is
+derived in the Rancagua-DCR design specification, section 10.3. The slices
+stand from ``u_slice0`` at the north to ``u_slice7`` at the south, so the
+per-slice ports of slice k lie at the k-th place from the north. The pin
+sides are listed below.
+
+=====  ===============================================  ==========================================
+Edge   Ports                                            Placement
+=====  ===============================================  ==========================================
+North  ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``,  In groups above the slice 0 pins that
+       ``scan_en``, ``scan_in``, ``l2req_*``,           they feed, register port at the west
+       ``l2fill_*``, ``s_axi_*``                        corner
+West   ``tap_*``                                        Slice k's in the band north of slice k
+East   ``desc_*``, ``l1req_*``, ``l1cmp_*``             Slice k's in the band north of slice k
+South  ``scan_out``                                     Below slice 7's scan outputs
+=====  ===============================================  ==========================================
+
+The signal pins lie on M4, M5 and M6. The supply pins are the M9 straps,
+which cover the whole block. The block uses every metal layer up to M9, so
+the chip cannot route over it.
+
+The chip's paths to and from the pins must fit the budgets outside the block
+that the Rancagua-DCR design specification lists in section 10.7.
+
+4 Clocks
+========
+
+``clk`` runs at 1.0 GHz. ``axi_clk`` is ``clk`` divided by two outside the
+block and must be delivered synchronous to it, with every rising edge of
+``axi_clk`` at its pin within 20 ps of a rising edge of ``clk`` at its pin, at
+every corner. The block's constraints model this offset, and no synchronizer
+sits between the two domains, so a larger offset can break the timing of the
+register port's crossing in silicon. In scan shift both clocks run at 100 MHz
+with the same relation.
+
+The top's clock tree is balanced to the arrival at the slices' registers, and
+not to the slices' clock pins, so the block's insertion delay includes the
+slices' own trees. The insertion delay of each clock at each corner will be
+stated in the block's timing views. The clock trees are not built yet.
+
+5 Resets
+========
+
+The block has two resets, and each may be asserted alone:
+
+- ``rst_n`` resets the core domain (the slices, the fill arbiter, the
+  broadcast, the counters and the registers).
+- ``axi_rst_n`` resets the AXI4-Lite engine alone.
+
+Each reset is asserted asynchronously and released through a synchronizer
+inside the block, so the chip can drive both edges without regard to the
+clock. The reset inputs are timed only to their synchronizers. Each clock must
+run while its reset is low, because the domain enters reset within four edges
+of its own clock. ``rst_n`` must stay low for at least 8 ``clk`` cycles.
+
+The texture L1 must be reset with ``rst_n``. The L2's port logic for this
+block must be reset with ``rst_n`` as well, and its reset must cancel every
+outstanding fill of the block, including one held at ``l2fill_``. What each
+reset does at the ports is specified in the Rancagua-DCR interface
+specification, section 9.
+
+6 Power
+=======
+
+The block has one supply (VDD) and one ground (VSS), with no power gating or
+retention. It is fed from bumps placed over it, on the M9 straps that the
+Rancagua-DCR design specification lists in section 9.2, and each bump is
+given as feed points across its pad. The bump pitch is not fixed yet.
+
+The static drop is at most 3% per rail from the feed points to every cell
+inside the block, shared between the top and the slices as section 9.3 of
+the design specification states, together with the macro powers used for IR
+analysis. The chip's own drop to the bumps is outside this limit. Neither the
+block's power nor its IR drop has been analysed yet.
+
+7 Scan
+======
+
+The block has nine scan chains, shifted with ``scan_en`` high and both clocks
+at 100 MHz. ``scan_en`` must be held low in functional mode. Clock gates take
+``scan_en`` on their test enable, so every flip-flop shifts. The chains are
+listed below, with lengths estimated from the first synthesis.
+
+=======  ===================================================  ===============
+Chain    Path                                                 Flip-flops
+=======  ===================================================  ===============
+0 to 7   ``scan_in[k]`` through chain k of ``u_slice0`` to    About 13,150
+         ``u_slice7`` to ``scan_out[k]``
+8        ``scan_in[8]`` through the top's own flip-flops to   About 2,490
+         ``scan_out[8]``
+=======  ===================================================  ===============
+
+Each slice chain ends in a lockup latch, and chain 8 has a lockup latch
+between its ``axi_clk`` and ``clk`` parts. The scan outputs are launched on
+the falling edge and carry no functional data. The flip-flops of the reset
+synchronizers and the macros are not on the chains, and the block has no
+memory self-test. A full load of chains 0 to 7 takes about 132 us at
+100 MHz.
+
+The chains are stitched after placement, which the flow does not do yet.
+Until then the scan inputs of the flip-flops are tied low and ``scan_out`` is
+tied low.
+
+8 Duties of the neighbouring units
+==================================
+
+The units around the block must keep the rules listed below, which the
+Rancagua-DCR interface specification states in the sections named.
+
+===============  =============================================================  =======
+Unit             Duty                                                           Section
+===============  =============================================================  =======
+Texture L1       Answers every accepted fetch request with exactly one          3.3
+                 completion, in any order and at any rate
+Texture L1       Is reset with ``rst_n``                                        9.1
+Texture L1       Keeps the round trip within ``ROB_DEPTH`` - 9 cycles where     5.1
+                 the full tap rate is needed
+L2               Answers every fill request with exactly one fill return with   4
+                 the same id and address
+L2               Resets its port logic with ``rst_n``, which cancels every      4
+                 outstanding fill of the block
+Filter           Accepts a constant or compressed descriptor only once it has   3.3
+                 taken the data of that fetch tag, or can no longer lose it
+Software         Writes the surface entries again after a core reset, and       9.1
+                 repeats a table write that answered SLVERR because of one
+===============  =============================================================  =======
+
+9 Memory map
+============
+
+9.1 Macros
+----------
+
+Each slice holds nine macros, and every slice has the same map. The line
+array, first planned as one 256 x 128 macro, is split in width into two
+``fakeram_256x64`` macros, which are addressed alike and hold the low and
+high halves of each line. The withdrawn 256 x 128 shape is used nowhere, and
+a check of the flow fails if any netlist, LEF, DEF or floorplan script names
+it. The macros are listed below by their instance in the slice.
+
+=============================================  ======================  ===========  ===============================
+Instance                                       Macro                   Address      Word
+=============================================  ======================  ===========  ===============================
+``u_line_array.g_half[0].u_line/u_macro``      ``fakeram_256x64``      {set, way}   Line bits 63:0, codes 0 to 7
+``u_line_array.g_half[1].u_line/u_macro``      ``fakeram_256x64``      {set, way}   Line bits 127:64, codes 8 to 15
+``u_tag_stage/g_way[w].u_tag/u_macro``         ``fakeram7_64x28``      Set          Tag word of way w
+``u_surface_lookup.u_surface/u_macro``         ``fakeram_32x46``       Slot         Surface word
+``u_clear_table.g_half[0].u_clear/u_macro``    ``fakeregfile_64x64``   Index        Clear color bits 63:0
+``u_clear_table.g_half[1].u_clear/u_macro``    ``fakeregfile_64x64``   Index        Clear color bits 127:64
+=============================================  ======================  ===========  ===============================
+
+The set is bits 9:4 of the code address. The slot is bits 36:32 of the tap
+for a lookup, and the SURFACE register's slot for a write. The index is bits
+5:0 of the code for a lookup, and the CLEAR register's index for a write.
+The four tag macros (w = 0 to 3) hold one way each.
+
+9.2 Line array
+--------------
+
+The line-array address is eight bits, with the set in bits 7:2 and the way in
+bits 1:0. Code n of a line (n = 0 to 15) lies in half n[3], at bits
+8m+7 to 8m of that half, where m is n[2:0]. A lookup reads only the half that
+holds its code, so bit 3 of the code offset selects both the macro to enable
+and the half to use. A fill writes both halves of the victim way at once,
+while the slice is stopped on its miss.
+
+9.3 Tag, surface and clear words
+--------------------------------
+
+The words of the other macros are listed below.
+
+=====================  ========  ===============================================
+Macro                  Bits      Field
+=====================  ========  ===============================================
+Tag word               21:0      Tag, bits 31:10 of the code address
+Tag word               27:22     Check bits, check bit 0 in bit 22
+Surface word           31:0      Metadata base, from DATA0
+Surface word           45:32     Reserved, from bits 13:0 of DATA1
+Clear color            127:0     Color, DATA3 to DATA0 (DATA0 in bits 31:0)
+=====================  ========  ===============================================
+
+The check bits are defined in the Rancagua-DCR interface specification,
+section 7. The valid flag of each surface entry (32), the cache valid bits
+(256), the pseudo-LRU state and the previous-fill state are held in
+flip-flops, not in the macros. The macros are not cleared by either reset and
+hold no defined contents after power-up. This is safe for the tags, the lines
+and the surface words, because every line is invalid and every surface entry
+is not valid after a core reset. The clear table's colors are undefined until
+software writes them.
