@@ -5,7 +5,7 @@
 SHELL       := /bin/bash
 BUILD       ?= build
 THREADS     ?= 8
-ROB_DEPTH   ?= 64
+ROB_DEPTH   := $(shell sed -n 's/^ *localparam int ROB_DEPTH *= *\([0-9]*\);.*/\1/p' rtl/dcr_pkg.sv)
 
 .PHONY: all test sim model synth place signoff clean
 

@@ -231,8 +231,9 @@ The faults of the third review are listed below.
      - The entry is allocated at the tap's first surface read, which checks
        for a free entry in the same cycle and otherwise waits, with the tap
        kept in the replay queue. The registered ``tap_ready`` then covers only
-       the queue, and R <= ``ROB_DEPTH`` - 9 holds (55 at 64 entries).
-     - ``test=fetch_inside`` (R = 55), ``test=fetch_beyond`` (R = 56)
+       the queue, and R <= ``ROB_DEPTH`` - 9 holds (23 at the 32 entries
+       built).
+     - ``test=fetch_inside`` (R = 23), ``test=fetch_beyond`` (R = 24)
    * - F2
      - No port tells L2 to cancel its fills, and dropping ``l2fill_valid``
        without a transfer breaks the handshake rule.

@@ -202,7 +202,7 @@ fetched blocks the rate also depends on the L1 round trip R, counted in clock
 edges from the edge that takes the request on ``l1req_`` to the edge that
 samples its completion. The rate of one tap per clock holds while
 
-    R <= ROB_DEPTH - 9   (R <= 55 with 64 entries)
+    R <= ROB_DEPTH - 9   (R <= 23 with the 32 entries built)
 
 and falls when R is larger. The bound follows from the entry's life, which
 is R + 8 cycles from its allocation at the tap's first surface read to the

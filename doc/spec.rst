@@ -18,8 +18,10 @@ document covers the inside: the partitions and their interfaces, the slice
 pipeline, the memories, the top level, clocks, resets, scan and the
 floorplan.
 
-The sizing parameter ``ROB_DEPTH`` sets the reorder buffer of each slice. It
-is 64 as planned, and 32 to 96 are accepted.
+The sizing parameter ``ROB_DEPTH`` sets the reorder buffer of each slice.
+The plan assumed 64, and 32 to 96 are accepted. The block is built with 32,
+the depth that comes nearest the planned 24,000 placed cells of a slice
+(section 10.8).
 
 2 Partition interface
 =====================

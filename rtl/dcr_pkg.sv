@@ -5,7 +5,7 @@
 package dcr_pkg;
 
   // Sizing
-  localparam int ROB_DEPTH      = 64;
+  localparam int ROB_DEPTH      = 32;
   localparam int FETCH_TAG_BITS = 7;
   localparam int SLICES         = 8;
 
