@@ -145,7 +145,17 @@ slice.
 The victim way is chosen in this order: the lowest way whose check failed in
 this lookup, else the lowest invalid way, else the pseudo-LRU way. If the
 chosen way is the way that the previous fill of the set wrote, and that way
-has failed its check since, the next way (modulo 4) is taken instead.
+has failed its check since that fill or fails it in this lookup, the next way
+(modulo 4) is taken instead.
+
+The pseudo-LRU state of a set is a tree of three bits, b0 to b2. Its way is
+{1, b2} when b0 is 1 and {0, b1} otherwise. A hit on way w, and an install
+into way w, set b0 to the inverse of w[1], and set b2 (when w[1] is 1) or b1
+(when w[1] is 0) to the inverse of w[0]. The tree, the previous-fill way and
+its failed flag are zero after a core reset and after an invalidate. An
+install records its way as the set's previous fill and clears the failed
+flag. A lookup that finds the previous-fill way failing its check sets the
+flag.
 
 A fill beat of kind fill is taken by the slice when it names this slice, the
 slice is stopped and the beat's line address equals the miss register's. The

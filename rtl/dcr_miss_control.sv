@@ -156,7 +156,7 @@ module dcr_miss_control
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || invalidate) begin
       lru_tree        <= '0;
       previous_way    <= '0;
       previous_failed <= '0;
