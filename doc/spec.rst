@@ -170,11 +170,21 @@ An invalidate clears all 256 valid bits, the pseudo-LRU state and the
 previous-fill state in one cycle, and loads the error-injection mask. If a miss is outstanding, it becomes stale: its fill
 serves the waiting tap and is not installed.
 
+The registered ``tap_ready`` for the next cycle is high only if the replay
+queue holds at most three taps after the current edge, counting the tap
+taken and the tap leaving the tag stage at that edge. It falls at edge 4 of
+a missing tap and rises at the edge after the one that takes the fill. An
+invalidate makes stale every miss registered up to and including the edge
+at which its beat is acted on. The protocol models check the narrower rule
+in which a miss registered at that edge is not stale, and both keep stale
+codes out of the cache.
+
 No stage after the tag compare ever stalls. Fetch requests pass through an
 eight-entry queue whose head is the ``l1req_`` output register. A tap is
 accepted only while the queue's free entries exceed the taps held between the
-tap port and the decode stage, so a low ``l1req_ready`` holds taps at the
-port and never loses a request.
+tap port and the decode stage, both counted after the current edge with the
+tap taken and the request pushed at it. A low ``l1req_ready`` therefore holds
+taps at the port and never loses a request.
 
 3.3 Reorder buffer
 ------------------
