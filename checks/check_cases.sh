@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# ============================================================================
+# check_cases.sh   Every project check fails on its bad case
+# ============================================================================
+set -uo pipefail
+
+work=${1:?folder for damaged copies}
+slice=${2:?slice build folder}
+shift 2
+floorplan_args=("$@")
+cases=tests/cases
+mkdir -p "$work"
+failed=0
+passed=0
+
+openroad_py() { openroad -python -exit "$@"; }
+
+# expect NAME PATTERN COMMAND...: the command must fail and print PATTERN
+expect() {
+  local name=$1 pattern=$2
+  shift 2
+  "$@" > "$work/$name.log" 2>&1
+  local status=$?
+  if [[ $status -ne 0 ]] && grep -qE "$pattern" "$work/$name.log"; then
+    echo "caught  $name"
+    passed=$((passed + 1))
+  else
+    echo "MISSED  $name (exit $status, see $work/$name.log)"
+    failed=$((failed + 1))
+  fi
+}
+
+# Rebank
+expect rebank_netlist "line 13: fakeram_256x128" python3 checks/rebank_check.py "$cases/rebank"
+
+# Floorplan, on damaged copies of the slice
+floorplan_check() {
+  openroad_py checks/floorplan_check.py "${floorplan_args[@]}" "$@"
+}
+damage() {
+  IN=$1 OUT=$work/$2.odb openroad_py "$cases/floorplan/$2.py" > "$work/$2.damage.log" 2>&1 \
+    || { echo "damage script $2 failed, see $work/$2.damage.log"; exit 1; }
+}
+damage "$slice/2_1_floorplan.odb" turned_macro
+damage "$slice/3_place.odb" pin_on_east_edge
+damage "$slice/3_place.odb" wire_above_top
+expect turned_macro "FAIL orientation .*R90" \
+  floorplan_check --floorplan "$work/turned_macro.odb" --placed "$slice/3_place.odb"
+expect pin_on_east_edge "FAIL pin sides: tap_data\[0\] east" \
+  floorplan_check --floorplan "$slice/2_1_floorplan.odb" --placed "$work/pin_on_east_edge.odb"
+expect wire_above_top "FAIL signal wires" \
+  floorplan_check --floorplan "$slice/2_1_floorplan.odb" --placed "$work/wire_above_top.odb"
+expect high_utilization "FAIL setting utilization" \
+  floorplan_check --floorplan "$slice/2_1_floorplan.odb" --placed "$slice/3_place.odb" \
+  $(cat "$cases/floorplan/high_utilization.args")
+
+# Stage checks, on the scan database before placement
+stage_in=$slice/3_1_scan.odb
+expect unconstrained "check_constrained: check_setup is not clean" \
+  env IN=$stage_in SDC=$cases/stage/unconstrained.sdc openroad -no_init -exit "$cases/stage/check_sdc.tcl"
+env IN=$stage_in SDC=$cases/stage/unmatched.sdc openroad -no_init -exit "$cases/stage/check_sdc.tcl" > "$work/unmatched_stage.log" 2>&1
+expect unmatched "tap_strobe' not found" flow/common/no_unmatched.sh "$work/unmatched_stage.log"
+expect overlapping_macro "check_macros: .* overlaps" \
+  env IN=$stage_in openroad -no_init -exit "$cases/stage/overlapping_macro.tcl"
+expect floating_supply "check_supplies: .*/VDD is not on VDD" \
+  env IN=$stage_in openroad -no_init -exit "$cases/stage/floating_supply.tcl"
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]

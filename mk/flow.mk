@@ -1,0 +1,205 @@
+# ============================================================================
+# flow.mk   Platform, synthesis and slice stages to placement
+# ============================================================================
+
+# Each stage depends on a stamp of its inputs (scripts, settings and the
+# previous stage's output) that changes only with their content, because the
+# build folder outlives the checkout and file dates mean nothing.
+
+.PHONY: platform slice-synth top-synth slice-floorplan slice-place slice-ci \
+        slice-early rebank-check floorplan-check check-tests FORCE
+
+PYTHON           ?= python3
+FLOW_OPENROAD    := openroad -no_init -exit -threads $(THREADS)
+FLOW_OPENROAD_PY := openroad -python -exit -threads $(THREADS)
+STAMP            := $(PYTHON) flow/common/stamp.py
+
+PLATFORM_SRC     := $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR     := $(BUILD)/platform/asap7
+SLICE_DIR        := $(BUILD)/dcr_slice
+TOP_DIR          := $(BUILD)/dcr_top
+MACROS           := fakeram_32x46 fakeram7_64x28 fakeram_256x64 fakeregfile_64x64
+
+# Stage logs are kept, and the tail of a failing one is printed
+define run_logged
+	@mkdir -p $(dir $(2))
+	@echo "== $(notdir $(2))"
+	@( $(1) ) > $(2) 2>&1 || { tail -25 $(2); echo "failed, see $(2)" >&2; exit 1; }
+endef
+
+synth: slice-synth top-synth
+place: slice-place
+
+# ============================================================================
+# Platform
+# ============================================================================
+
+PLATFORM_STAMP := $(BUILD)/platform/asap7.stamp
+
+$(PLATFORM_STAMP): FORCE
+	@$(STAMP) $@ --files flow/common/platform.sh --listing $(PLATFORM_SRC)
+
+$(BUILD)/platform/asap7.ready: $(PLATFORM_STAMP)
+	flow/common/platform.sh $(PLATFORM_SRC) $(PLATFORM_DIR)
+	@touch $@
+
+platform: $(BUILD)/platform/asap7.ready
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+CLOCK_PS   := 1000
+KEEP_COST  := 1000
+ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_speed.script
+
+# Each level reads the RTL files that its design file lists
+rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SLICE_RTL := $(call rtl_files,designs/dcr_slice.json)
+TOP_RTL   := $(call rtl_files,designs/dcr_top.json)
+
+# $(1) level, $(2) its folder, $(3) RTL files, $(4) modules read as black boxes
+define synth_rules
+$(2)/1_synth.stamp: $(BUILD)/platform/asap7.ready FORCE
+	@$$(STAMP) $$@ DESIGN=$(1) BLACKBOXES="$(4)" KEEP_COST=$$(KEEP_COST) CLOCK_PS=$$(CLOCK_PS) \
+	  MACROS="$$(MACROS)" --files $(3) flow/common/synth.tcl $$(ABC_SCRIPT) $$(PLATFORM_STAMP)
+
+$(2)/1_synth.v: $(2)/1_synth.stamp
+	$$(call run_logged, env DESIGN=$(1) BLACKBOXES="$(4)" RTL_FILES="$(3)" \
+	  PLATFORM_DIR=$$(PLATFORM_DIR) MACROS="$$(MACROS)" THREADS=$$(THREADS) \
+	  KEEP_COST=$$(KEEP_COST) CLOCK_PS=$$(CLOCK_PS) ABC_SCRIPT=$$(ABC_SCRIPT) \
+	  NETLIST=$$@.tmp REPORT_DIR=$(2)/reports yosys -c flow/common/synth.tcl, $(2)/logs/1_synth.log)
+	@mv $$@.tmp $$@
+	@grep -E "cells$$$$|Chip area" $(2)/reports/synth_stat.txt | tail -2
+endef
+
+$(eval $(call synth_rules,dcr_slice,$(SLICE_DIR),$(SLICE_RTL),))
+$(eval $(call synth_rules,dcr_top,$(TOP_DIR),$(TOP_RTL),dcr_slice))
+
+slice-synth: $(SLICE_DIR)/1_synth.v
+top-synth: $(TOP_DIR)/1_synth.v
+
+# ============================================================================
+# Slice floorplan
+# ============================================================================
+
+SLICE_UTILIZATION := 0.53
+SLICE_ASPECT      := 1.546
+CHANNEL           := 16
+HALO              := 1
+STRAP_PITCH       := 5.4
+STRAP_OFFSET      := 0.3
+STRAP_SPAN        := 0.312
+
+FLOORPLAN_SETTINGS := UTILIZATION=$(SLICE_UTILIZATION) ASPECT=$(SLICE_ASPECT) CHANNEL=$(CHANNEL) HALO=$(HALO)
+STRAP_SETTINGS     := STRAP_PITCH=$(STRAP_PITCH) STRAP_OFFSET=$(STRAP_OFFSET) STRAP_SPAN=$(STRAP_SPAN)
+SLICE_ENV          := PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" THREADS=$(THREADS)
+
+$(SLICE_DIR)/2_1_floorplan.stamp: $(SLICE_DIR)/1_synth.v FORCE
+	@$(STAMP) $@ $(FLOORPLAN_SETTINGS) --files $< flow/slice/floorplan.py flow/common/libraries.tcl
+
+$(SLICE_DIR)/2_1_floorplan.odb: $(SLICE_DIR)/2_1_floorplan.stamp
+	$(call run_logged, env $(SLICE_ENV) $(FLOORPLAN_SETTINGS) DESIGN=dcr_slice \
+	  NETLIST=$(SLICE_DIR)/1_synth.v OUT=$@.tmp $(FLOW_OPENROAD_PY) flow/slice/floorplan.py, \
+	  $(SLICE_DIR)/logs/2_1_floorplan.log)
+	@grep "^floorplan:" $(SLICE_DIR)/logs/2_1_floorplan.log
+	@mv $@.tmp $@
+
+$(SLICE_DIR)/2_2_pins.stamp: $(SLICE_DIR)/2_1_floorplan.odb FORCE
+	@$(STAMP) $@ $(STRAP_SETTINGS) --files $< flow/slice/pins.py
+
+$(SLICE_DIR)/2_2_pins.odb: $(SLICE_DIR)/2_2_pins.stamp
+	$(call run_logged, env $(SLICE_ENV) $(STRAP_SETTINGS) IN=$(SLICE_DIR)/2_1_floorplan.odb OUT=$@.tmp \
+	  $(FLOW_OPENROAD_PY) flow/slice/pins.py, $(SLICE_DIR)/logs/2_2_pins.log)
+	@mv $@.tmp $@
+
+$(SLICE_DIR)/2_3_pdn.stamp: $(SLICE_DIR)/2_2_pins.odb FORCE
+	@$(STAMP) $@ $(STRAP_SETTINGS) --files $< flow/slice/pdn.tcl
+
+$(SLICE_DIR)/2_3_pdn.odb: $(SLICE_DIR)/2_3_pdn.stamp
+	$(call run_logged, env $(SLICE_ENV) $(STRAP_SETTINGS) IN=$(SLICE_DIR)/2_2_pins.odb OUT=$@.tmp \
+	  $(FLOW_OPENROAD) flow/slice/pdn.tcl, $(SLICE_DIR)/logs/2_3_pdn.log)
+	@mv $@.tmp $@
+
+slice-floorplan: $(SLICE_DIR)/2_3_pdn.odb
+
+# ============================================================================
+# Slice placement
+# ============================================================================
+
+# The reset synchronizer keeps plain flops, so that no scan path enters it
+SCAN_EXCLUDE  := *reset_sync*
+PLACE_DENSITY := 0.65
+SLICE_SDC     := constraints/dcr_slice_func.sdc
+PLACE_FILES   := flow/common/libraries.tcl flow/common/stage_checks.tcl $(SLICE_SDC) /opt/signoff/sdc.tcl
+
+$(SLICE_DIR)/3_1_scan.stamp: $(SLICE_DIR)/2_3_pdn.odb FORCE
+	@$(STAMP) $@ SCAN_EXCLUDE="$(SCAN_EXCLUDE)" --files $< flow/common/scan_swap.py
+
+$(SLICE_DIR)/3_1_scan.odb: $(SLICE_DIR)/3_1_scan.stamp
+	$(call run_logged, env SCAN_EXCLUDE="$(SCAN_EXCLUDE)" IN=$(SLICE_DIR)/2_3_pdn.odb OUT=$@.tmp \
+	  $(FLOW_OPENROAD_PY) flow/common/scan_swap.py, $(SLICE_DIR)/logs/3_1_scan.log)
+	@grep "^scan_swap:" $(SLICE_DIR)/logs/3_1_scan.log
+	@mv $@.tmp $@
+
+$(SLICE_DIR)/3_2_gpl.stamp: $(SLICE_DIR)/3_1_scan.odb FORCE
+	@$(STAMP) $@ PLACE_DENSITY=$(PLACE_DENSITY) --files $< flow/slice/global_place.tcl $(PLACE_FILES)
+
+$(SLICE_DIR)/3_2_gpl.odb: $(SLICE_DIR)/3_2_gpl.stamp
+	$(call run_logged, env $(SLICE_ENV) IN=$(SLICE_DIR)/3_1_scan.odb OUT=$@.tmp SDC=$(SLICE_SDC) \
+	  PLACE_DENSITY=$(PLACE_DENSITY) $(FLOW_OPENROAD) flow/slice/global_place.tcl, \
+	  $(SLICE_DIR)/logs/3_2_gpl.log)
+	flow/common/no_unmatched.sh $(SLICE_DIR)/logs/3_2_gpl.log
+	@grep "^check_" $(SLICE_DIR)/logs/3_2_gpl.log
+	@mv $@.tmp $@
+
+$(SLICE_DIR)/3_place.stamp: $(SLICE_DIR)/3_2_gpl.odb FORCE
+	@$(STAMP) $@ --files $< flow/slice/place.tcl $(PLACE_FILES)
+
+$(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/3_place.stamp
+	$(call run_logged, env $(SLICE_ENV) IN=$(SLICE_DIR)/3_2_gpl.odb OUT=$@.tmp SDC=$(SLICE_SDC) \
+	  REPORT=$(SLICE_DIR)/reports/3_place.rpt CONGESTION=$(SLICE_DIR)/reports/3_place_congestion.rpt \
+	  IMAGE=$(SLICE_DIR)/3_place.png QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/slice/place.tcl, \
+	  $(SLICE_DIR)/logs/3_place.log)
+	flow/common/no_unmatched.sh $(SLICE_DIR)/logs/3_place.log
+	@head -16 $(SLICE_DIR)/reports/3_place.rpt
+	@mv $@.tmp $@
+
+slice-place: $(SLICE_DIR)/3_place.odb floorplan-check rebank-check
+
+# CI runs the slice to global placement, whose stage fails on an
+# unconstrained endpoint, an unmatched constraint, an illegal macro or an
+# unconnected supply.
+slice-ci: $(SLICE_DIR)/3_2_gpl.odb
+	$(REBANK_CHECK)
+	$(FLOW_OPENROAD_PY) checks/floorplan_check.py --floorplan $(SLICE_DIR)/2_1_floorplan.odb \
+	  --placed $(SLICE_DIR)/3_2_gpl.odb $(FLOORPLAN_CHECK_ARGS)
+
+# ============================================================================
+# Project checks
+# ============================================================================
+
+FLOORPLAN_CHECK_ARGS = --limits signoff/dcr_slice.limits.toml --utilization $(SLICE_UTILIZATION) \
+  --channel $(CHANNEL) --halo $(HALO) --routing-layers M2-M6 --scan-exclude "$(SCAN_EXCLUDE)"
+
+# The project, both levels' netlists and databases, and the platform copy
+REBANK_CHECK = $(PYTHON) checks/rebank_check.py . $(SLICE_DIR) $$(ls -d $(TOP_DIR) 2>/dev/null) \
+  $(PLATFORM_DIR)/lef $(PLATFORM_DIR)/lib $(PLATFORM_DIR)/verilog
+
+rebank-check: $(SLICE_DIR)/1_synth.v
+	$(REBANK_CHECK)
+
+floorplan-check: $(SLICE_DIR)/3_place.odb
+	$(FLOW_OPENROAD_PY) checks/floorplan_check.py --floorplan $(SLICE_DIR)/2_1_floorplan.odb \
+	  --placed $(SLICE_DIR)/3_place.odb $(FLOORPLAN_CHECK_ARGS)
+
+# Each check fails on its bad case, the way CI would see it
+check-tests: $(SLICE_DIR)/3_place.odb
+	env $(SLICE_ENV) checks/check_cases.sh $(BUILD)/tests $(SLICE_DIR) $(FLOORPLAN_CHECK_ARGS)
+
+slice-early: $(SLICE_DIR)/3_place.odb
+	signoff run signoff/dcr_slice.toml --early $(SLICE_DIR)/3_place.odb --out $(BUILD)/signoff/dcr_slice.early
+
+FORCE:
+
+include mk/flow_top.mk
