@@ -8,6 +8,7 @@ work=${1:?folder for damaged copies}
 slice=${2:?slice build folder}
 shift 2
 floorplan_args=("$@")
+placed=${PLACED:-$slice/3_place.odb}
 cases=tests/cases
 mkdir -p "$work"
 failed=0
@@ -42,16 +43,16 @@ damage() {
     || { echo "damage script $2 failed, see $work/$2.damage.log"; exit 1; }
 }
 damage "$slice/2_1_floorplan.odb" turned_macro
-damage "$slice/3_place.odb" pin_on_east_edge
-damage "$slice/3_place.odb" wire_above_top
+damage "$placed" pin_on_east_edge
+damage "$placed" wire_above_top
 expect turned_macro "FAIL orientation .*R90" \
-  floorplan_check --floorplan "$work/turned_macro.odb" --placed "$slice/3_place.odb"
+  floorplan_check --floorplan "$work/turned_macro.odb" --placed "$placed"
 expect pin_on_east_edge "FAIL pin sides: tap_data\[0\] east" \
   floorplan_check --floorplan "$slice/2_1_floorplan.odb" --placed "$work/pin_on_east_edge.odb"
 expect wire_above_top "FAIL signal wires" \
   floorplan_check --floorplan "$slice/2_1_floorplan.odb" --placed "$work/wire_above_top.odb"
 expect high_utilization "FAIL setting utilization" \
-  floorplan_check --floorplan "$slice/2_1_floorplan.odb" --placed "$slice/3_place.odb" \
+  floorplan_check --floorplan "$slice/2_1_floorplan.odb" --placed "$placed" \
   $(cat "$cases/floorplan/high_utilization.args")
 
 # Stage checks, on the scan database before placement

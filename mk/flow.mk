@@ -7,7 +7,7 @@
 # build folder outlives the checkout and file dates mean nothing.
 
 .PHONY: platform slice-synth top-synth slice-floorplan slice-place slice-ci \
-        slice-early rebank-check floorplan-check check-tests FORCE
+        slice-early rebank-check floorplan-check check-tests check-tests-gpl FORCE
 
 PYTHON           ?= python3
 FLOW_OPENROAD    := openroad -no_init -exit -threads $(THREADS)
@@ -197,8 +197,106 @@ floorplan-check: $(SLICE_DIR)/3_place.odb
 check-tests: $(SLICE_DIR)/3_place.odb
 	env $(SLICE_ENV) checks/check_cases.sh $(BUILD)/tests $(SLICE_DIR) $(FLOORPLAN_CHECK_ARGS)
 
+check-tests-gpl: $(SLICE_DIR)/3_2_gpl.odb
+	env $(SLICE_ENV) PLACED=$(SLICE_DIR)/3_2_gpl.odb checks/check_cases.sh $(BUILD)/tests $(SLICE_DIR) $(FLOORPLAN_CHECK_ARGS)
+
 slice-early: $(SLICE_DIR)/3_place.odb
 	signoff run signoff/dcr_slice.toml --early $(SLICE_DIR)/3_place.odb --out $(BUILD)/signoff/dcr_slice.early
+
+# ============================================================================
+# Slice scan chains, clock tree, routing and GDS
+# ============================================================================
+
+.PHONY: slice-stitch slice-cts slice-grt slice-route slice-final slice-gds slice-signoff
+
+STAGE_FILES    := flow/common/libraries.tcl flow/slice/stage_report.tcl $(SLICE_SDC) /opt/signoff/sdc.tcl
+FILL_CELLS     := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+GDS_ALLOW      := fake.*
+SLICE_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+SLICE_GDS_IN   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Scan stitch
+$(SLICE_DIR)/4_1_stitch.stamp: $(SLICE_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ SCAN_EXCLUDE="$(SCAN_EXCLUDE)" --files $< flow/slice/scan_stitch.py
+
+$(SLICE_DIR)/4_1_stitch.odb: $(SLICE_DIR)/4_1_stitch.stamp
+	$(call run_logged, env SCAN_EXCLUDE="$(SCAN_EXCLUDE)" IN=$(SLICE_DIR)/3_place.odb OUT=$@.tmp \
+	  $(FLOW_OPENROAD_PY) flow/slice/scan_stitch.py, $(SLICE_DIR)/logs/4_1_stitch.log)
+	@grep "^scan_stitch:" $(SLICE_DIR)/logs/4_1_stitch.log
+	@mv $@.tmp $@
+
+# Clock tree and timing repair
+$(SLICE_DIR)/4_cts.stamp: $(SLICE_DIR)/4_1_stitch.odb FORCE
+	@$(STAMP) $@ --files $< flow/slice/cts.tcl $(STAGE_FILES)
+
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/4_cts.stamp
+	$(call run_logged, env $(SLICE_ENV) IN=$(SLICE_DIR)/4_1_stitch.odb OUT=$@.tmp SDC=$(SLICE_SDC) \
+	  REPORT=$(SLICE_DIR)/reports/4_cts.rpt $(FLOW_OPENROAD) flow/slice/cts.tcl, \
+	  $(SLICE_DIR)/logs/4_cts.log)
+	flow/common/no_unmatched.sh $(SLICE_DIR)/logs/4_cts.log
+	@grep -E "^(setup|hold|clock)_" $(SLICE_DIR)/reports/4_cts.rpt
+	@mv $@.tmp $@
+
+# Global route, repair and antennas
+$(SLICE_DIR)/5_1_grt.stamp: $(SLICE_DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ --files $< flow/slice/global_route.tcl $(STAGE_FILES)
+
+$(SLICE_DIR)/5_1_grt.odb: $(SLICE_DIR)/5_1_grt.stamp
+	$(call run_logged, env $(SLICE_ENV) IN=$(SLICE_DIR)/4_cts.odb OUT=$@.tmp SDC=$(SLICE_SDC) \
+	  REPORT=$(SLICE_DIR)/reports/5_1_grt.rpt CONGESTION=$(SLICE_DIR)/reports/5_1_grt_congestion.rpt \
+	  $(FLOW_OPENROAD) flow/slice/global_route.tcl, $(SLICE_DIR)/logs/5_1_grt.log)
+	flow/common/no_unmatched.sh $(SLICE_DIR)/logs/5_1_grt.log
+	@grep -E "^(setup|hold|route)_" $(SLICE_DIR)/reports/5_1_grt.rpt
+	@mv $@.tmp $@
+
+# Detailed route
+$(SLICE_DIR)/5_2_route.stamp: $(SLICE_DIR)/5_1_grt.odb FORCE
+	@$(STAMP) $@ --files $< flow/slice/detail_route.tcl
+
+$(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_2_route.stamp
+	$(call run_logged, env $(SLICE_ENV) IN=$(SLICE_DIR)/5_1_grt.odb OUT=$@.tmp \
+	  VIOLATIONS=$(SLICE_DIR)/reports/5_2_route_drc.rpt $(FLOW_OPENROAD) flow/slice/detail_route.tcl, \
+	  $(SLICE_DIR)/logs/5_2_route.log)
+	@grep "^detail_route:" $(SLICE_DIR)/logs/5_2_route.log
+	@mv $@.tmp $@
+
+# Fill, final database, DEF, extracted timing and picture
+$(SLICE_DIR)/6_final.stamp: $(SLICE_DIR)/5_2_route.odb FORCE
+	@$(STAMP) $@ FILL_CELLS="$(FILL_CELLS)" --files $< flow/slice/final.tcl $(STAGE_FILES)
+
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/6_final.stamp
+	$(call run_logged, env $(SLICE_ENV) IN=$(SLICE_DIR)/5_2_route.odb OUT=$@.tmp SDC=$(SLICE_SDC) \
+	  FILL_CELLS="$(FILL_CELLS)" DEF=$(SLICE_DIR)/6_final.def REPORT=$(SLICE_DIR)/reports/6_final.rpt \
+	  SPEF=$(SLICE_DIR)/6_final.spef IMAGE=$(SLICE_DIR)/6_final.png QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_OPENROAD) flow/slice/final.tcl, $(SLICE_DIR)/logs/6_final.log)
+	flow/common/no_unmatched.sh $(SLICE_DIR)/logs/6_final.log
+	@grep -E "^(setup|hold|clock_skew)_" $(SLICE_DIR)/reports/6_final.rpt
+	@mv $@.tmp $@
+
+# GDS, streamed by the platform's layer map. The LEF paths of the KLayout
+# technology count from the DEF's folder, so it is written beside the DEF.
+# The macros have no layout.
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(SLICE_DIR)/klayout.lyt --lef-files $(SLICE_LEFS) --reference-dir $(SLICE_DIR)
+	$(call run_logged, env GDS_ALLOW_EMPTY="$(GDS_ALLOW)" klayout -zz -rd design_name=dcr_slice \
+	  -rd in_def=$(SLICE_DIR)/6_final.def -rd in_files="$(SLICE_GDS_IN)" -rd seal_file="" \
+	  -rd out_file=$@.tmp -rd tech_file=$(SLICE_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py, $(SLICE_DIR)/logs/6_gds.log)
+	@! grep -E "^\[ERROR\]|LEF Cell .* has no matching|[Ww]arning.*(via|VIA)" $(SLICE_DIR)/logs/6_gds.log
+	@mv $@.tmp $@
+
+slice-stitch: $(SLICE_DIR)/4_1_stitch.odb
+slice-cts: $(SLICE_DIR)/4_cts.odb
+slice-grt: $(SLICE_DIR)/5_1_grt.odb
+slice-route: $(SLICE_DIR)/5_2_route.odb
+slice-final: $(SLICE_DIR)/6_final.odb
+slice-gds: $(SLICE_DIR)/6_final.gds
+
+slice-signoff: $(SLICE_DIR)/6_final.gds
+	signoff run signoff/dcr_slice.toml -j $(THREADS) --out $(BUILD)/signoff/dcr_slice_full
 
 FORCE:
 

@@ -63,6 +63,12 @@ foreach module $::env(BLACKBOXES) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
+
+# A black box keeps the parameters that elaboration resolved on its instances,
+# which a netlist reader cannot take. The hardened block has no override.
+foreach module $::env(BLACKBOXES) {
+  setparam -unset ROB_DEPTH t:$module
+}
 opt_clean -purge
 
 # ----------------------------------------------------------------------------

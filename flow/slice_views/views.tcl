@@ -1,0 +1,45 @@
+# ============================================================================
+# views.tcl   Slice timing view for one corner
+# ============================================================================
+
+# One corner a session, because with several loaded every view takes the
+# slow corner's clock-to-output.
+
+set corner $::env(CORNER)
+
+read_db $::env(SLICE_DB)
+foreach library $::env(LIBERTY) {
+    read_liberty $library
+}
+
+# scan_en stays free so that the view keeps both the functional and the
+# shift arcs, which the top's two modes select by case analysis.
+read_sdc $::env(VIEWS_SDC)
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# View
+# ----------------------------------------------------------------------------
+
+write_timing_model -library_name dcr_slice_$corner -cell_name dcr_slice \
+    $::env(OUTPUT)
+puts "views: dcr_slice_$corner from [file tail $::env(SLICE_DB)],\
+      [expr {$routed ? "extracted" : "placement estimate"}]"

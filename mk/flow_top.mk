@@ -1,0 +1,172 @@
+# ============================================================================
+# flow_top.mk   Slice views and top stages to placement
+# ============================================================================
+
+.PHONY: slice-views top-floorplan top-pins top-pdn top-bumps top-bumps-check top-place top-early \
+        channel-check-cases
+
+TOP_OPENROAD    := openroad -no_init -exit -threads $(THREADS)
+TOP_OPENROAD_PY := openroad -python -exit -threads $(THREADS)
+
+TOP_NETLIST ?= $(TOP_DIR)/1_synth.v
+SLICE_DB    ?= $(SLICE_DIR)/3_place.odb
+VIEWS_DIR   := $(BUILD)/slice_views
+
+place: top-place
+
+# ============================================================================
+# Slice views
+# ============================================================================
+
+# The views come from the placed slice until it is routed. Its clock stays
+# ideal until the slice has a tree.
+SLICE_CLOCK_PROPAGATED ?= 0
+
+VIEWS_SDC      := flow/slice_views/dcr_slice_views.sdc
+SLICE_LEF      := $(VIEWS_DIR)/dcr_slice.lef
+VIEW_CORNERS   := SS TT FF
+SLICE_LIBS     := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dcr_slice_$(corner).lib)
+VIEWS_ENV       = PLATFORM_DIR=$(PLATFORM_DIR) SLICE_DB=$(SLICE_DB) VIEWS_SDC=$(VIEWS_SDC) \
+                  SLICE_CLOCK_PROPAGATED=$(SLICE_CLOCK_PROPAGATED)
+
+# $(call corner_libs,CORNER): the cell and macro Liberty files of one corner
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach family,SEQ INVBUF SIMPLE AO OA, \
+                $(wildcard $(PLATFORM_DIR)/lib/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib))) \
+              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro).lib)
+
+slice-views: $(SLICE_LEF) $(SLICE_LIBS)
+
+$(VIEWS_DIR)/abstract.stamp: $(SLICE_DB) FORCE
+	@$(STAMP) $@ --files $(SLICE_DB) flow/slice_views/abstract.tcl
+
+$(SLICE_LEF): $(VIEWS_DIR)/abstract.stamp
+	$(call run_logged, env SLICE_DB=$(SLICE_DB) OUTPUT=$@.tmp \
+	  $(TOP_OPENROAD) flow/slice_views/abstract.tcl, $(VIEWS_DIR)/logs/abstract.log)
+	@mv $@.tmp $@
+
+# One session a corner, because a session with several corners gives every
+# view the slow corner's clock-to-output.
+define view_rules
+$(VIEWS_DIR)/dcr_slice_$(1).stamp: $(SLICE_DB) $(BUILD)/platform/asap7.ready FORCE
+	@$$(STAMP) $$@ PROPAGATED=$$(SLICE_CLOCK_PROPAGATED) \
+	  --files $$(SLICE_DB) $$(VIEWS_SDC) flow/slice_views/views.tcl $$(PLATFORM_STAMP)
+
+$(VIEWS_DIR)/dcr_slice_$(1).lib: $(VIEWS_DIR)/dcr_slice_$(1).stamp
+	$$(call run_logged, env $$(VIEWS_ENV) CORNER=$(1) LIBERTY="$$(call corner_libs,$(1))" \
+	  OUTPUT=$$@.tmp $$(TOP_OPENROAD) flow/slice_views/views.tcl, $(VIEWS_DIR)/logs/views_$(1).log)
+	@mv $$@.tmp $$@
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(corner))))
+
+# ============================================================================
+# Top floorplan
+# ============================================================================
+
+TOP_CHANNEL       := 10
+STRIP_UTILIZATION := 0.40
+
+TOP_ENV           := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+TOP_LEFS          := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_FLOORPLAN_SET := CHANNEL_UM=$(TOP_CHANNEL) STRIP_UTILIZATION=$(STRIP_UTILIZATION)
+
+$(TOP_DIR)/2_floorplan.stamp: $(TOP_NETLIST) $(SLICE_LEF) $(BUILD)/platform/asap7.ready FORCE
+	@$(STAMP) $@ $(TOP_FLOORPLAN_SET) \
+	  --files $(TOP_NETLIST) $(SLICE_LEF) flow/top/floorplan.py $(PLATFORM_STAMP)
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.stamp
+	$(call run_logged, env $(TOP_ENV) $(TOP_FLOORPLAN_SET) TOP_NETLIST=$(TOP_NETLIST) \
+	  LEF_FILES="$(TOP_LEFS) $(SLICE_LEF)" OUTPUT=$@.tmp $(TOP_OPENROAD_PY) flow/top/floorplan.py, \
+	  $(TOP_DIR)/logs/2_floorplan.log)
+	@grep "^floorplan:" $(TOP_DIR)/logs/2_floorplan.log
+	@mv $@.tmp $@
+
+# The channels between the slices are held to the specification's limit
+$(TOP_DIR)/reports/channel_check.txt: $(TOP_DIR)/2_floorplan.odb checks/channel_check.py
+	$(call run_logged, $(TOP_OPENROAD_PY) checks/channel_check.py $<, $@.tmp)
+	@tail -1 $@.tmp
+	@mv $@.tmp $@
+
+top-floorplan: $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/reports/channel_check.txt
+
+# ============================================================================
+# Top pins and power grid
+# ============================================================================
+
+$(TOP_DIR)/3_pins.stamp: $(TOP_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $@ --files $(TOP_DIR)/2_floorplan.odb flow/top/pins.py
+
+$(TOP_DIR)/3_pins.odb: $(TOP_DIR)/3_pins.stamp $(TOP_DIR)/reports/channel_check.txt
+	$(call run_logged, env $(TOP_ENV) INPUT=$(TOP_DIR)/2_floorplan.odb OUTPUT=$@.tmp \
+	  $(TOP_OPENROAD_PY) flow/top/pins.py, $(TOP_DIR)/logs/3_pins.log)
+	@grep "^pins:" $(TOP_DIR)/logs/3_pins.log
+	@mv $@.tmp $@
+
+$(TOP_DIR)/4_pdn.stamp: $(TOP_DIR)/3_pins.odb FORCE
+	@$(STAMP) $@ --files $(TOP_DIR)/3_pins.odb flow/top/pdn.tcl flow/common/stage_checks.tcl
+
+$(TOP_DIR)/4_pdn.odb: $(TOP_DIR)/4_pdn.stamp
+	$(call run_logged, env $(TOP_ENV) INPUT=$(TOP_DIR)/3_pins.odb OUTPUT=$@.tmp \
+	  $(TOP_OPENROAD) flow/top/pdn.tcl, $(TOP_DIR)/logs/4_pdn.log)
+	@grep "^check_" $(TOP_DIR)/logs/4_pdn.log
+	@mv $@.tmp $@
+
+top-pins: $(TOP_DIR)/3_pins.odb
+top-pdn: $(TOP_DIR)/4_pdn.odb
+
+# Bump feed points for the drop analysis of sign-off. The committed copy must
+# follow the grid, so a stale one stops the flow until make top-bumps renews it.
+BUMP_SET := BUMP_PITCH_UM=25 BUMP_PAD_UM=16
+
+$(TOP_DIR)/4_pdn_bumps.toml: $(TOP_DIR)/4_pdn.odb flow/top/bumps.py
+	$(call run_logged, env $(BUMP_SET) INPUT=$< OUTPUT=$@.tmp $(TOP_OPENROAD_PY) flow/top/bumps.py, \
+	  $(TOP_DIR)/logs/4_pdn_bumps.log)
+	@grep "^bumps:" $(TOP_DIR)/logs/4_pdn_bumps.log
+	@mv $@.tmp $@
+
+top-bumps: $(TOP_DIR)/4_pdn_bumps.toml
+	cp $< signoff/dcr_top_bumps.toml
+
+top-bumps-check: $(TOP_DIR)/4_pdn_bumps.toml
+	@cmp -s $< signoff/dcr_top_bumps.toml || \
+	  { echo "signoff/dcr_top_bumps.toml does not match the grid: run make top-bumps" >&2; exit 1; }
+
+# ============================================================================
+# Top placement
+# ============================================================================
+
+TOP_SDC          := constraints/dcr_top_func.sdc
+TOP_DENSITY      := 0.70
+TOP_PLACE_SET    := TOP_DENSITY=$(TOP_DENSITY)
+TOP_PLACE_FILES  := flow/top/place.tcl flow/common/libraries.tcl flow/common/stage_checks.tcl \
+                    $(TOP_SDC) /opt/signoff/sdc.tcl
+
+$(TOP_DIR)/5_place.stamp: $(TOP_DIR)/4_pdn.odb $(SLICE_LIBS) top-bumps-check FORCE
+	@$(STAMP) $@ $(TOP_PLACE_SET) \
+	  --files $(TOP_DIR)/4_pdn.odb $(SLICE_LIBS) $(TOP_PLACE_FILES) $(PLATFORM_STAMP)
+
+$(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.stamp
+	$(call run_logged, env $(TOP_ENV) $(TOP_PLACE_SET) MACROS= INPUT=$(TOP_DIR)/4_pdn.odb \
+	  OUTPUT=$@.tmp SDC=$(TOP_SDC) SLICE_SLOW=$(VIEWS_DIR)/dcr_slice_SS.lib \
+	  SLICE_FAST=$(VIEWS_DIR)/dcr_slice_FF.lib REPORTS=$(TOP_DIR)/reports \
+	  IMAGE=$(TOP_DIR)/5_place.png QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/top/place.tcl, $(TOP_DIR)/logs/5_place.log)
+	flow/common/no_unmatched.sh $(TOP_DIR)/logs/5_place.log
+	@cat $(TOP_DIR)/reports/5_place_summary.txt
+	@mv $@.tmp $@
+
+top-place: $(TOP_DIR)/5_place.odb
+
+top-early: $(TOP_DIR)/5_place.odb
+	signoff run signoff/dcr_top.toml -j $(THREADS) --early $(TOP_DIR)/5_place.odb --out $(BUILD)/signoff/dcr_top.early
+
+# ============================================================================
+# Check cases
+# ============================================================================
+
+# The channel check passes a plain column and fails one with a wide channel
+channel-check-cases:
+	$(TOP_OPENROAD_PY) checks/channel_check.py --lef tests/cases/channel/column.lef \
+	  tests/cases/channel/column.def
+	! $(TOP_OPENROAD_PY) checks/channel_check.py --lef tests/cases/channel/column.lef \
+	  tests/cases/channel/wide_channel.def

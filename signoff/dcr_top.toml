@@ -1,0 +1,64 @@
+# ============================================================================
+# dcr_top.toml   Sign-off configuration of the top level
+# ============================================================================
+
+include = ["signoff/dcr_top.limits.toml", "signoff/dcr_top_bumps.toml"]
+design  = "designs/dcr_top.json"
+
+# axi_clk is clk divided by 2 outside the block and reaches its pin within
+# 20 ps of a clk edge, so the two clocks have a fixed phase.
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/dcr_top/1_synth.v"
+odb   = "build/dcr_top/5_place.odb"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dcr_top_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/dcr_top_scan_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Hardened slice
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "dcr_slice"
+lef  = "build/slice_views/dcr_slice.lef"
+lib  = { slow = "build/slice_views/dcr_slice_SS.lib", typical = "build/slice_views/dcr_slice_TT.lib", fast = "build/slice_views/dcr_slice_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Macros inside the slice, each with the project's own model
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_32x46"
+model = ["rtl/macro_models/fakeram_32x46.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["rtl/macro_models/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macro_models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macro_models/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+reason = "each raw reset is asserted asynchronously into the reset synchronizer of its own domain"
