@@ -347,7 +347,9 @@ Invalidate while a miss is outstanding             The fill serves the waiting t
 Fill return and a tap on the same line             Only the waiting tap takes the fill's code. Later
                                                    taps look the line up again.
 Two misses in different slices on one line         Each slice requests and installs its own copy
-Completion for an entry not waiting                Dropped and counted in CMP_ERROR
+Completion for an entry not waiting                Dropped and counted in CMP_ERROR.
+                                                   This includes an entry that is
+                                                   allocated but not yet written.
 Completion for a tag at or above ``ROB_DEPTH``     Dropped and counted in CMP_ERROR
 Fill return for a slice not waiting for it         Dropped and counted in FILL_DROP
 CONTROL write clearing counters during traffic     Events before the write may or may not be counted
@@ -375,8 +377,12 @@ a write may have reached only some of the slices.
 
 While the core domain is in reset, ``tap_ready``, ``desc_valid``,
 ``l1req_valid``, ``l2req_valid`` and ``l2fill_ready`` are low and completions
-on ``l1cmp_`` are dropped. All of them resume within 16 ``clk`` cycles after
-``rst_n`` rises. The texture L1 must be reset with ``rst_n``, since a
+on ``l1cmp_`` are dropped. ``tap_ready`` and ``l2fill_ready`` first rise
+after the fifth ``clk`` edge that follows the rise of ``rst_n`` (the sixth if
+the synchronizer's first stage goes metastable). The other ports resume
+within 16 ``clk`` cycles. A fill return taken in the first eight cycles
+after the top's core reset ends meets no waiting slice, and is dropped and
+counted in FILL_DROP. The texture L1 must be reset with ``rst_n``, since a
 completion for a request issued before the reset would mark a new entry done.
 An access on the register port during a core reset answers SLVERR. So may an
 access that starts within 8 ``axi_clk`` cycles after ``rst_n`` rises. Later

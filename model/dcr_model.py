@@ -108,7 +108,6 @@ class Outcome:
     miss_line: int = None
     tag_error: bool = False
     entry: int = 0
-    maybe_line: int = None
 
     def descriptor(self, tap_tag):
         payload = self.value
@@ -140,12 +139,23 @@ class CacheSet:
     valid: list = field(default_factory=lambda: [False] * WAYS)
     word: list = field(default_factory=lambda: [(0, 0)] * WAYS)
     data: list = field(default_factory=lambda: [0] * WAYS)
+    tree: int = 0
     previous_way: int = 0
     previous_failed: bool = False
 
+    def lru_way(self):
+        if self.tree & 1:
+            return 2 | ((self.tree >> 2) & 1)
+        return (self.tree >> 1) & 1
+
+    def touch(self, way):
+        pair_bit = 2 if way & 2 else 1
+        self.tree &= ~(1 | (1 << pair_bit))
+        self.tree |= ((way >> 1) ^ 1) | (((way & 1) ^ 1) << pair_bit)
+
 
 class Cache:
-    """Ways, check bits and victim choice. A victim that needs the pseudo-LRU order is refused."""
+    """Ways, check bits, tree pseudo-LRU and victim choice."""
 
     def __init__(self):
         self.sets = [CacheSet() for _ in range(SETS)]
@@ -156,6 +166,7 @@ class Cache:
     def invalidate(self):
         for entry in self.sets:
             entry.valid = [False] * WAYS
+            entry.tree = 0
             entry.previous_way = 0
             entry.previous_failed = False
 
@@ -172,20 +183,23 @@ class Cache:
                 failed.append(way)
             elif stored_tag == tag:
                 hit_way = way
+        if commit and hit_way is not None:
+            entry.touch(hit_way)
         if commit and entry.previous_way in failed:
             entry.previous_failed = True
         return hit_way, failed
 
     def victim(self, line, failed):
+        """Way for the fill of a lookup that missed, after that lookup was committed."""
         entry = self.sets[line & (SETS - 1)]
+        invalid = [w for w in range(WAYS) if not entry.valid[w]]
         if failed:
             way = min(failed)
-        else:
-            invalid = [w for w in range(WAYS) if not entry.valid[w]]
-            if not invalid:
-                raise ModelError("victim needs the pseudo-LRU order")
+        elif invalid:
             way = min(invalid)
-        if entry.previous_failed and entry.previous_way == way:
+        else:
+            way = entry.lru_way()
+        if entry.previous_way == way and (entry.previous_failed or way in failed):
             way = (way + 1) % WAYS
         return way
 
@@ -198,6 +212,7 @@ class Cache:
         entry.valid[way] = True
         entry.word[way] = (tag, check)
         entry.data[way] = data
+        entry.touch(way)
         entry.previous_way = way
         entry.previous_failed = False
 
@@ -370,28 +385,3 @@ class Block:
 
     def completion_error(self, slice_index):
         self.count(slice_index, CMP_ERROR)
-
-    def resolve_unknown(self, slice_index, tap, resident):
-        """Outcome of a tap while the pseudo-LRU order decides which lines stay cached.
-
-        Codes come from L2 whether the line hits or not, so the descriptor is known. Whether
-        the lookup hits is not, except for the first lookup of a line, which misses.
-        """
-        unit = self.slices[slice_index]
-        surface = self.surface_of(tap)
-        entry = unit.next_entry
-        unit.next_entry = (entry + 1) % self.rob_depth
-        if not surface.valid:
-            return Outcome(KIND_ERROR, 0, CAUSE_SURFACE, entry=entry), None
-        address = (surface.base + tap.block) & MASK32
-        line = address >> 4
-        if line not in self.l2:
-            raise ModelError("miss on line %07x that L2 does not hold" % line)
-        outcome = self.outcome(line_code(self.l2[line], address & 0xF), entry)
-        outcome.lookup = True
-        if line in resident:
-            outcome.maybe_line = line
-            return outcome, False
-        resident.add(line)
-        outcome.miss_line = line
-        return outcome, True

@@ -11,7 +11,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from dcr_model import (Block, ModelError, Tap, OKAY, SLVERR, SLICES, SETS, COUNTERS, HIT, MISS,
+from dcr_model import (Block, ModelError, Tap, OKAY, SLVERR, SLICES, SETS, COUNTERS,
                        KIND_CLEAR, KIND_CONSTANT, KIND_COMPRESSED,
                        REG_ID, REG_CONTROL, REG_DATA, REG_SURFACE, REG_CLEAR,
                        count_address, line_code, MASK32)
@@ -91,12 +91,12 @@ class Scenario:
         self.segment = 0
         self.inflight = [[] for _ in range(SLICES)]
         self.queued = [[] for _ in range(SLICES)]
+        self.released = [0] * SLICES
         self.held = set()
         self.captured = set()
         self.settled = copy.deepcopy(self.model.counters)
         self.slack = [[0] * COUNTERS for _ in range(SLICES)]
         self.in_reset = False
-        self.unknown = [False] * SLICES
         self.accesses = 0
         self.knobs = {KNOB_L1_ROUND: 1, KNOB_L1_SHUFFLE: 0, KNOB_L1_READY: 100,
                       KNOB_DESC_READY: 100, KNOB_L2_READY: 100, KNOB_TAP_RATE: 100}
@@ -198,10 +198,6 @@ class Scenario:
         busy = any(self.inflight)
         if address == REG_CONTROL and value & 2 and not busy:
             self.slack = [[0] * COUNTERS for _ in range(SLICES)]
-        if address == REG_CONTROL and value & 1:
-            if busy and any(self.unknown):
-                raise ModelError("invalidate during the eviction phase")
-            self.unknown = [False] * SLICES
         if not busy:
             return
         if address == REG_CONTROL:
@@ -276,8 +272,6 @@ class Scenario:
     def process(self, slice_index, index):
         tap = self.taps[slice_index][index][0]
         record = self.records[slice_index][index]
-        if self.unknown[slice_index] and self.model.surface_of(tap).valid:
-            raise ModelError("lookup before an invalidate ends the eviction phase")
         record["surface"] = copy.copy(self.model.surface_of(tap))
         outcome = self.model.resolve(slice_index, tap)
         record["outcome"] = outcome
@@ -294,6 +288,7 @@ class Scenario:
 
     def release(self, slice_index):
         """Let the bench offer every tap written so far on a slice."""
+        self.released[slice_index] = len(self.taps[slice_index])
         self.command(OP_TAPS, slice_index, len(self.taps[slice_index]))
 
     def release_all(self):
@@ -330,34 +325,6 @@ class Scenario:
             record["latency"] = 8 + round_trip if fetched else 7
             record["figure"] = outcome.hit and outcome.kind in (KIND_CLEAR, KIND_CONSTANT)
         self.drain()
-
-    def evict(self, slice_index, taps):
-        """Taps on more lines than a set holds; an invalidate must follow before lookups."""
-        if self.model.mask or self.held or self.queued[slice_index]:
-            raise ModelError("eviction phase needs a clean cache")
-        if not self.unknown[slice_index]:
-            self.resident = getattr(self, "resident", {})
-            self.resident[slice_index] = set()
-            for entry in self.model.slices[slice_index].cache.sets:
-                for way in range(len(entry.valid)):
-                    if entry.valid[way]:
-                        raise ModelError("eviction phase must start after an invalidate")
-        self.unknown[slice_index] = True
-        for block, slot in taps:
-            tap = Tap(block & MASK32, slot, self.rng.getrandbits(27))
-            index = len(self.taps[slice_index])
-            self.taps[slice_index].append((tap, self.segment))
-            outcome, first = self.model.resolve_unknown(slice_index, tap,
-                                                        self.resident[slice_index])
-            if first:
-                self.model.count(slice_index, MISS)
-            elif outcome.lookup:
-                self.slack[slice_index][HIT] += 1
-                self.slack[slice_index][MISS] += 1
-            self.records[slice_index].append({"outcome": outcome, "alt": None, "latency": 0,
-                                              "figure": False, "surface": None, "code": None,
-                                              "segment": self.segment})
-            self.inflight[slice_index].append(index)
 
     # L2 and L1 responders
     def l2_line(self, line, data):
@@ -415,9 +382,18 @@ class Scenario:
             self.model.completion_error(slice_index)
         self.command(OP_L1_INJECT, slice_index, tag)
 
+    def inject_unwritten(self, slice_index, index, edge):
+        """A completion for the entry of a tap, sampled at the given edge after the tap is
+        taken. The entry is allocated at edge 1 and written at edge 6, so the completion
+        names no waiting entry."""
+        record = self.records[slice_index][index]
+        if not 1 <= edge <= 5 or index != self.released[slice_index] or record["outcome"] is None:
+            raise ModelError("timed completion needs the next tap to offer and an edge of 1 to 5")
+        self.model.completion_error(slice_index)
+        self.command(OP_L1_INJECT, slice_index, record["outcome"].entry, index + 1, edge)
+
     # Resets
     def core_reset_begin(self):
-        self.unknown = [False] * SLICES
         self.held.clear()
         self.captured.clear()
         self.model.core_reset()
@@ -430,6 +406,7 @@ class Scenario:
         starts = 0
         for slice_index in range(SLICES):
             starts |= len(self.taps[slice_index]) << (16 * slice_index)
+            self.released[slice_index] = len(self.taps[slice_index])
         self.command(OP_CORE_RESET, 1, data=starts)
 
     def core_reset_end(self):
@@ -490,8 +467,6 @@ class Scenario:
                 word |= int(record["figure"]) << 70
                 if outcome.miss_line is not None:
                     word |= (1 << 71) | (outcome.miss_line << 72)
-                elif outcome.maybe_line is not None:
-                    word |= (1 << 108) | (outcome.maybe_line << 72)
                 word |= record["segment"] << 100
                 expects.append("%032x\n" % word)
         if len(colors) > 4096:
@@ -607,6 +582,10 @@ def is_constant(code):
 
 def is_compressed(code):
     return 0x80 <= code <= 0x87 or code == 0xFF
+
+
+def is_fetched(code):
+    return is_constant(code) or is_compressed(code)
 
 
 def is_reserved(code):
@@ -736,15 +715,15 @@ def misses(scenario):
     scenario.settle()
     scenario.check_counters()
 
-    # Eight lines of one set on every slice: the pseudo-LRU order decides what stays
+    # Five to eight lines of one set on every slice, where the pseudo-LRU tree picks the victims
     scenario.invalidate(0)
     crowded = [(0x2000 + 0x41 * way) << 6 | 0x2A for way in range(8)]
     for line in crowded:
         scenario.l2_line(line, make_line(rng, clears, 0.05, 0.4))
     for slice_index in range(SLICES):
-        picks = [rng.choice(crowded[:5 + slice_index % 4]) for _ in range(60)]
-        scenario.evict(slice_index, [(block_for(bases[0], line, rng.randrange(16)), 0)
-                                     for line in picks])
+        for _ in range(60):
+            line = rng.choice(crowded[:5 + slice_index % 4])
+            scenario.tap(slice_index, block_for(bases[0], line, rng.randrange(16)), 0)
     scenario.release_all()
     scenario.drain()
     scenario.invalidate(0)
@@ -868,6 +847,33 @@ def errors(scenario):
     scenario.release(1)
     scenario.drain()
     scenario.invalidate(0)
+    scenario.settle()
+    scenario.check_counters()
+
+    # Single taps with the ROB empty in between, twice round the ROB, so that the head
+    # waits at every entry after its first use
+    fetched = [line for line in lines[:24] if find_offset(contents, line, is_fetched) is not None]
+    for slice_index in range(SLICES):
+        warm(scenario, slice_index, fetched[:4], 1, bases[1])
+    scenario.release_all()
+    scenario.drain()
+    for _ in range(2 * scenario.rob_depth):
+        for slice_index in range(SLICES):
+            line = rng.choice(fetched[:4])
+            scenario.tap(slice_index, block_for(bases[1], line, rng.randrange(16)), 1)
+        scenario.release_all()
+        scenario.wait(14)
+    scenario.drain()
+
+    # Completions for an entry that is allocated but not yet written
+    for edge in (1, 2, 3, 4, 5):
+        for slice_index in range(SLICES):
+            line = fetched[(edge + slice_index) % 4]
+            offset = find_offset(contents, line, is_fetched)
+            index = scenario.tap(slice_index, block_for(bases[1], line, offset), 1)
+            scenario.inject_unwritten(slice_index, index, edge)
+            scenario.release(slice_index)
+            scenario.wait(12)
     scenario.settle()
     scenario.check_counters()
 
@@ -1116,6 +1122,9 @@ def core_reset(scenario):
     scenario.release_all()
     scenario.wait(12)
     scenario.core_reset_end()
+
+    # A fill returned while the top still holds back its broadcast meets no miss
+    scenario.inject_fill(6, lines[7], contents[lines[7]])
     scenario.read(REG_DATA[0], allow={OKAY, SLVERR})
     scenario.drain()
     scenario.wait(20)

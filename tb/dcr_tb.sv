@@ -49,11 +49,12 @@ module dcr_tb;
   localparam int KNOB_TAP_RATE   = 8;
   localparam int KNOB_AXI_DELAY  = 9;
 
-  localparam int RESP_ABORTED = 4;
-  localparam int RESET_EDGES  = 5;
-  localparam int RESUME_EDGES = 17;
-  localparam int AXI_RESUME   = 9;
-  localparam int AXI_TIMEOUT  = 400;
+  localparam int RESP_ABORTED  = 4;
+  localparam int RESET_EDGES   = 5;
+  localparam int RELEASE_EDGES = 5;
+  localparam int RESUME_EDGES  = 17;
+  localparam int AXI_RESUME    = 9;
+  localparam int AXI_TIMEOUT   = 400;
 
   // ==========================================================================
   // Block ports
@@ -226,6 +227,9 @@ module dcr_tb;
   int           l1_inject_count;
   int           l1_inject_slice [0:INJECTS-1];
   int           l1_inject_tag   [0:INJECTS-1];
+  int           l1_inject_after [0:INJECTS-1];
+  int           l1_inject_edge  [0:INJECTS-1];
+  longint       l1_inject_due;
   int           grant_total;
   logic [23:0]  grant_order;
   int           grant_epoch;
@@ -402,11 +406,16 @@ module dcr_tb;
       l1_prev_ready[k] = l1req_ready[k];
       l1_prev_data[k] = request;
 
-      // Ports resume after a core reset
-      if (!rst_n)
+      // Ports resume after a core reset. Four synchronizer flip-flops and the
+      // port register put the first tap_ready at the fifth edge in every slice.
+      if (!rst_n) begin
         ready_seen[k] = 1'b0;
-      else if (tap_ready[k])
+      end else if (tap_ready[k] && !ready_seen[k]) begin
+        if (core_up_edges != RELEASE_EDGES)
+          fail($sformatf("slice %0d tap_ready rose %0d edges after rst_n, not %0d", k,
+                         core_up_edges, RELEASE_EDGES));
         ready_seen[k] = 1'b1;
+      end
       if (rst_n && core_up_edges + 1 == RESUME_EDGES && !ready_seen[k])
         fail($sformatf("slice %0d tap_ready still low %0d cycles after reset", k,
                        RESUME_EDGES));
@@ -503,6 +512,11 @@ module dcr_tb;
         queue_asked[k][queue_tail[k] % QUEUE] = 1'b0;
         queue_done[k][queue_tail[k] % QUEUE] = 1'b0;
         queue_tail[k] = queue_tail[k] + 1;
+
+        // A timed completion is sampled at a set edge after its tap is taken
+        if (injected < l1_inject_count && l1_inject_slice[injected % INJECTS] == k
+            && l1_inject_after[injected % INJECTS] == tap_ptr[k] + 1)
+          l1_inject_due = cycle + l1_inject_edge[injected % INJECTS] - 1;
         tap_ptr[k] = tap_ptr[k] + 1;
         tap_total = tap_total + 1;
       end
@@ -521,10 +535,13 @@ module dcr_tb;
       // Completion for the next edge: an injected one first, then the oldest due
       // or, when shuffled, a random due one
       pick = -1;
-      if (injected < l1_inject_count && l1_inject_slice[injected % INJECTS] == k) begin
+      if (injected < l1_inject_count && l1_inject_slice[injected % INJECTS] == k
+          && (l1_inject_after[injected % INJECTS] == 0
+              || (l1_inject_due >= 0 && cycle >= l1_inject_due))) begin
         l1cmp_valid[k] <= 1'b1;
         l1cmp_tag[7*k +: 7] <= 7'(l1_inject_tag[injected % INJECTS]);
         injected = injected + 1;
+        l1_inject_due = -1;
       end else begin
         due_count = 0;
         if (rst_n) begin
@@ -578,6 +595,7 @@ module dcr_tb;
   logic         l2_prev_valid;
   logic         l2_prev_ready;
   logic [30:0]  l2_prev_data;
+  logic         fill_ready_seen;
   int           l2_flush_seen;
   int           grant_seen;
   int           grant_epoch_seen;
@@ -609,6 +627,14 @@ module dcr_tb;
       fail("l2fill_ready high during core reset");
     if (core_up && !l2fill_ready)
       fail("l2fill_ready low while the core is out of reset");
+    if (!rst_n) begin
+      fill_ready_seen = 1'b0;
+    end else if (l2fill_ready && !fill_ready_seen) begin
+      if (core_up_edges != RELEASE_EDGES)
+        fail($sformatf("l2fill_ready rose %0d edges after rst_n, not %0d", core_up_edges,
+                       RELEASE_EDGES));
+      fill_ready_seen = 1'b1;
+    end
 
     if (l2_flush_seen != flush_epoch) begin
       for (int k = 0; k < SLICES; k++)
@@ -637,8 +663,7 @@ module dcr_tb;
         fill_busy = 1'b0;
       end
 
-      // Request taken: it must be the slice's next miss in the model. Where the
-      // pseudo-LRU order decides, a tap may miss, and its line may be asked for.
+      // Request taken: it must be the slice's next miss in the model
       if (l2req_valid && l2req_ready) begin
         id = l2req_id;
         line = l2req_addr;
@@ -652,9 +677,7 @@ module dcr_tb;
         end
         found = -1;
         for (int i = l2_scan[id]; i < tap_ptr[id] && i < SLOT_BASE; i++)
-          if (found < 0 && (exp_mem[id*SLOT_BASE + i][71]
-                            || (exp_mem[id*SLOT_BASE + i][108]
-                                && exp_mem[id*SLOT_BASE + i][99:72] == line)))
+          if (found < 0 && exp_mem[id*SLOT_BASE + i][71])
             found = i;
         if (found < 0) begin
           fail($sformatf("slice %0d fill request %07h where the model has no miss", id, line));
@@ -1148,6 +1171,7 @@ module dcr_tb;
     l2_lines = 0;
     l1_inject_count = 0;
     l1_inject_seen = 0;
+    l1_inject_due = -1;
     l2_inject_count = 0;
     l2_inject_seen = 0;
     tap_total = 0;
@@ -1176,6 +1200,7 @@ module dcr_tb;
     r_prev_ready = 1'b0;
     l2_prev_valid = 1'b0;
     l2_prev_ready = 1'b0;
+    fill_ready_seen = 1'b0;
     rob_depth = 0;
     for (int h = 0; h < HOLDS; h++)
       hold_valid[h] = 1'b0;
@@ -1316,6 +1341,8 @@ module dcr_tb;
         OP_L1_INJECT: begin
           l1_inject_slice[l1_inject_count % INJECTS] = int'(arg0);
           l1_inject_tag[l1_inject_count % INJECTS] = int'(arg1);
+          l1_inject_after[l1_inject_count % INJECTS] = int'(arg2);
+          l1_inject_edge[l1_inject_count % INJECTS] = int'(arg3);
           l1_inject_count = l1_inject_count + 1;
         end
         OP_CORE_RESET:
