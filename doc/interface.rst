@@ -2,9 +2,9 @@
 .. interface.rst   Ports, formats and registers of Rancagua-DCR
 .. ============================================================================
 
-===================================
+====================================
 Rancagua-DCR interface specification
-===================================
+====================================
 
 1 Design
 ========
