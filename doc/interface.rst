@@ -258,17 +258,17 @@ Any access while the core domain is in reset            SLVERR
 
 Addresses are byte addresses. The registers are listed below.
 
-==============================  ======  =====  ==============================================
-Address                         Name    Type   Function
-==============================  ======  =====  ==============================================
-0x000                           ID      RO     0x4443_5201
-0x008                           CONTROL WO     Bit 0 invalidate, bit 1 clear counters,
-                                               bits 7:4 error-injection way mask
-0x010, 0x014, 0x018, 0x01C      DATA0-3 RW     Staging words, DATA0 holds bits 31:0
-0x020                           SURFACE WO     Bits 4:0 slot, bit 8 valid
-0x024                           CLEAR   WO     Bits 5:0 clear-table index
-0x100 + 0x20*k + 4*e            COUNT   RO     Event counter e of slice k
-==============================  ======  =====  ==============================================
+==========================  =======  ====  ============================================
+Address                     Name     Type  Function
+==========================  =======  ====  ============================================
+0x000                       ID       RO    0x4443_5201
+0x008                       CONTROL  WO    Bit 0 invalidate, bit 1 clear counters,
+                                           bits 7:4 error-injection way mask
+0x010, 0x014, 0x018, 0x01C  DATA0-3  RW    Staging words, DATA0 holds bits 31:0
+0x020                       SURFACE  WO    Bits 4:0 slot, bit 8 valid
+0x024                       CLEAR    WO    Bits 5:0 clear-table index
+0x100 + 0x20*k + 4*e        COUNT    RO    Event counter e of slice k
+==========================  =======  ====  ============================================
 
 A write to SURFACE writes the entry of the slot in every slice: its metadata
 base is DATA0, bits 13:0 of DATA1 are stored as reserved bits, and bit 8 of the
