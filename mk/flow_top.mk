@@ -83,8 +83,11 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.stamp
 	@mv $@.tmp $@
 
 # The channels between the slices are held to the specification's limit
-$(TOP_DIR)/reports/channel_check.txt: $(TOP_DIR)/2_floorplan.odb checks/channel_check.py
-	$(call run_logged, $(TOP_OPENROAD_PY) checks/channel_check.py $<, $@.tmp)
+$(TOP_DIR)/reports/channel_check.stamp: $(TOP_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $@ --files $(TOP_DIR)/2_floorplan.odb checks/channel_check.py
+
+$(TOP_DIR)/reports/channel_check.txt: $(TOP_DIR)/reports/channel_check.stamp
+	$(call run_logged, $(TOP_OPENROAD_PY) checks/channel_check.py $(TOP_DIR)/2_floorplan.odb, $@.tmp)
 	@tail -1 $@.tmp
 	@mv $@.tmp $@
 
@@ -97,7 +100,7 @@ top-floorplan: $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/reports/channel_check.txt
 $(TOP_DIR)/3_pins.stamp: $(TOP_DIR)/2_floorplan.odb FORCE
 	@$(STAMP) $@ --files $(TOP_DIR)/2_floorplan.odb flow/top/pins.py
 
-$(TOP_DIR)/3_pins.odb: $(TOP_DIR)/3_pins.stamp $(TOP_DIR)/reports/channel_check.txt
+$(TOP_DIR)/3_pins.odb: $(TOP_DIR)/3_pins.stamp | $(TOP_DIR)/reports/channel_check.txt
 	$(call run_logged, env $(TOP_ENV) INPUT=$(TOP_DIR)/2_floorplan.odb OUTPUT=$@.tmp \
 	  $(TOP_OPENROAD_PY) flow/top/pins.py, $(TOP_DIR)/logs/3_pins.log)
 	@grep "^pins:" $(TOP_DIR)/logs/3_pins.log
@@ -119,8 +122,12 @@ top-pdn: $(TOP_DIR)/4_pdn.odb
 # follow the grid, so a stale one stops the flow until make top-bumps renews it.
 BUMP_SET := BUMP_PITCH_UM=25 BUMP_PAD_UM=16
 
-$(TOP_DIR)/4_pdn_bumps.toml: $(TOP_DIR)/4_pdn.odb flow/top/bumps.py
-	$(call run_logged, env $(BUMP_SET) INPUT=$< OUTPUT=$@.tmp $(TOP_OPENROAD_PY) flow/top/bumps.py, \
+$(TOP_DIR)/4_pdn_bumps.stamp: $(TOP_DIR)/4_pdn.odb FORCE
+	@$(STAMP) $@ $(BUMP_SET) --files $(TOP_DIR)/4_pdn.odb flow/top/bumps.py
+
+$(TOP_DIR)/4_pdn_bumps.toml: $(TOP_DIR)/4_pdn_bumps.stamp
+	$(call run_logged, env $(BUMP_SET) INPUT=$(TOP_DIR)/4_pdn.odb OUTPUT=$@.tmp \
+	  $(TOP_OPENROAD_PY) flow/top/bumps.py, \
 	  $(TOP_DIR)/logs/4_pdn_bumps.log)
 	@grep "^bumps:" $(TOP_DIR)/logs/4_pdn_bumps.log
 	@mv $@.tmp $@
@@ -150,7 +157,8 @@ $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.stamp
 	$(call run_logged, env $(TOP_ENV) $(TOP_PLACE_SET) MACROS= INPUT=$(TOP_DIR)/4_pdn.odb \
 	  OUTPUT=$@.tmp SDC=$(TOP_SDC) SLICE_SLOW=$(VIEWS_DIR)/dcr_slice_SS.lib \
 	  SLICE_FAST=$(VIEWS_DIR)/dcr_slice_FF.lib REPORTS=$(TOP_DIR)/reports \
-	  IMAGE=$(TOP_DIR)/5_place.png QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/top/place.tcl, $(TOP_DIR)/logs/5_place.log)
+	  IMAGE=$(TOP_DIR)/5_place.png QT_QPA_PLATFORM=offscreen \
+	  $(TOP_OPENROAD) flow/top/place.tcl, $(TOP_DIR)/logs/5_place.log)
 	flow/common/no_unmatched.sh $(TOP_DIR)/logs/5_place.log
 	@cat $(TOP_DIR)/reports/5_place_summary.txt
 	@mv $@.tmp $@
@@ -158,7 +166,8 @@ $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.stamp
 top-place: $(TOP_DIR)/5_place.odb
 
 top-early: $(TOP_DIR)/5_place.odb
-	signoff run signoff/dcr_top.toml -j $(THREADS) --early $(TOP_DIR)/5_place.odb --out $(BUILD)/signoff/dcr_top.early
+	signoff run signoff/dcr_top.toml -j $(THREADS) --early $(TOP_DIR)/5_place.odb \
+	  --out $(BUILD)/signoff/dcr_top.early
 
 # ============================================================================
 # Check cases

@@ -85,7 +85,7 @@ top_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                for inst in block.getInsts()
                if inst.getMaster().getType() == "CORE")
 strip = ceil_to(top_area / strip_utilization / width, row_height)
-strip = max(strip, slice_pitch - slice_height)
+strip = max(strip, channel)
 
 height = south_strip + 8 * slice_height + 7 * channel + strip
 

@@ -53,12 +53,19 @@ puts "place: check_setup is clean"
 # Port buffers
 # ----------------------------------------------------------------------------
 
-# One buffer for every port that switches. buffer_ports passes over the scan
-# enable, which case analysis holds, so it gets its own.
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-set scan_enable [[[$block findBTerm scan_en] getNet] getName]
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $scan_enable] \
-    -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+# Case analysis holds the scan enable, and the resizer then neither buffers
+# its port nor repairs its net, which reaches every slice. Both are done with
+# the enable free, because the net does switch between the modes.
+proc with_scan_enable_free {script} {
+    unset_case_analysis [get_ports scan_en]
+    uplevel 1 $script
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# One buffer for every port that switches
+with_scan_enable_free {
+    buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+}
 
 # ----------------------------------------------------------------------------
 # Tie cells
@@ -101,8 +108,8 @@ odb::dbBox_create $region [$die xMin] $strip_bottom [$die xMax] $strip_top
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region top_logic]
 
-# Cells already placed (port buffers, the scan enable buffer, tie cells) are
-# held where they stand unless one of their nets reaches the top logic.
+# Cells already placed (port buffers and tie cells) are held where they
+# stand unless one of their nets reaches the top logic.
 set unplaced [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
@@ -113,7 +120,7 @@ foreach inst [$block getInsts] {
 set fixed_cells {}
 set strip_cells 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} {
+    if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
         continue
     }
     set in_strip [dict exists $unplaced $inst]
@@ -152,9 +159,15 @@ global_placement -skip_initial_place -density $::env(TOP_DENSITY) \
 foreach inst $fixed_cells {
     $inst setPlacementStatus PLACED
 }
+
+# The region goes once the strip is placed. Repair buffers join no group, and
+# the legalizer would move them out of it, away from the nets they serve.
+odb::dbRegion_destroy $region
 detailed_placement
 estimate_parasitics -placement
-repair_design
+with_scan_enable_free {
+    repair_design -slew_margin 20
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -164,11 +177,12 @@ detailed_placement
 # Hold is repaired after the clock tree, once the skew is known.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20
-repair_design
+
+with_scan_enable_free {
+    repair_design -slew_margin 20
+}
 detailed_placement
 
-# check_placement fails on a region, and the later stages do not need it.
-odb::dbRegion_destroy $region
 check_placement -verbose
 global_connect
 check_supplies VDD VSS
@@ -202,7 +216,7 @@ foreach inst [$block getInsts] {
         incr slvt_cells
     }
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
-    if {[regexp {^(input|output)\d+$} [$inst getName]] || [$inst getName] eq "scan_en_port_buffer"} {
+    if {[regexp {^(input|output)\d+$} [$inst getName]]} {
         incr port_buffers
     }
 }

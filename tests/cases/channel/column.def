@@ -1,3 +1,7 @@
+# ============================================================================
+# column.def   Slice column with plain 10 um channels
+# ============================================================================
+
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

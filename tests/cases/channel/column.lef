@@ -1,3 +1,7 @@
+# ============================================================================
+# column.lef   Slice abstract for the channel check cases
+# ============================================================================
+
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -1,3 +1,7 @@
+# ============================================================================
+# wide_channel.def   Slice column with one 14 um channel
+# ============================================================================
+
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
