@@ -4,9 +4,9 @@
 
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= $(THREADS)
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: ci ci-cases ci-function-top ci-function-slice ci-slice-gpl ci-early-slice ci-early-top \
+.PHONY: pictures ci ci-cases ci-function-top ci-function-slice ci-slice-gpl ci-early-slice ci-early-top \
         signoff signoff-slice signoff-top
 
 # ----------------------------------------------------------------------------
@@ -59,3 +59,19 @@ signoff-slice:
 
 signoff-top: signoff-slice
 	$(SIGNOFF) run signoff/dcr_top.toml -j $(SIGNOFF_CORES)
+
+# ----------------------------------------------------------------------------
+# Layout picture of the README, from the placed slice and top
+# ----------------------------------------------------------------------------
+
+PICTURE_DIR := $(BUILD)/pictures
+
+pictures: $(BUILD)/dcr_slice/3_place.odb $(BUILD)/dcr_top/5_place.odb
+	mkdir -p $(PICTURE_DIR)
+	DB=$(BUILD)/dcr_slice/3_place.odb WIDTH=700 IMAGE=$(PICTURE_DIR)/slice.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -threads 2 flow/common/picture.tcl > $(PICTURE_DIR)/slice.log 2>&1
+	DB=$(BUILD)/dcr_top/5_place.odb WIDTH=300 IMAGE=$(PICTURE_DIR)/top.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -threads 2 flow/common/picture.tcl > $(PICTURE_DIR)/top.log 2>&1
+	convert $(PICTURE_DIR)/top.png -resize x546 $(PICTURE_DIR)/top_small.png
+	convert $(PICTURE_DIR)/slice.png $(PICTURE_DIR)/top_small.png -background black -splice 12x0 +append \
+	  -colors 16 PNG8:runs/layout.png

@@ -1,0 +1,33 @@
+.. ============================================================================
+.. runs.rst   Table of flow runs
+.. ============================================================================
+
+======================
+Rancagua-DCR run table
+======================
+
+Each run that decided something is listed below with the stage that it
+reached. Slack is setup at SS and hold at FF, in ps, from the flow's own timing
+with ideal clocks before the clock tree. Overflow is from global routing where
+it was run. No run has reached detailed routing yet, so no DRC count exists.
+
+===  =========  ===  =========  ======  ===  =====  ========  ===  ======  =========  ===================
+Run  Level      ROB  Stage      WNS     TNS  Hold   Overflow  DRC  Cells   Util. (%)  Record
+===  =========  ===  =========  ======  ===  =====  ========  ===  ======  =========  ===================
+S1   dcr_slice  64   placement  +94.5   0    -11.4  0         --   35,609  61.1       s1_s2_rob_depth.rst
+S2   dcr_slice  32   placement  +62.3   0    -11.1  0         --   26,083  60.1       s1_s2_rob_depth.rst
+T1   dcr_top    32   placement  +72.2   0    -39.0  --        --   15,035  --         t1_t2_top_place.rst
+T2   dcr_top    32   placement  +121.0  0    -39.0  --        --   15,009  --         t1_t2_top_place.rst
+===  =========  ===  =========  ======  ===  =====  ========  ===  ======  =========  ===================
+
+The hold figures of the top are at FF (SS: -18.0 ps). The top's
+utilization is not reported, because its core is mostly the slice
+instances.
+
+The layout picture ``layout.png`` (the slice of run S2 beside the block of
+run T2) is made by ``make pictures``.
+
+Utilization is that of the placed design (cells, taps and macros over the
+core). The floorplan of both runs is sized at 53% (52.8% in S2). The overflow
+of S1 and S2 comes from a trial global route that was not kept (42.7% and
+34.9% of the routing resources used).
