@@ -6,14 +6,14 @@ SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= $(THREADS)
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: pictures ci ci-cases ci-function-top ci-function-slice ci-slice-gpl ci-early-slice ci-early-top \
+.PHONY: pictures ci ci-xcheck ci-cases ci-function-top ci-function-slice ci-slice-gpl ci-early-slice ci-early-top \
         signoff signoff-slice signoff-top
 
 # ----------------------------------------------------------------------------
 # CI: every step runs, and the last line counts them
 # ----------------------------------------------------------------------------
 
-CI_STEPS := ci-function-top ci-function-slice ci-slice-gpl ci-cases ci-early-slice ci-early-top
+CI_STEPS := ci-function-top ci-function-slice ci-xcheck ci-slice-gpl ci-cases ci-early-slice ci-early-top
 
 ci:
 	@pass=0; fail=0; \
@@ -36,6 +36,9 @@ ci-function-top:
 
 ci-function-slice:
 	$(SIGNOFF) run signoff/dcr_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_function_slice
+
+ci-xcheck:
+	$(MAKE) --no-print-directory sim-ivl
 
 ci-slice-gpl:
 	$(MAKE) --no-print-directory slice-ci
