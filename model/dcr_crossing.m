@@ -58,7 +58,7 @@ var
   quiet       : boolean;
 
 -- ============================================================================
--- Helpers
+-- Functions
 -- ============================================================================
 
 -- One edge of a synchronizer. A registered flag stays up one edge after the

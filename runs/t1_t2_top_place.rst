@@ -2,9 +2,9 @@
 .. t1_t2_top_place.rst   First placements of the top level
 .. ============================================================================
 
-=======================================
+==========================================
 Runs T1 and T2: placement of the top level
-=======================================
+==========================================
 
 1 Purpose
 =========
@@ -48,7 +48,8 @@ FF       +275.3 ps   0           -39.0 ps      -4,091 ps
 
 The top holds 15,035 placed cells (1,943 um2), of which 2,607 are port
 buffers. SLVT cells are 0.0%. The die is 158.976 x 917.46 um (1:5.77), and
-the seven channels are 10.26 um wide. The worst setup path runs from
+the seven channels are 10.26 um wide. The slice abstract of this run still came
+from a slice placed with 64 entries (156.816 x 102.06 um). The worst setup path runs from
 ``desc_ready[k]`` into slice k (the slice's own setup at that pin is
 448.5 ps). The hold misses are the AXI inputs, whose minimum input delay of 0
 meets the 20 ps offset of ``axi_clk``. They are left to hold repair after the
@@ -72,7 +73,11 @@ FF       +302.1 ps   0           -39.0 ps      -4,096 ps
 
 The top holds 15,009 placed cells (1,937 um2), 2,607 of them port buffers,
 and no SLVT cell. The worst setup paths now run from the core reset's last
-stage to the event counters (+121.0 ps).
+stage to the event counters (+121.0 ps). With the 32-entry slice
+(125.712 x 96.12 um) the die is 127.872 x 876.15 um, an aspect of 1:6.85
+against the plan's about 1:6, because the narrower slice keeps its 53%
+utilization with a core height set by its macro rows. The channels are
+10.26 um wide.
 
 5 Not checked
 =============

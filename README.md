@@ -38,6 +38,7 @@ The targets and the figures measured so far are listed below.
 | SLVT | 25% of cells at most | 0.0% slice, 0.0% top | runs S2, T2 |
 | Utilization | 53% at the partition floorplan | 52.8% | run S2 |
 | Channels | 12 um at most | 10.26 um | channel check, run T2 |
+| Outline | about 1:6 | 127.872 x 876.15 um, 1:6.85 | run T2 |
 | IR drop | 0.5% slice, 2.5% top | not run | |
 | Layers | slice M1-M6, top M1-M7, M8-M9 power | set in the flow and its checks, not routed yet | |
 
