@@ -329,7 +329,7 @@ enters on the north edge and leaves on the south edge directly below, and the
 lanes run the other way. The clock pin sits in the middle of the north edge.
 
 Every macro has its signal pins on its west edge (M4) in R0, so an MY macro
-has them on its east edge. The macros stand in two rows in the west 41% of
+has them on its east edge. The macros stand in two rows in the west 51% of
 the core, in R0/MY pairs that face each other across a pin channel of 16 um.
 The channel holds the macros' pin logic and the hold buffers of their inputs,
 and must be at least 14 um wide. The rows are placed as follows:
@@ -339,26 +339,32 @@ and must be at least 14 um wide. The rows are placed as follows:
   facing clear-table half 0 (R0) across a channel. Half 1 (MY) stands back
   to back with half 0, with its pins toward the ROB.
 - Spine: the surface table (R0) at the west end, with its pins toward the
-  tap pins.
+  tap pins. It is placed as near mid-height as the gap between the rows
+  allows, which at the present core height is just below the north row.
 
 A band of 14.04 um between the west core edge and the macros keeps room for
 the tap port beside its pins. Bands of 4.32 um (16 rows) along the north and
 south core edges keep the macros off those edges, so that the broadcast and
 lane registers sit beside their pins. The ROB, the descriptor port and the
-fetch port fill the east 59% of the core over its full height. Rows are cut
+fetch port fill the east 49% of the core over its full height. Rows are cut
 1 um around every macro, which is the macro keep-out, and tap cells are
 placed every 25 um.
 
-The macro positions of the slice floorplan run are listed below, as the
-lower-left corner in die coordinates. The north row moves with the core
-height, since it is placed 4.32 um below the north core edge.
+The macro columns are 63.5 um wide at any depth, while the core width follows
+from the cell area. The ROB's share of the width therefore falls with
+``ROB_DEPTH``, and at 32 entries it is 49% rather than the 60% first planned
+(section 10.2).
+
+The macro positions of run S2 are listed below, as the lower-left corner in
+die coordinates. The north row moves with the core height, since it is placed
+4.32 um below the north core edge.
 
 ==============================================  ======  =======  =======  =====
 Macro instance                                  Orient  x (um)   y (um)   Pins
 ==============================================  ======  =======  =======  =====
-``u_line_array.g_half[0].u_line/u_macro``       MY       15.120   54.672  east
-``u_line_array.g_half[1].u_line/u_macro``       R0       47.844   54.672  west
-``u_surface_lookup.u_surface/u_macro``          R0       15.120   38.448  west
+``u_line_array.g_half[0].u_line/u_macro``       MY       15.120   48.720  east
+``u_line_array.g_half[1].u_line/u_macro``       R0       47.844   48.720  west
+``u_surface_lookup.u_surface/u_macro``          R0       15.120   36.528  west
 ``u_tag_stage/g_way[0].u_tag/u_macro``          MY       15.120   23.424  east
 ``u_tag_stage/g_way[1].u_tag/u_macro``          MY       15.120   17.424  east
 ``u_tag_stage/g_way[2].u_tag/u_macro``          MY       15.120   11.424  east
@@ -381,7 +387,7 @@ height plus 10 um, rounded up to whole rows, which makes every channel
 between neighbours 10.26 um high. The channels hold rows and tap cells for
 the top's port buffers and clock buffers. A strip of 13 rows (3.51 um) along
 the south edge holds the scan output buffers. The logic strip is sized for
-the top's cells at 50% and is never lower than a channel. Rows remain only
+the top's cells at 40% and is never lower than a channel. Rows remain only
 in the strips and channels, because the row cut keeps two rows clear above
 and below each slice and removes the short rows beside it. The placement
 halo of each slice is one row smaller than the row cut, so that the power
@@ -477,10 +483,11 @@ not been set up.
 10 Sizes and margins
 ====================
 
-Every figure names its source. Run figures come from the first synthesis,
-floorplan and placement of the slice at ``ROB_DEPTH`` = 64, and from the top
-floorplan and pin runs. The timing figures come from an analysis of the first
-placement's database with the functional constraints, an ideal clock and
+Every figure names its source. Run figures come from the slice synthesis,
+floorplan and placement of run S2 at ``ROB_DEPTH`` = 32, and from the top
+floorplan, pins and placement of run T2, which places the slice of run S2.
+The timing figures of sections 10.5 to 10.7 come from an analysis of the S2
+placement database with the functional constraints, an ideal clock and
 placement parasitics. Every timing figure that rests on a macro is an
 estimate, because the macros have a typical view only.
 
@@ -492,22 +499,27 @@ The area of one slice is listed below.
 ==========================================  ==============  ========================
 Item                                        Value           Source
 ==========================================  ==============  ========================
-Standard cells                              33,378          Run, first synthesis
-Flip-flops                                  13,149          Run, first synthesis
-Clock gates                                 64              Run, first synthesis
-ROB cells                                   18,870          Run, first synthesis
-Standard-cell area                          5,980.7 um2     Run, first synthesis
-Buffers removed before placement            95.4 um2        1,169 synthesis buffers
-Cell area at the floorplan                  5,885.3 um2     Run, slice floorplan
+Cells, nine macros included                 23,874          S2, synthesis
+Flip-flops                                  7,933           S2, synthesis
+Clock gates                                 32              S2, synthesis
+ROB cells                                   9,336           S2, synthesis
+Standard-cell area                          3,924.7 um2     S2, synthesis
+Buffers removed before placement            81.9 um2        1,021 synthesis buffers
+Cell area at the floorplan                  3,842.8 um2     S2, floorplan
 Macro area, nine macros                     2,291.9 um2     Macro LEF sizes
-Cells and macros                            8,177.2 um2     Sum
+Cells and macros                            6,134.7 um2     Sum
+Placed cells                                26,083          S2, placement
+Cell area after placement                   4,687.1 um2     S2, placement
 ==========================================  ==============  ========================
 
-The ROB takes 57% of the cells and 4,121.7 um2 (69%) of the standard-cell
-area, mostly in its 10,448 flip-flops. The slice has 39% more cells than the
-estimate of about 24,000, and 70% of the ceiling of 48,000. Eight slices and
-the top (12,240 cells at its first synthesis) hold 279,264 cells before
-placement, against about 205,000 placed cells planned for the block.
+The ROB takes 39% of the cells and 2,058.3 um2 (52%) of the standard-cell
+area, mostly in its 5,232 flip-flops. That is about 292 cells an entry, and
+the rest of the slice is about 14,500 cells at both depths that were run. The placed slice
+has 8.7% more cells than the estimate of about 24,000, and 54% of the ceiling
+of 48,000. Eight slices and the top (12,240 cells at synthesis) hold 203,232
+cells before placement. After placement (15,009 top cells in run T2) they
+hold 223,673, which is 9.1% over the 205,000 placed cells planned for the
+block.
 
 10.2 Slice outline
 ------------------
@@ -515,85 +527,100 @@ placement, against about 205,000 placed cells planned for the block.
 The floorplan script sets the core from the cell and macro area at a
 utilization of 53% and a width-to-height ratio of 1.546. The core width is
 rounded up to 0.432 um (eight sites) and the height to whole rows (0.27 um).
-A margin of 1.08 um on every side gives the die. The outline of the slice
-floorplan run is derived below.
+If that height is less than the macro rows need, the height is set by the
+macro rows and the width follows from the area, so that the utilization
+holds. A margin of 1.08 um on every side gives the die. The outline of run S2
+is derived below.
 
-====================================  ========================================  ======================
-Quantity                              Derivation                                Value
-====================================  ========================================  ======================
-Core area                             8,177.2 / 0.53                            15,428.7 um2
-Core width                            sqrt(15,428.7 x 1.546), 358 x 0.432       154.656 um
-Core height                           15,428.7 / 154.656, 370 rows              99.900 um
-Utilization                           8,177.2 / (154.656 x 99.900)              52.9%
-Die                                   Core plus 2 x 1.08                        156.816 x 102.060 um
-Least core height for the macro rows  2 x 4.32 + 42.0 + 28.0 + 11.2 + 4 x 1     93.84 um
-Height margin over the macro rows     99.900 - 93.84                            6.06 um
-Macro columns                         14.04 + 16.72 + 16.0 + 16.72              63.5 um (41%)
-ROB region                            154.656 - 63.5                            91.2 um (59%)
-====================================  ========================================  ======================
+=====================================  ======================================  ===================
+Quantity                               Derivation                              Value
+=====================================  ======================================  ===================
+Core area                              6,134.7 / 0.53                          11,574.8 um2
+Core width from the ratio              sqrt(11,574.8 x 1.546), 310 x 0.432     133.920 um
+Core height from the ratio             11,574.8 / 133.920, 321 rows            86.670 um
+Least core height for the macro rows   2 x 4.32 + 42.0 + 28.0 + 11.2 + 4 x 1   93.84 um
+Core height                            93.84 up to whole rows, 348 rows        93.960 um
+Core width                             11,574.8 / 93.960, 286 x 0.432          123.552 um
+Utilization                            6,134.7 / (123.552 x 93.960)            52.8%
+Die                                    Core plus 2 x 1.08                      125.712 x 96.120 um
+Height margin over the macro rows      93.960 - 93.84                          0.12 um
+Macro columns                          14.04 + 16.72 + 16.004 + 16.72          63.5 um (51%)
+ROB region                             123.552 - 63.5                          60.1 um (49%)
+=====================================  ======================================  ===================
 
-The script raises the core to the macro rows' height if the area gives less,
-which does not happen at this size. The line-array pair is 49.4 um wide and
-the south row 47.4 um, so the line-array pair sets the width of the macro
-columns.
+The line-array pair is 49.4 um wide and the south row 47.4 um, so the
+line-array pair sets the width of the macro columns. That width does not
+depend on ``ROB_DEPTH``. In run S1 at 64 entries the area gave a core of
+154.656 x 99.900 um, taller than the macro rows, and the ROB region took 59%
+of its width. At 32 entries the area alone would give a core only 86.7 um
+high, which the macro rows cannot fit in. The core is therefore as high as
+the macro rows and 31.1 um narrower than in run S1, and the fixed macro
+columns leave the ROB 49% of the width instead of the planned 60%. The placement of run S2 puts 95%
+of the ROB's 9,596 placed cells east of x = 67.0 um, just east of the macros.
 
 10.3 Block outline
 ------------------
 
 The top floorplan script derives the outline from the slice abstract and the
-top's cell area, as listed below. The run column is the top floorplan run,
-which was made with an earlier slice abstract of 150.012 x 97.200 um and a
-top netlist with 1,081.2 um2 of cells. The estimate applies the same rules to
-the slice outline of section 10.2 and the top's first synthesis (1,623.2
-um2), and holds until the top floorplan is run again.
+top's cell area, as listed below for run T2.
 
-====================  =========================================  ==========  ==========
-Quantity              Rule                                       Run (um)    Estimate
-====================  =========================================  ==========  ==========
-Width                 Slice width + 2 x 1.08                     152.172     158.976
-Slice pitch           Slice height + 10, up to whole rows        107.460     112.320
-Channel               Slice pitch - slice height                 10.260      10.260
-Logic strip           Top cell area / 0.5 / width, whole rows    14.310      20.520
-South strip           13 rows                                    3.510       3.510
-Height                South strip + 8 slices + 7 channels        867.240     912.330
+====================  =============================================  ===========
+Quantity              Rule and values                                T2 (um)
+====================  =============================================  ===========
+Width                 Slice width + 2 x 1.08                         127.872
+Slice pitch           Slice height + 10, up to whole rows            106.380
+Channel               Slice pitch - slice height                     10.260
+Logic strip           1,623.0 um2 of top cells / 0.40 / width,       31.860
+                      118 rows
+South strip           13 rows                                        3.510
+Height                South strip + 8 slices + 7 channels            876.150
                       + logic strip
-Aspect                Height / width                             1 : 5.70    1 : 5.74
-====================  =========================================  ==========  ==========
+Aspect                Height / width                                 1 : 6.85
+====================  =============================================  ===========
 
-The channel check of the top floorplan run found seven channels of 10.260 um
-against the limit of 12 um. The rows of that run cover 12,243.8 um2 in the
-strips and channels.
+The plan puts the outline at about 1:6. The block is taller than that for its
+width, because the 32-entry slice keeps its 53% utilization by growing
+narrower, not lower. Its height is set by the macro rows, so the slice is
+125.712 x 96.120 um (1.31 : 1), and eight of them with their channels and
+strips stand 6.85 times as high as they are wide. Run T1, on the 64-entry
+slice of 156.816 x 102.060 um, gave a die of 158.976 x 917.460 um (1 : 5.77).
+
+The channel check of run T2 found seven channels of 10.260 um against the
+limit of 12 um. The 363 rows of run T2 cover 12,532.7 um2 in the strips and
+channels.
 
 10.4 Pins
 ---------
 
-The pin counts of each slice edge, from the slice pin run, are listed below.
+The pin counts of each slice edge, from run S2, are listed below.
 
 =====  =====  =====  =====================  ============================  ===========
-Edge   Pins   Layer  Pitch                  Span                          Edge length
+Edge   Pins   Layer  Pitch                  Extent                        Edge length
 =====  =====  =====  =====================  ============================  ===========
-North  440    M5     0.240 um (5 tracks)    117.2 um (x = 33.6 to 150.8)  156.8 um
-South  401    M5     0.240 um (5 tracks)    Below the north pins          156.8 um
-West   66     M4     0.192 um (4 tracks)    12.5 um from the north end    102.1 um
-East   220    M4     0.144 um (3 tracks)    31.5 um from the north end    102.1 um
+North  440    M5     0.144 um (3 tracks)    71.8 um (x = 35.2 to 107.0)   125.7 um
+South  401    M5     0.144 um (3 tracks)    Below the north pins          125.7 um
+West   66     M4     0.192 um (4 tracks)    13.5 um from the north end    96.1 um
+East   220    M4     0.144 um (3 tracks)    32.6 um from the north end    96.1 um
 =====  =====  =====  =====================  ============================  ===========
 
-The north pins use 75% of the edge, including a gap of 0.36 um at each M5
-supply strap (every 5.4 um) and gaps of at least 2 um around the clock group,
-which leaves 39.6 um. The west and east pins must lie within 40 um of the
-north end of their edge, which the east pins meet with 7.4 um to spare. The broadcast
-crosses each channel straight, because every ``bcast_out_*`` pin sits
-directly below its ``bcast_in_*`` pin. Place j of ``lane_in`` sits below place
-j + 1 of ``lane_out``, so a lane runs straight through the slice and moves one
-place (33 pins, about 8.2 um) east as it crosses the channel.
+The pin script takes the widest pitch, up to five tracks, at which the clock
+group and the lane outputs fit east of the middle of the north edge. The
+125.7 um edge allows three tracks. The north pins use 57% of the edge,
+including a gap of up to 0.53 um at each M5 supply strap (every 5.4 um) and
+gaps of at least 2 um around the clock group, which leaves 53.9 um. The west
+and east pins must lie within 40 um of the north end of their edge, which the
+east pins meet with 7.4 um to spare. The broadcast crosses each channel
+straight, because every ``bcast_out_*`` pin sits directly below its
+``bcast_in_*`` pin. Place j of ``lane_in`` sits below place j + 1 of
+``lane_out``, so a lane runs straight through the slice and moves one place
+(33 pins, about 4.8 um) east as it crosses the channel.
 
-The block's pins, from the top pin run on the earlier slice abstract of
-section 10.3, are listed below.
+The block's pins, from run T2, are listed below.
 
 =====  =====  ======  ===================================================
 Edge   Pins   Layer   Placement
 =====  =====  ======  ===================================================
-North  314    M5      0.192 um (4 tracks), x = 2.0 to 109.6 um
+North  314    M5      0.192 um (4 tracks), x = 2.0 to 91.0 um
 West   528    M4, M6  66 a slice, every fourth track of the band
 East   1,760  M4, M6  220 a slice, on about 60% of the tracks of the band
 South  9      M5      Below the scan outputs of ``u_slice7``
@@ -614,50 +641,54 @@ from the views alone. Of the 1000 ps period, 30 ps of setup uncertainty,
 55 ps of address setup (50 ps typical, taken 10% higher) leave 675 ps for the
 compare, the check, the way select and the wire.
 
-The first placement of the slice gives the path below at SS, with an ideal
-clock and placement parasitics. Its longest leg is the check, because check
-bit 5 is a parity of up to 22 tag bits.
+The placement of run S2 gives the path below at SS, with an ideal clock and
+placement parasitics. Its longest leg is the check, because check bit 5 is a
+parity of up to 22 tag bits.
 
 ==================================================================  =======
 Segment of the worst path from a tag macro                          ps
 ==================================================================  =======
 Tag macro clock to output, 218 typical plus 10% derate              239.8
-Check parity, four XOR levels and an inverter                       240.0
-Check match, hit and way encode, three levels                       130.2
-Address multiplexer, buffer and wire to the line array              102.7
-Arrival                                                             712.7
+Check parity, six XOR levels                                        240.2
+Check match, hit and way encode, three levels                       193.6
+Address multiplexer, buffer and wire to the line array              101.0
+Arrival                                                             774.6
 Required, 1000 less 30 uncertainty and 50 setup                     920.0
-Slack                                                               207.3
+Slack                                                               145.4
 ==================================================================  =======
 
-The constraints derate only the macros' delays, so the setup is checked at
-50 ps. The worst path into the line-array address (128.6 ps of slack) starts
-at the code-address register instead, whose tag bits reach the compares of
-all four ways through a buffer tree of 242 ps. Because the macros have a
-typical view only, these figures are estimates.
+The constraints derate the macros' delays by 10% and the other cell and wire
+delays by 5%, but not the setup time, so the setup is checked at 50 ps. This
+path is also the worst into the line-array address. The path from the
+code-address register, whose tag bits reach the compares of all four ways
+through two inverters with fan-outs of 10 and 22, has 179.6 ps of slack.
+Because the macros have a typical view only, these figures are estimates.
 
 10.6 Other long paths
 ---------------------
 
-The worst path of the slice and the paths through the line-array read, the
-clear-table read and the ROB release are listed below, from the same
-placement run.
+The worst path of the slice and the paths into ``tap_ready`` and through the
+line-array read, the clear-table read and the ROB release are listed below,
+from the same analysis of run S2.
 
 =====================================================  =======  ========  =======
 Path (ps)                                              Arrival  Required  Slack
 =====================================================  =======  ========  =======
-Code-address register to ``tap_ready``, worst          840.5    950.2     109.7
-ROB head register to the descriptor output stage       811.9    950.6     138.7
-Clear-table read to a ROB entry                        604.6    925.7     321.1
-Line-array read to the code register                   523.2    950.1     427.0
+Descriptor output stage to a ROB entry state, worst    879.3    941.6     62.3
+Tag macro to the ``tap_ready`` register                806.6    950.3     143.7
+ROB head register to the descriptor output stage       749.9    951.6     201.7
+Clear-table read to a ROB entry                        521.5    924.1     402.6
+Line-array read to the code register                   536.7    950.3     413.6
 =====================================================  =======  ========  =======
 
+The worst path runs from the valid bit of the descriptor output stage,
+through the free-entry check and the allocation, to the state of an entry.
 The line-array read goes through the half select by the top bit of the code
 offset and the 8-to-1 code select, which is one 2-to-1 level more than an
-unsplit array would need. The ROB release is a flat AND-OR select of 64
-entries of 160 bits from the one-hot head register. Nearly half of its delay
-(389 ps) is the buffer tree that carries each head bit to the 160 gates of
-its entry.
+unsplit array would need. The ROB release is a flat AND-OR select of 32
+entries of 160 bits from the one-hot head register. Of its 749.9 ps arrival,
+326 ps are the buffer tree that carries each head bit to the 160 gates of its
+entry.
 
 10.7 Port budgets
 -----------------
@@ -669,20 +700,20 @@ enable tree of the two-entry output stage (about 320 flip-flops for
 ``desc_ready`` and 100 for ``l1req_ready``). The inside share is the period
 less the outside budget and the setup uncertainty of 30 ps. The budgets hold
 at the block's pins and at the slice's own ports alike. They are listed
-below, with the slack at the slice's ports in the first placement run.
+below, with the slack at the slice's ports in run S2.
 
 ================================  =========  =========  ==================
 Port                              Outside    Inside     Slack, slice (ps)
 ================================  =========  =========  ==================
-``tap_valid``, ``tap_data``       350 ps     620 ps     176.5
-``tap_ready``                     350 ps     620 ps     400.7
-``desc_valid``, ``desc_data``     400 ps     570 ps     308.3
-``desc_ready``                    400 ps     570 ps     129.1
-``l1req_valid``, ``l1req_data``   450 ps     520 ps     349.5
-``l1req_ready``                   450 ps     520 ps     180.6
-``l1cmp_*``                       450 ps     520 ps     313.3
-Broadcast and lanes in            500 ps     470 ps     294.2
-Broadcast and lanes out           500 ps     470 ps     164.4
+``tap_valid``, ``tap_data``       350 ps     620 ps     165.5
+``tap_ready``                     350 ps     620 ps     412.8
+``desc_valid``, ``desc_data``     400 ps     570 ps     352.0
+``desc_ready``                    400 ps     570 ps     157.7
+``l1req_valid``, ``l1req_data``   450 ps     520 ps     328.8
+``l1req_ready``                   450 ps     520 ps     217.7
+``l1cmp_*``                       450 ps     520 ps     397.8
+Broadcast and lanes in            500 ps     470 ps     299.4
+Broadcast and lanes out           500 ps     470 ps     164.3
 ``l2req_*``, ``l2fill_*``         550 ps     420 ps     Top only
 ``s_axi_*``                       1000 ps    970 ps     Top only
 ``scan_*`` in ``scan_shift``      2000 ps    7970 ps    Not run
@@ -695,29 +726,32 @@ shift period. ``rst_n`` and ``axi_rst_n`` are bounded only by a maximum delay
 of 1.0 ns to their synchronizers. The L2 ports leave the least room, because
 the top's port registers are clocked at the slices' register arrival. Their
 arrival at the north pins, which includes that clock latency, is estimated
-at about 350 ps against the 420 ps inside.
+at about 350 ps against the 420 ps inside. Run T2 has ideal clocks, so its
+setup slack of 121.0 ps at SS does not yet test this estimate.
 
 10.8 ROB depth
 --------------
 
-``ROB_DEPTH`` is chosen from the first placement of the slice, which adds the
-repair buffers to the synthesis count, and from the clock tree and hold
-repair once they are built. The choice weighs the placed cell count against
-the planned size and the rate bound against the texture L1's round trip. The
-figures found so far at each depth are listed below. The rate bound is that
-of the Rancagua-DCR interface specification, section 5.1.
+``ROB_DEPTH`` was chosen from the synthesis and placement of the slice at 64
+and 32 entries (runs S1 and S2), as the accepted depth whose placed cell
+count comes nearest the planned 24,000 a slice. The rate bound R that each
+depth gives against the texture L1's round trip is that of the Rancagua-DCR
+interface specification, section 5.1. The figures found at each depth are
+listed below.
 
-==========  ==========  =================  ===============  =================
-Depth       Rate bound  Slice cells,       ROB cells,       Slice cells,
-            R           synthesis          synthesis        first placement
-==========  ==========  =================  ===============  =================
-32          23          Not run            Not run          Not run
-48          39          Not run            Not run          Not run
-64          55          33,378             18,870           35,547
-96          87          Not run            Not run          Not run
-==========  ==========  =================  ===============  =================
+==========  ==========  =================  ===============  =================  =====
+Depth       Rate bound  Slice cells,       ROB cells,       Slice cells,       Run
+            R           synthesis          synthesis        placement
+==========  ==========  =================  ===============  =================  =====
+32          23          23,874             9,336            26,083             S2
+48          39          Not run            Not run          Not run            --
+64          55          33,378             18,870           35,609             S1
+96          87          Not run            Not run          Not run            --
+==========  ==========  =================  ===============  =================  =====
 
-At 64 entries the first placement holds 13,149 flip-flops and 3,342
-buffers, and its cells take 7,142.0 um2, which fills 61.1% of the core. It
-meets setup at SS with 109.7 ps to spare and misses hold at FF by up to
-13.2 ps (255.6 ps in all), before hold repair and with an ideal clock.
+At 32 entries the placement holds 7,933 flip-flops and 2,743 buffers, and its
+cells and macros fill 60.1% of the core. It meets setup at SS with 62.3 ps to
+spare and misses hold at FF by up to 11.1 ps (138.2 ps in all), before hold
+repair and with an ideal clock. At 64 entries run S1 met setup with 94.5 ps
+to spare and missed hold by up to 11.4 ps. Both counts leave out the clock
+tree and the hold buffers, which are added after placement.
