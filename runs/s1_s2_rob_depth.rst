@@ -69,7 +69,7 @@ Core (um2)           15,450    11,609
 
 The slice still misses its planned size by 2,083 placed cells (8.7%) at the
 smallest accepted depth, so the block comes to about 221,000 placed cells
-(eight slices and the top's 12,248 synthesized cells) against the planned
+(eight slices and the top's 12,240 synthesized cells) against the planned
 205,000. The design is not padded or cut to meet the figure. The worst setup
 path of S2 runs from the descriptor output stage's valid bit to the ROB
 entry state (17 logic levels), and the hold misses are the macro inputs,

@@ -34,7 +34,7 @@ The targets and the figures measured so far are listed below.
 | Throughput, fetched, R = 23 | 8 taps per clock | 8.000 (7.760 at R = 24) | bench `tap_rate_fetch` |
 | Hit latency, cleared or constant | 12 cycles at most | 9 | bench `hit_latency` |
 | Rebank | no file names the withdrawn shape; bench latency equals the model's | none found; equal on 56 taps | `make rebank-check`, bench |
-| Cells | about 24,000 a slice, 205,000 placed in all | 23,874 synthesized and 26,083 placed a slice; top 12,248 synthesized and 15,009 placed; 223,673 placed in all | runs S2, T2 |
+| Cells | about 24,000 a slice, 205,000 placed in all | 23,874 synthesized and 26,083 placed a slice; top 12,240 synthesized and 15,009 placed; 223,673 placed in all | runs S2, T2 |
 | SLVT | 25% of cells at most | 0.0% slice, 0.0% top | runs S2, T2 |
 | Utilization | 53% at the partition floorplan | 52.8% | run S2 |
 | Channels | 12 um at most | 10.26 um | channel check, run T2 |
