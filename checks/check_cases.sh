@@ -55,6 +55,14 @@ expect high_utilization "FAIL setting utilization" \
   floorplan_check --floorplan "$slice/2_1_floorplan.odb" --placed "$placed" \
   $(cat "$cases/floorplan/high_utilization.args")
 
+# SLVT share, on a copy with every other cell swapped to SLVT
+damage_slvt() {
+  IN=$placed OUT=$work/mostly_slvt.odb openroad_py "$cases/slvt/mostly_slvt.py" > "$work/mostly_slvt.damage.log" 2>&1 \
+    || { echo "damage script mostly_slvt failed, see $work/mostly_slvt.damage.log"; exit 1; }
+}
+damage_slvt
+expect mostly_slvt "FAIL slvt: .* more than 25%" openroad_py checks/slvt_check.py "$work/mostly_slvt.odb"
+
 # Stage checks, on the scan database before placement
 stage_in=$slice/3_1_scan.odb
 expect unconstrained "check_constrained: check_setup is not clean" \

@@ -7,7 +7,7 @@
 # build folder outlives the checkout and file dates mean nothing.
 
 .PHONY: platform slice-synth top-synth slice-floorplan slice-place slice-ci \
-        slice-early rebank-check floorplan-check check-tests check-tests-gpl FORCE
+        slice-early rebank-check floorplan-check slvt-check check-tests check-tests-gpl FORCE
 
 PYTHON           ?= python3
 FLOW_OPENROAD    := openroad -no_init -exit -threads $(THREADS)
@@ -165,13 +165,17 @@ $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/3_place.stamp
 	@head -16 $(SLICE_DIR)/reports/3_place.rpt
 	@mv $@.tmp $@
 
-slice-place: $(SLICE_DIR)/3_place.odb floorplan-check rebank-check
+slice-place: $(SLICE_DIR)/3_place.odb floorplan-check rebank-check slvt-check
+
+slvt-check: $(SLICE_DIR)/3_place.odb
+	$(FLOW_OPENROAD_PY) checks/slvt_check.py $(SLICE_DIR)/3_place.odb
 
 # CI runs the slice to global placement, whose stage fails on an
 # unconstrained endpoint, an unmatched constraint, an illegal macro or an
 # unconnected supply.
 slice-ci: $(SLICE_DIR)/3_2_gpl.odb
 	$(REBANK_CHECK)
+	$(FLOW_OPENROAD_PY) checks/slvt_check.py $(SLICE_DIR)/3_2_gpl.odb
 	$(FLOW_OPENROAD_PY) checks/floorplan_check.py --floorplan $(SLICE_DIR)/2_1_floorplan.odb \
 	  --placed $(SLICE_DIR)/3_2_gpl.odb $(FLOORPLAN_CHECK_ARGS)
 
@@ -210,7 +214,7 @@ slice-early: $(SLICE_DIR)/3_place.odb
 .PHONY: slice-stitch slice-cts slice-grt slice-route slice-final slice-gds slice-signoff
 
 STAGE_FILES    := flow/common/libraries.tcl flow/slice/stage_report.tcl $(SLICE_SDC) /opt/signoff/sdc.tcl
-FILL_CELLS     := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+FILL_CELLS     := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 GDS_ALLOW      := fake.*
 SLICE_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
