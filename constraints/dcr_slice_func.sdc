@@ -95,8 +95,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # The scan outputs carry no functional data, and their lockup latches launch
-# on the falling edge. Until the chains are stitched the outputs are tied low
-# and there is no latch, so the exception would match nothing.
+# on the falling edge. They keep the neighbours' budget, so that every output
+# has one, and are then cut. Until the chains are stitched the outputs are
+# tied low and there is no latch, so the exception would match nothing.
 if {[llength [get_cells -quiet -filter "ref_name =~ DLLx*" *]]} {
+  set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+  set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
   set_false_path -to [get_ports {scan_out[*]}]
 }

@@ -97,7 +97,12 @@ model = ["rtl/macro_models/fakeregfile_64x64.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "plain flops become scan flops after synthesis, and the chains are stitched after placement"
+reason = "plain flops become scan flops after synthesis, and the chains, their lockup latches and port buffers are added after placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch that opens on the falling edge"
 
 [[crossing]]
 scheme = "reset"

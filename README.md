@@ -35,7 +35,7 @@ The targets and the figures measured so far are listed below.
 | Hit latency, cleared or constant | 12 cycles at most | 9 | bench `hit_latency` |
 | Rebank | no file names the withdrawn shape; bench latency equals the model's | none found; equal on 56 taps | `make rebank-check`, bench |
 | Cells | about 24,000 a slice, 205,000 placed in all | 23,874 synthesized and 26,083 placed a slice; top 12,240 synthesized and 15,009 placed; 223,673 placed in all | runs S2, T2 |
-| SLVT | 25% of cells at most | 0.03% slice (9 of 28,385 cells with taps and fill), 0.0% top | `make slvt-check` on run S2, run T2 |
+| SLVT | 25% of cells at most | 0.03% slice (9 of 28,385 cells, taps included), 0.0% top | `make slvt-check` on run S2, run T2 |
 | Utilization | 53% at the partition floorplan | 52.8% | run S2 |
 | Channels | 12 um at most | 10.26 um | channel check, run T2 |
 | Outline | about 1:6 | 127.872 x 876.15 um, 1:6.85 | run T2 |
