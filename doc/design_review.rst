@@ -294,7 +294,9 @@ The faults of the third review are listed below.
      - ``test=registers``
 
 The third review also worked the following cases and found them sound: the
-fixed tag cycle (about 285 ps of slack in a 1.0 ns cycle), the check code
+fixed tag cycle (an estimated 285 ps of slack in a 1.0 ns cycle; the placed
+slice of run S2 gives 145.4 ps with derates and placement wires), the check
+code
 (SECDED, 13 inputs at most per parity tree), the field widths, the code map,
 the latency table, the pin counts of a slice edge, the short ``axi_rst_n``
 pulse during an invalidate, a core reset with an access open, the broadcast
