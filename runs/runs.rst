@@ -9,7 +9,9 @@ Rancagua-DCR run table
 Each run that decided something is listed below with the stage that it
 reached. Slack is setup at SS and hold at FF, in ps, from the flow's own timing
 with ideal clocks before the clock tree. Overflow is from global routing where
-it was run. No run has reached detailed routing yet, so no DRC count exists.
+it was run. No run has finished detailed routing yet, so no DRC count exists.
+Run S3 has a clock tree and repaired hold, and its figures are after the
+global route.
 
 ===  =========  ===  =========  ======  ===  =====  ========  ===  ======  =========  ===================
 Run  Level      ROB  Stage      WNS     TNS  Hold   Overflow  DRC  Cells   Util. (%)  Record
@@ -18,6 +20,7 @@ S1   dcr_slice  64   placement  +94.5   0    -11.4  0         --   35,609  61.1 
 S2   dcr_slice  32   placement  +62.3   0    -11.1  0         --   26,083  60.1       s1_s2_rob_depth.rst
 T1   dcr_top    32   placement  +72.2   0    -39.0  --        --   15,035  --         t1_t2_top_place.rst
 T2   dcr_top    32   placement  +121.0  0    -39.0  --        --   15,009  --         t1_t2_top_place.rst
+S3   dcr_slice  32   global rt  +19.5   0    +14.5  0         --   34,434  66.8       s3_slice_backend.rst
 ===  =========  ===  =========  ======  ===  =====  ========  ===  ======  =========  ===================
 
 The hold figures of the top are at FF (SS: -18.0 ps). The top's

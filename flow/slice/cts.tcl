@@ -1,0 +1,156 @@
+# ============================================================================
+# cts.tcl   Slice clock tree, timing repair and legalization
+# ============================================================================
+
+source flow/slice/stage_report.tcl
+read_db $::env(IN)
+source flow/common/libraries.tcl
+set_thread_count $::env(THREADS)
+restrict_cells
+
+read_sdc $::env(SDC)
+set_routing_layers -signal M2-M6 -clock M4-M6
+start_report $::env(REPORT)
+
+# The platform's clock wire is 51 ohm/um, and the tree is routed on M5 and
+# M6 with 19 ohm/um or less.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Scan nets
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of the registers. Their clock pins are taken off the root before the
+# tree is built and hung on the register tree after it.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_clock_pins $iterm
+  }
+}
+foreach iterm $macro_clock_pins {
+  $iterm disconnect
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins off the root"
+
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Nets of the ungated tree that reach register clock pins
+proc register_leaf_nets {net} {
+  set leaves {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match BUF* $name] || [string match INV* $name]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[register_leaf_nets [$output getNet]]
+        }
+      }
+    } elseif {[string match SDFH* $name] || [string match DFF* $name] || [string match DLL* $name]} {
+      incr sinks
+    }
+  }
+  if {$sinks} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+# A macro clock pin loads 25 fF, as much as a whole leaf of registers. Each
+# one gets a buffer of its own, driven from the parent of the leaf buffer
+# nearest to it, so that it is clocked with the registers of that leaf.
+set leaves [register_leaf_nets $clock_net]
+set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set core [$block getCoreArea]
+set index 0
+foreach iterm $macro_clock_pins {
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach net $leaves {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no register leaf net for [[$iterm getInst] getName]"
+  }
+  set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+
+  # The buffer goes into the pin channel, beside the macro edge that holds the pin
+  set macro_box [[$iterm getInst] getBBox]
+  set step [ord::microns_to_dbu 1.5]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {max([$core xMin], [$macro_box xMin] - $step - [$macro_buffer getWidth])}]
+  } else {
+    set x [expr {min([$core xMax] - [$macro_buffer getWidth], [$macro_box xMax] + $step)}]
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s on clkbuf_macro_%d, under %s" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $index [$parent getName]]
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the built tree, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+timing_figures unrepaired_
+
+# Hold is repaired with margin, because routed parasitics and the flat
+# timing at the top take a few picoseconds from it. Nearly every scan hop
+# needs a hold buffer within that margin, which is more than the repair
+# allows by default.
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $::env(OUT)
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+timing_figures
+clock_figures
+cell_figures
+path_reports

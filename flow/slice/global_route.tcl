@@ -1,0 +1,78 @@
+# ============================================================================
+# global_route.tcl   Slice global route, repair and antennas
+# ============================================================================
+
+source flow/slice/stage_report.tcl
+read_db $::env(IN)
+source flow/common/libraries.tcl
+set_thread_count $::env(THREADS)
+restrict_cells
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_routing_layers -signal M2-M6 -clock M4-M6
+start_report $::env(REPORT)
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+# Overflow stops the stage, because detailed routing does not converge on it
+proc route_overflow {log} {
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> usage horizontal vertical overflow]} {
+    error "global_route: no congestion total in the log"
+  }
+  return [list $usage $overflow]
+}
+
+set_global_routing_layer_adjustment M2-M6 0.25
+pin_access
+tee -variable route_log {global_route -verbose -congestion_report_file $::env(CONGESTION)}
+lassign [route_overflow $route_log] usage overflow
+figure route_usage_pct     $usage
+figure route_overflow      $overflow
+
+estimate_parasitics -global_routing
+timing_figures unrepaired_
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 15 -setup_margin 0
+detailed_placement
+tee -variable route_log {global_route -end_incremental -verbose -congestion_report_file $::env(CONGESTION)}
+lassign [route_overflow $route_log] usage overflow
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The technology has no antenna rules, so repair runs only if a check finds
+# something, and then needs a diode the platform lacks.
+set antennas [check_antennas]
+figure antenna_violations  $antennas
+if {$antennas > 0} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+}
+
+estimate_parasitics -global_routing
+write_db $::env(OUT)
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+figure route_usage_final_pct $usage
+figure route_overflow_final  $overflow
+timing_figures
+cell_figures
+path_reports
+if {$overflow > 0} {
+  error "global_route: overflow of $overflow after repair"
+}

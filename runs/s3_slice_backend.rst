@@ -1,0 +1,88 @@
+.. ============================================================================
+.. s3_slice_backend.rst   First pass of the slice's back-end stages
+.. ============================================================================
+
+========================================================
+Run S3: scan stitch, clock tree and routing of the slice
+========================================================
+
+1 Purpose
+=========
+
+Run S3 takes the placed slice of run S2 through the new back-end stages:
+scan stitch, clock tree with hold repair, global routing with repair and
+antenna check, and detailed routing. It is the first pass of the flow beyond
+placement. Its figures come from the stage reports under
+``build/dcr_slice/reports``.
+
+2 Scan stitch
+=============
+
+The stitch stage ordered the scan flip-flops by location into the slice's
+eight chains, each ending in a lockup latch at its ``scan_out`` pin. The two
+flip-flops of the reset synchronizer stay out of the chains.
+
+.. code-block:: text
+
+   scan_stitch: 7929 flops in 8 chains of 991 to 992, 497 ties removed,
+   chain wire 11107 um between flops
+
+3 Clock tree
+============
+
+The tree was built on ``clk`` with the macro clock pins disconnected during
+the build and joined to the register tree after it. Timing was then repaired
+for setup and hold with both corners loaded. The figures are listed below.
+
+========================  ===========  ===========
+Figure                    Before       After
+                          repair       repair
+========================  ===========  ===========
+Setup WNS at SS           +24.5 ps     +24.5 ps
+Hold WNS at FF            -21.8 ps     +10.0 ps
+Hold TNS at FF            -5,617 ps    0
+Hold WNS at SS            -20.3 ps     +27.9 ps
+========================  ===========  ===========
+
+The clock latency at SS runs from 241.9 ps (flip-flops) to 310.0 ps (the
+clear-table read clock), a skew of 68.1 ps. At FF it runs from 138.0 to
+181.5 ps. The macros are clocked last, which helps their 50 ps hold
+requirement and costs the paths that they launch.
+
+4 Global route
+==============
+
+The global route used 36.65% of the resources on M2 to M6 with no overflow
+and no antenna violation. The figures before and after the repair on the
+routed parasitics are listed below.
+
+========================  ===========  ===========
+Figure                    Before       After
+                          repair       repair
+========================  ===========  ===========
+Setup WNS at SS           +1.3 ps      +19.5 ps
+Hold WNS at FF            +5.6 ps      +14.5 ps
+Hold WNS at SS            +26.3 ps     +34.3 ps
+========================  ===========  ===========
+
+The slice then holds 34,434 cells at 66.8% utilization, of which 7,645 are
+hold buffers and 1,081 clock buffers. The hold buffers come mostly from the
+macro inputs, which need about 50 ps of hold at every corner, and from the
+shift paths of the scan chains. They take the slice further from its planned
+24,000 cells, and the next pass must find which paths take them before the
+count is accepted.
+
+5 Detailed route
+================
+
+The first iteration of detailed routing left 7,331 violations at 90% of the
+die after 35 minutes on 4 threads. The later iterations, the GDS, the
+abstract and timing views of the routed slice, and the whole sign-off run of
+the slice had not finished when this record was written.
+
+6 Not checked
+=============
+
+No figure here is sign-off timing: the parasitics are estimated from
+placement and the global route. Scan shift has not been simulated through
+the chains. IR drop, DRC and LVS have not been run.
