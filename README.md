@@ -20,9 +20,10 @@ the texture L1.
 ## Status
 
 This is the trial netlist. The full-size RTL, its testbench and protocol
-models, and the flow through placement at both levels exist. The clock trees,
-routing, GDS, hand-off views and the full sign-off run do not exist yet, so
-**the design is not signed off**. The figures below come from commit
+models, and the flow through placement at both levels exist. The slice has a
+first pass of scan stitching, clock tree and global routing (run S3). The
+top's clock tree, the routed databases, GDS, hand-off views and the whole
+sign-off run do not exist yet, so **the design is not signed off**. The figures below come from commit
 `bdf95cd` (RTL, bench and flow) and the runs named in `runs/runs.rst`.
 
 The targets and the figures measured so far are listed below.
