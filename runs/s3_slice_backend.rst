@@ -75,10 +75,27 @@ count is accepted.
 5 Detailed route
 ================
 
-The first iteration of detailed routing left 7,331 violations at 90% of the
-die after 35 minutes on 4 threads. The later iterations, the GDS, the
-abstract and timing views of the routed slice, and the whole sign-off run of
-the slice had not finished when this record was written.
+The first iteration of detailed routing took 47.6 minutes on 4 threads and
+ended with the violations listed below (``logs/5_2_route.log``).
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 11732.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0    207      0    159      0
+   EOL                  0    451      0    157      0    133      0     17
+   Metal Spacing      260    255      0    926      0    238      0    167
+   Recheck              6   1506      0   1042      0    288      0     57
+   Short                0   1193     68    479     14    177     28     98
+   eolKeepOut           0   2640      0    541      0    522      0     66
+
+Most of them are on M2 and M3, where the 7,645 hold buffers and the scan
+chain wires add to the cell rows at 66.8% utilization. The later iterations,
+the GDS, the views of the routed slice and the whole sign-off run of the
+slice had not finished when this record was written, so whether the route
+converges is not known. The next pass should first find which paths take the
+hold buffers, since fewer of them would lower both the cell count and the
+M2 crowding.
 
 6 Not checked
 =============
