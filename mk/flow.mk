@@ -287,10 +287,10 @@ $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb
 	  --output $(SLICE_DIR)/klayout.lyt --lef-files $(SLICE_LEFS) --reference-dir $(SLICE_DIR)
 	$(call run_logged, env GDS_ALLOW_EMPTY="$(GDS_ALLOW)" klayout -zz -rd design_name=dcr_slice \
 	  -rd in_def=$(SLICE_DIR)/6_final.def -rd in_files="$(SLICE_GDS_IN)" -rd seal_file="" \
-	  -rd out_file=$@.tmp -rd tech_file=$(SLICE_DIR)/klayout.lyt -rd layer_map="" \
+	  -rd out_file=$(SLICE_DIR)/6_final.tmp.gds -rd tech_file=$(SLICE_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py, $(SLICE_DIR)/logs/6_gds.log)
-	@! grep -E "^\[ERROR\]|LEF Cell .* has no matching|[Ww]arning.*(via|VIA)" $(SLICE_DIR)/logs/6_gds.log
-	@mv $@.tmp $@
+	@! grep -E "^\[ERROR\]|LEF Cell .* has no matching|[Ww]arning.*(via|VIA|Macro not found)" $(SLICE_DIR)/logs/6_gds.log
+	@mv $(SLICE_DIR)/6_final.tmp.gds $@
 
 slice-stitch: $(SLICE_DIR)/4_1_stitch.odb
 slice-cts: $(SLICE_DIR)/4_cts.odb
