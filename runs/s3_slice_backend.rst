@@ -89,7 +89,8 @@ ended with the violations listed below (``logs/5_2_route.log``).
    Short                0   1193     68    479     14    177     28     98
    eolKeepOut           0   2640      0    541      0    522      0     66
 
-Most of them are on M2 and M3, where the 7,645 hold buffers and the scan
+The second iteration had brought the count down to 3,883 at 90% of the die
+after 42 minutes. Most of them are on M2 and M3, where the 7,645 hold buffers and the scan
 chain wires add to the cell rows at 66.8% utilization. The later iterations,
 the GDS, the views of the routed slice and the whole sign-off run of the
 slice had not finished when this record was written, so whether the route
