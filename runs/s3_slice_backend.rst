@@ -66,11 +66,15 @@ Hold WNS at SS            +26.3 ps     +34.3 ps
 ========================  ===========  ===========
 
 The slice then holds 34,434 cells at 66.8% utilization, of which 7,645 are
-hold buffers and 1,081 clock buffers. The hold buffers come mostly from the
-macro inputs, which need about 50 ps of hold at every corner, and from the
-shift paths of the scan chains. They take the slice further from its planned
-24,000 cells, and the next pass must find which paths take them before the
-count is accepted.
+hold buffers and 1,081 clock buffers. Of the hold buffers, 5,525 drive scan
+inputs directly and only 2 drive macro inputs. The chains hop between the
+gated ROB branches and the ungated register tree, which arrive 68 ps apart
+at SS, and the repair adds a 10 ps margin. Ordering the chains by clock leaf
+after the tree is built, or balancing the gated branches, should remove most
+of them. Thirteen scan-enable pins are at 369 to 377 ps of slew against the
+320 ps limit, because repair skips the constant net. The clock-tree and
+global-route stages now release ``scan_en`` around that repair, as the
+placement stage does, but that change has not been run yet.
 
 5 Detailed route
 ================
@@ -89,14 +93,23 @@ ended with the violations listed below (``logs/5_2_route.log``).
    Short                0   1193     68    479     14    177     28     98
    eolKeepOut           0   2640      0    541      0    522      0     66
 
-The second iteration had brought the count down to 3,883 at 90% of the die
-after 42 minutes. Most of them are on M2 and M3, where the 7,645 hold buffers and the scan
-chain wires add to the cell rows at 66.8% utilization. The later iterations,
-the GDS, the views of the routed slice and the whole sign-off run of the
-slice had not finished when this record was written, so whether the route
-converges is not known. The next pass should first find which paths take the
-hold buffers, since fewer of them would lower both the cell count and the
-M2 crowding.
+The violations fell over the iterations as listed below. The run was in the
+router's last repair passes on a few tiles with 7 violations left when it was
+stopped at the end of the session, so no routed database was written.
+
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          11,732
+1          1,639
+2          1,230
+3          32
+4          7
+5          7
+=========  ==========
+
+The fill, GDS, views and whole sign-off run of the slice were not run on a
+routed database.
 
 6 Not checked
 =============

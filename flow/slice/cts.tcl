@@ -21,7 +21,10 @@ estimate_parasitics -placement
 # Scan nets
 # ----------------------------------------------------------------------------
 
+# The scan enable is freed, as at placement, so that its tree is repaired too
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -39,8 +39,13 @@ timing_figures unrepaired_
 # Repair
 # ----------------------------------------------------------------------------
 
+# The scan enable is constant in functional mode, and repair_design skips a
+# constant net. It is freed for the repair, so that its tree keeps to the slew
+# limit on the routed parasitics too.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 15 -setup_margin 0
 detailed_placement
