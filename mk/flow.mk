@@ -233,7 +233,7 @@ $(SLICE_DIR)/4_1_stitch.odb: $(SLICE_DIR)/4_1_stitch.stamp
 
 # Clock tree and timing repair
 $(SLICE_DIR)/4_cts.stamp: $(SLICE_DIR)/4_1_stitch.odb FORCE
-	@$(STAMP) $@ --files $< flow/slice/cts.tcl $(STAGE_FILES)
+	@$(STAMP) $@ --files $< flow/slice/cts.tcl flow/slice/scan_reorder.tcl $(STAGE_FILES)
 
 $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/4_cts.stamp
 	$(call run_logged, env $(SLICE_ENV) IN=$(SLICE_DIR)/4_1_stitch.odb OUT=$@.tmp SDC=$(SLICE_SDC) \

@@ -4,7 +4,7 @@
 
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= $(THREADS)
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: pictures ci ci-xcheck ci-cases ci-function-top ci-function-slice ci-slice-gpl ci-early-slice ci-early-top \
         signoff signoff-slice signoff-top

@@ -125,6 +125,12 @@ foreach iterm $macro_clock_pins {
 }
 global_connect
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+source flow/slice/scan_reorder.tcl
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
