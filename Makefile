@@ -15,6 +15,7 @@ include mk/sim.mk
 include mk/model.mk
 include mk/flow.mk
 include mk/signoff.mk
+include mk/scripts.mk
 
 clean:
 	rm -rf $(BUILD)/*

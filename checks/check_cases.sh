@@ -74,5 +74,63 @@ expect overlapping_macro "check_macros: .* overlaps" \
 expect floating_supply "check_supplies: .*/VDD is not on VDD" \
   env IN=$stage_in openroad -no_init -exit "$cases/stage/floating_supply.tcl"
 
+# ============================================================================
+# Sign-off scripts: scan flush, clock check and flat timing
+# ============================================================================
+
+# expect_pass NAME PATTERN COMMAND...: the command must pass and print PATTERN
+expect_pass() {
+  local name=$1 pattern=$2
+  shift 2
+  "$@" > "$work/$name.log" 2>&1
+  local status=$?
+  if [[ $status -eq 0 ]] && grep -qE "$pattern" "$work/$name.log"; then
+    echo "passed  $name"
+    passed=$((passed + 1))
+  else
+    echo "MISSED  $name (exit $status, see $work/$name.log)"
+    failed=$((failed + 1))
+  fi
+}
+
+# Scan flush, on the small netlists and damaged copies of the slice
+scan_cases=$cases/scan_flush
+scan_flush() {
+  local name=$1
+  shift
+  python3 checks/scan_flush.py --liberty-dir "$PLATFORM_DIR/lib" --models rtl/macro_models --jobs 3 \
+    --work "$work/$name" "$@"
+}
+scan_damage() {
+  python3 "$scan_cases/damage.py" "$scan_cases/slice.v" "$work/$1.v" "${@:2}" > "$work/$1.damage.log" 2>&1 \
+    || { echo "damage script $1 failed, see $work/$1.damage.log"; exit 1; }
+}
+scan_damage swapped_si --swap-si chain0_flop0 chain0_flop2
+scan_damage cut_chain --cut-si chain3_flop1
+scan_damage enable_low --tie-se chain5_flop0
+expect_pass scan_slice "PASS scan_flush: 8 chains" \
+  scan_flush scan_slice --top dcr_slice --chains 8 --netlist "$scan_cases/slice.v"
+expect_pass scan_top "PASS scan_flush: 9 chains" \
+  scan_flush scan_top --top dcr_top --chains 9 --netlist "$scan_cases/slice.v" --netlist "$scan_cases/top.v"
+expect swapped_si "2 of 17 scan flops are on no traced chain" \
+  scan_flush swapped_si --top dcr_slice --chains 8 --netlist "$work/swapped_si.v"
+expect cut_chain "3 .*FAIL trace: 0 scan loads on net middle\[3\]" \
+  scan_flush cut_chain --top dcr_slice --chains 8 --netlist "$work/cut_chain.v"
+expect enable_low "5 .*FAIL first mismatch" \
+  scan_flush enable_low --top dcr_slice --chains 8 --netlist "$work/enable_low.v"
+
+# Clock check, on the slice before its tree
+expect no_clock_tree "FAIL clock_check: no clock tree on clk" \
+  python3 checks/clock_check.py --level slice --database "$placed" --sdc constraints/dcr_slice_func.sdc \
+  --platform-dir "$PLATFORM_DIR" --work "$work/no_clock_tree" \
+  $(for macro in $MACROS; do echo --macro-liberty "$PLATFORM_DIR/lib/$macro.lib"; done)
+
+# Flat timing without the slice's parasitics
+expect missing_spef "missing slice SPEF $work/no_such.spef" \
+  python3 checks/flat_timing.py --top-netlist "$scan_cases/top.v" --slice-netlist "$scan_cases/slice.v" \
+  --top-spef "$cases/flat_timing/top.spef" --slice-spef "$work/no_such.spef" \
+  --view SS="$cases/flat_timing/dcr_slice_view.lib" --view FF="$cases/flat_timing/dcr_slice_view.lib" \
+  --sdc constraints/dcr_top_func.sdc --platform-dir "$PLATFORM_DIR" --work "$work/missing_spef"
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

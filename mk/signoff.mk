@@ -78,3 +78,23 @@ pictures: $(BUILD)/dcr_slice/3_place.odb $(BUILD)/dcr_top/5_place.odb
 	convert $(PICTURE_DIR)/top.png -resize x546 $(PICTURE_DIR)/top_small.png
 	convert $(PICTURE_DIR)/slice.png $(PICTURE_DIR)/top_small.png -background black -splice 12x0 +append \
 	  -colors 16 PNG8:runs/layout.png
+
+# ----------------------------------------------------------------------------
+# Project sign-off scripts on the final databases
+# ----------------------------------------------------------------------------
+
+SIGNOFF_SCRIPTS := scan-flush-slice scan-flush-top clock-check-slice clock-check-top flat-timing
+
+.PHONY: signoff-scripts
+
+signoff-scripts:
+	@pass=0; fail=0; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  if $(MAKE) --no-print-directory $$script; then \
+	    pass=$$((pass + 1)); echo "signoff-scripts: $$script passed"; \
+	  else \
+	    fail=$$((fail + 1)); echo "signoff-scripts: $$script FAILED"; \
+	  fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0
