@@ -9,7 +9,7 @@ TOP_OPENROAD    := openroad -no_init -exit -threads $(THREADS)
 TOP_OPENROAD_PY := openroad -python -exit -threads $(THREADS)
 
 TOP_NETLIST ?= $(TOP_DIR)/1_synth.v
-SLICE_DB    ?= $(SLICE_DIR)/3_place.odb
+SLICE_DB    ?= $(SLICE_DIR)/6_final.odb
 VIEWS_DIR   := $(BUILD)/slice_views
 
 place: top-place
@@ -18,9 +18,9 @@ place: top-place
 # Slice views
 # ============================================================================
 
-# The views come from the placed slice until it is routed. Its clock stays
-# ideal until the slice has a tree.
-SLICE_CLOCK_PROPAGATED ?= 0
+# The views come from the final slice, with its built clock tree. Earlier
+# databases can stand in through SLICE_DB, with SLICE_CLOCK_PROPAGATED=0 before the tree.
+SLICE_CLOCK_PROPAGATED ?= 1
 
 VIEWS_SDC      := flow/slice_views/dcr_slice_views.sdc
 SLICE_LEF      := $(VIEWS_DIR)/dcr_slice.lef
@@ -179,3 +179,116 @@ channel-check-cases:
 	  tests/cases/channel/column.def
 	! $(TOP_OPENROAD_PY) checks/channel_check.py --lef tests/cases/channel/column.lef \
 	  tests/cases/channel/wide_channel.def
+
+# ============================================================================
+# Top scan chain, clock trees, routing and GDS
+# ============================================================================
+
+.PHONY: top-scan top-cts top-grt top-route top-final top-gds top-stage-cases
+
+TOP_STAGE_SET   := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) MACROS= SDC=$(TOP_SDC) \
+                   SLICE_SLOW=$(VIEWS_DIR)/dcr_slice_SS.lib SLICE_FAST=$(VIEWS_DIR)/dcr_slice_FF.lib
+TOP_STAGE_FILES := flow/common/libraries.tcl flow/common/stage_checks.tcl flow/slice/stage_report.tcl \
+                   $(TOP_SDC) /opt/signoff/sdc.tcl $(SLICE_LIBS) $(PLATFORM_STAMP)
+
+# Chain 8 through the top's own flops, the synchronizers left out
+$(TOP_DIR)/6_1_scan.stamp: $(TOP_DIR)/5_place.odb FORCE
+	@$(STAMP) $@ SCAN_EXCLUDE="$(SCAN_EXCLUDE)" --files $(TOP_DIR)/5_place.odb flow/top/scan_chain.py
+
+$(TOP_DIR)/6_1_scan.odb: $(TOP_DIR)/6_1_scan.stamp
+	$(call run_logged, env SCAN_EXCLUDE="$(SCAN_EXCLUDE)" INPUT=$(TOP_DIR)/5_place.odb OUTPUT=$@.tmp \
+	  $(TOP_OPENROAD_PY) flow/top/scan_chain.py, $(TOP_DIR)/logs/6_1_scan.log)
+	@grep "^scan_chain:" $(TOP_DIR)/logs/6_1_scan.log
+	@mv $@.tmp $@
+
+# Clock trees balanced to the slice registers, and timing repair. The stage
+# fails where an arrival strays more than BALANCE_LIMIT_PS from the slices.
+BALANCE_LIMIT_PS := 20
+
+$(TOP_DIR)/6_2_cts.stamp: $(TOP_DIR)/6_1_scan.odb FORCE
+	@$(STAMP) $@ BALANCE_LIMIT_PS=$(BALANCE_LIMIT_PS) --files $(TOP_DIR)/6_1_scan.odb flow/top/cts.tcl \
+	  flow/top/clock_balance.tcl $(TOP_STAGE_FILES)
+
+$(TOP_DIR)/6_2_cts.odb: $(TOP_DIR)/6_2_cts.stamp
+	@mkdir -p $(TOP_DIR)/reports
+	$(call run_logged, env $(TOP_STAGE_SET) BALANCE_LIMIT_PS=$(BALANCE_LIMIT_PS) \
+	  INPUT=$(TOP_DIR)/6_1_scan.odb OUTPUT=$@.tmp REPORT=$(TOP_DIR)/reports/6_2_cts.rpt \
+	  $(TOP_OPENROAD) flow/top/cts.tcl, $(TOP_DIR)/logs/6_2_cts.log)
+	flow/common/no_unmatched.sh $(TOP_DIR)/logs/6_2_cts.log
+	@grep -E "^(setup|hold|slice_pin_skew|balance)_" $(TOP_DIR)/reports/6_2_cts.rpt
+	@mv $@.tmp $@
+
+top-scan: $(TOP_DIR)/6_1_scan.odb
+top-cts: $(TOP_DIR)/6_2_cts.odb
+
+# Global route, repair and antennas
+$(TOP_DIR)/6_3_grt.stamp: $(TOP_DIR)/6_2_cts.odb FORCE
+	@$(STAMP) $@ --files $(TOP_DIR)/6_2_cts.odb flow/top/global_route.tcl flow/top/clock_balance.tcl \
+	  $(TOP_STAGE_FILES)
+
+$(TOP_DIR)/6_3_grt.odb: $(TOP_DIR)/6_3_grt.stamp
+	@mkdir -p $(TOP_DIR)/reports
+	$(call run_logged, env $(TOP_STAGE_SET) INPUT=$(TOP_DIR)/6_2_cts.odb OUTPUT=$@.tmp \
+	  REPORT=$(TOP_DIR)/reports/6_3_grt.rpt CONGESTION=$(TOP_DIR)/reports/6_3_grt_congestion.rpt \
+	  $(TOP_OPENROAD) flow/top/global_route.tcl, $(TOP_DIR)/logs/6_3_grt.log)
+	flow/common/no_unmatched.sh $(TOP_DIR)/logs/6_3_grt.log
+	@grep -E "^(setup|hold|route|balance)_" $(TOP_DIR)/reports/6_3_grt.rpt
+	@mv $@.tmp $@
+
+# Detailed route
+$(TOP_DIR)/6_4_route.stamp: $(TOP_DIR)/6_3_grt.odb FORCE
+	@$(STAMP) $@ --files $(TOP_DIR)/6_3_grt.odb flow/top/detail_route.tcl
+
+$(TOP_DIR)/6_4_route.odb: $(TOP_DIR)/6_4_route.stamp
+	@mkdir -p $(TOP_DIR)/reports
+	$(call run_logged, env $(TOP_STAGE_SET) INPUT=$(TOP_DIR)/6_3_grt.odb OUTPUT=$@.tmp \
+	  VIOLATIONS=$(TOP_DIR)/reports/6_4_route_drc.rpt $(TOP_OPENROAD) flow/top/detail_route.tcl, \
+	  $(TOP_DIR)/logs/6_4_route.log)
+	@grep "^detail_route:" $(TOP_DIR)/logs/6_4_route.log
+	@mv $@.tmp $@
+
+# Fill, final database, DEF, netlist, extracted timing and picture
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/6_4_route.odb FORCE
+	@$(STAMP) $@ FILL_CELLS="$(FILL_CELLS)" --files $(TOP_DIR)/6_4_route.odb flow/top/final.tcl \
+	  flow/top/clock_balance.tcl $(TOP_STAGE_FILES)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp
+	@mkdir -p $(TOP_DIR)/reports
+	$(call run_logged, env $(TOP_STAGE_SET) FILL_CELLS="$(FILL_CELLS)" INPUT=$(TOP_DIR)/6_4_route.odb \
+	  OUTPUT=$@.tmp DEF=$(TOP_DIR)/6_final.def NETLIST=$(TOP_DIR)/6_final.v \
+	  SPEF=$(TOP_DIR)/6_final.spef REPORT=$(TOP_DIR)/reports/6_final.rpt \
+	  IMAGE=$(TOP_DIR)/6_final.png QT_QPA_PLATFORM=offscreen \
+	  $(TOP_OPENROAD) flow/top/final.tcl, $(TOP_DIR)/logs/6_final.log)
+	flow/common/no_unmatched.sh $(TOP_DIR)/logs/6_final.log
+	@grep -E "^(setup|hold|slice_pin_skew|balance)_" $(TOP_DIR)/reports/6_final.rpt
+	set -o pipefail; env TRACE_ONLY=1 INPUT=$@.tmp $(TOP_OPENROAD_PY) flow/top/scan_chain.py 2>&1 | grep "^scan_chain:"
+	@mv $@.tmp $@
+
+# GDS with the slice's own layout merged in. The slice is streamed by its own
+# flow, so its GDS is only checked for here, and a change to it streams the
+# top again. The LEF paths of the KLayout technology count from the DEF's
+# folder, so it is written beside the DEF.
+TOP_SLICE_GDS := $(SLICE_DIR)/6_final.gds
+TOP_GDS_IN    := $(SLICE_GDS_IN) $(TOP_SLICE_GDS)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(wildcard $(TOP_SLICE_GDS))
+	@test -f $(TOP_SLICE_GDS) || \
+	  { echo "$(TOP_SLICE_GDS) is missing: the top's GDS needs the slice streamed first (make slice-gds)" >&2; exit 1; }
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_DIR)/klayout.lyt --lef-files $(TOP_LEFS) $(SLICE_LEF) --reference-dir $(TOP_DIR)
+	$(call run_logged, env GDS_ALLOW_EMPTY="$(GDS_ALLOW)" klayout -zz -rd design_name=dcr_top \
+	  -rd in_def=$(TOP_DIR)/6_final.def -rd in_files="$(TOP_GDS_IN)" -rd seal_file="" \
+	  -rd out_file=$(TOP_DIR)/6_final.tmp.gds -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py, $(TOP_DIR)/logs/6_gds.log)
+	@! grep -E "^\[ERROR\]|LEF Cell .* has no matching|[Ww]arning.*(via|VIA|Macro not found)" $(TOP_DIR)/logs/6_gds.log
+	@mv $(TOP_DIR)/6_final.tmp.gds $@
+
+top-grt: $(TOP_DIR)/6_3_grt.odb
+top-route: $(TOP_DIR)/6_4_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds
+
+# The chain trace and the clock balance fail on damaged copies of the stages
+top-stage-cases: $(TOP_DIR)/6_1_scan.odb $(TOP_DIR)/6_2_cts.odb
+	env $(TOP_STAGE_SET) BALANCE_LIMIT_PS=$(BALANCE_LIMIT_PS) flow/top/stage_cases.sh $(BUILD)/tests/top \
+	  $(TOP_DIR)/6_1_scan.odb $(TOP_DIR)/6_2_cts.odb
