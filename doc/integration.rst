@@ -132,27 +132,31 @@ block's power nor its IR drop has been analysed yet.
 The block has nine scan chains, shifted with ``scan_en`` high and both clocks
 at 100 MHz. ``scan_en`` must be held low in functional mode. Clock gates take
 ``scan_en`` on their test enable, so every flip-flop shifts. The chains are
-listed below, with lengths estimated from the first synthesis.
+listed below with their lengths in the stitched netlists.
 
 =======  ===================================================  ===============
 Chain    Path                                                 Flip-flops
 =======  ===================================================  ===============
-0 to 7   ``scan_in[k]`` through chain k of ``u_slice0`` to    About 13,150
+0        ``scan_in[0]`` through chain 0 of ``u_slice0`` to    7,936
+         ``u_slice7`` to ``scan_out[0]``
+1 to 7   ``scan_in[k]`` through chain k of ``u_slice0`` to    7,928
          ``u_slice7`` to ``scan_out[k]``
-8        ``scan_in[8]`` through the top's own flip-flops to   About 2,490
+8        ``scan_in[8]`` through the top's own flip-flops to   2,492
          ``scan_out[8]``
 =======  ===================================================  ===============
 
-Each slice chain ends in a lockup latch, and chain 8 has a lockup latch
-between its ``axi_clk`` and ``clk`` parts. The scan outputs are launched on
-the falling edge and carry no functional data. The flip-flops of the reset
-synchronizers and the macros are not on the chains, and the block has no
-memory self-test. A full load of chains 0 to 7 takes about 132 us at
-100 MHz.
+Each slice holds 992 flip-flops of chain 0 and 991 of each other chain, and
+each slice chain ends in a lockup latch that opens on the falling edge.
+Chain 8 has a lockup latch between its ``axi_clk`` and ``clk`` parts and one
+at its end. The flip-flops of the reset synchronizers and the macros are not
+on the chains, and the block has no memory self-test. A full load of chains
+0 to 7 takes about 79 us at 100 MHz.
 
-The chains are stitched after placement, which the flow does not do yet.
-Until then the scan inputs of the flip-flops are tied low and ``scan_out`` is
-tied low.
+Every SDFH scan flip-flop of ASAP7 drives its chain from QN, so a chain
+inverts at each flip-flop. A slice chain of 991 flip-flops inverts the data,
+and one of 992 passes it true. The test pattern generator must count the
+inversions of each chain, which the scan flush simulation of the project
+(``make scan-flush-slice`` and ``make scan-flush-top``) reports per chain.
 
 8 Duties of the neighbouring units
 ==================================

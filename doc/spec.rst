@@ -304,7 +304,9 @@ scan_shift    10 ns      10 ns        8 ps and 30 ps
 
 ``scan_en`` is held at 0 by case analysis in ``func`` and at 1 in
 ``scan_shift``. Each slice has eight scan chains, each ending in a lockup
-latch. The top joins chain k of every slice down the column into block chain
+latch. A chain takes a band of the slice in location order, and once the
+clock tree is built its flip-flops are grouped by clock net, so that only the
+hops between clock nets see the skew between leaves. The top joins chain k of every slice down the column into block chain
 k (k = 0 to 7), from ``scan_in[k]`` to ``scan_out[k]``. The top's own
 flip-flops form chain 8, with a lockup latch between the two clock domains.
 Clock gates take ``scan_en`` on their test enable.

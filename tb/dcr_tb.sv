@@ -457,7 +457,10 @@ module dcr_tb;
         offer_cycle[k] = cycle;
         offer_data[k] = seen;
       end
-      if (!flush && desc_valid[k] && desc_ready[k]) begin
+      // The descriptor consumer is reset with the block, and a flip-flop may
+      // still hold its power-up value for four edges after rst_n falls, so
+      // nothing offered while rst_n is low is checked.
+      if (!flush && rst_n && desc_valid[k] && desc_ready[k]) begin
         descriptors = descriptors + 1;
         if (queue_head[k] == queue_tail[k]) begin
           fail($sformatf("slice %0d descriptor %h with no tap waiting", k, seen));
