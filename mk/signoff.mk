@@ -55,12 +55,14 @@ ci-early-top:
 # Sign-off of each level, slice first
 # ----------------------------------------------------------------------------
 
-signoff: signoff-slice signoff-top
+# Each level is built to its GDS first. A level that ends OPEN lets the next
+# one run, and its open items stand in signoff/pending.
+signoff: signoff-slice signoff-top signoff-scripts
 
-signoff-slice:
+signoff-slice: $(SLICE_DIR)/6_final.gds
 	$(SIGNOFF) run signoff/dcr_slice.toml -j $(SIGNOFF_CORES)
 
-signoff-top: signoff-slice
+signoff-top: signoff-slice $(TOP_DIR)/6_final.gds
 	$(SIGNOFF) run signoff/dcr_top.toml -j $(SIGNOFF_CORES)
 
 # ----------------------------------------------------------------------------
@@ -83,9 +85,15 @@ pictures: $(BUILD)/dcr_slice/3_place.odb $(BUILD)/dcr_top/5_place.odb
 # Project sign-off scripts on the final databases
 # ----------------------------------------------------------------------------
 
-SIGNOFF_SCRIPTS := scan-flush-slice scan-flush-top clock-check-slice clock-check-top flat-timing
+SIGNOFF_SCRIPTS := scan-flush-slice scan-flush-top clock-check-slice clock-check-top flat-timing \
+                   slvt-check-final floorplan-check rebank-check top-floorplan
 
-.PHONY: signoff-scripts
+# SLVT share of both final levels, at most 25% each
+slvt-check-final: $(SLICE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+	$(FLOW_OPENROAD_PY) checks/slvt_check.py $(SLICE_DIR)/6_final.odb
+	$(FLOW_OPENROAD_PY) checks/slvt_check.py $(TOP_DIR)/6_final.odb
+
+.PHONY: signoff-scripts slvt-check-final
 
 signoff-scripts:
 	@pass=0; fail=0; \

@@ -9,9 +9,10 @@ Rancagua-DCR run table
 Each run that decided something is listed below with the stage that it
 reached. Slack is setup at SS and hold at FF, in ps, from the flow's own timing
 with ideal clocks before the clock tree. Overflow is from global routing where
-it was run. No run has finished detailed routing yet, so no DRC count exists.
-Run S3 has a clock tree and repaired hold, and its figures are after the
-global route.
+it was run. Run S3 has a clock tree and repaired hold, and its figures are
+after the global route. Run S4 is routed, and its slack is from the extracted
+layout after fill, as the sign-off run gave it. Its DRC count is that of the
+router.
 
 ===  =========  ===  =========  ======  ===  =====  ========  ===  ======  =========  ===================
 Run  Level      ROB  Stage      WNS     TNS  Hold   Overflow  DRC  Cells   Util. (%)  Record
@@ -21,6 +22,7 @@ S2   dcr_slice  32   placement  +62.3   0    -11.1  0         --   26,083  60.1 
 T1   dcr_top    32   placement  +72.2   0    -39.0  --        --   15,035  --         t1_t2_top_place.rst
 T2   dcr_top    32   placement  +121.0  0    -39.0  --        --   15,009  --         t1_t2_top_place.rst
 S3   dcr_slice  32   global rt  +19.5   0    +14.5  0         --   34,434  66.8       s3_slice_backend.rst
+S4   dcr_slice  32   final      +7.2    0    +1.3   0         3    28,464  63.1       s4_slice_route.rst
 ===  =========  ===  =========  ======  ===  =====  ========  ===  ======  =========  ===================
 
 The hold figures of the top are at FF (SS: -18.0 ps). The top's
@@ -34,3 +36,11 @@ Utilization is that of the placed design (cells, taps and macros over the
 core). The floorplan of both runs is sized at 53% (52.8% in S2). The overflow
 of S1 and S2 comes from a trial global route that was not kept (42.7% and
 34.9% of the routing resources used).
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``f266eb6``, the last commit that changed
+``rtl/``. Runs S4 and T3 were made on it. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and is listed here with it.
+No such change has been made.
