@@ -290,5 +290,5 @@ top-gds: $(TOP_DIR)/6_final.gds
 
 # The chain trace and the clock balance fail on damaged copies of the stages
 top-stage-cases: $(TOP_DIR)/6_1_scan.odb $(TOP_DIR)/6_2_cts.odb
-	env $(TOP_STAGE_SET) BALANCE_LIMIT_PS=$(BALANCE_LIMIT_PS) flow/top/stage_cases.sh $(BUILD)/tests/top \
+	env $(TOP_STAGE_SET) BALANCE_LIMIT_PS=$(BALANCE_LIMIT_PS) flow/top/stage_cases.sh $(TOP_DIR)/stage_cases \
 	  $(TOP_DIR)/6_1_scan.odb $(TOP_DIR)/6_2_cts.odb

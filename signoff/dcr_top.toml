@@ -11,7 +11,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/dcr_top/1_synth.v"
-odb   = "build/dcr_top/5_place.odb"
+odb   = "build/dcr_top/6_final.odb"
+gds   = "build/dcr_top/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -55,8 +56,19 @@ name  = "fakeregfile_64x64"
 model = ["rtl/macro_models/fakeregfile_64x64.sv"]
 
 # ----------------------------------------------------------------------------
-# Resets
+# Scan and resets
 # ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's flops become scan flops after placement, where chain 8, its lockup latches and port buffers are added and scan_out[8] loses its tie"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "chain 8 passes a lockup latch where it leaves axi_clk for clk and ends in one, each open while its clock is low"
 
 [[crossing]]
 scheme = "reset"

@@ -13,6 +13,7 @@ import openroad
 platform = os.environ["PLATFORM_DIR"]
 channel_target = float(os.environ.get("CHANNEL_UM", "10.0"))
 strip_utilization = float(os.environ.get("STRIP_UTILIZATION", "0.5"))
+track_share = float(os.environ.get("EDGE_TRACK_SHARE", "0.5"))
 
 # ----------------------------------------------------------------------------
 # Design
@@ -71,15 +72,40 @@ slice_height = slice_master.getHeight()
 # Outline
 # ----------------------------------------------------------------------------
 
-# The side margin keeps the block's east and west pins clear of the slice
-# edge. Channel and strip heights are whole rows so that every slice sits on
-# the row grid. The south strip holds the scan output buffers.
-side = 20 * site_width
-slice_pitch = ceil_to(slice_height + dbu(channel_target), row_height)
+# The slice pins lie on the slice's own M5 tracks across and M4 tracks
+# upward, and the router finds no access to some off-track macro pins. Each
+# slice therefore stands on the common grid of sites and M5 tracks across,
+# and of rows and M4 tracks upward. The south strip holds the scan output
+# buffers.
+tech_db = block.getDataBase().getTech()
+grid_x = math.lcm(site_width, tech_db.findLayer("M5").getPitchX())
+grid_y = math.lcm(row_height, tech_db.findLayer("M4").getPitchY())
+slice_pitch = ceil_to(slice_height + dbu(channel_target), grid_y)
 channel = slice_pitch - slice_height
-south_strip = 13 * row_height
+south_strip = ceil_to(13 * row_height, grid_y)
 
-width = ceil_to(slice_width + 2 * side, site_width)
+# Every net to a pin on a slice's west or east edge climbs to the channel in
+# the gap beside the slice, on the vertical layers up to M7, because M1 to
+# M6 are blocked over the slice. Each gap is as wide as its slice's edge pins
+# take at the given share of those tracks, and never under 20 sites.
+edge_pins = {"west": 0, "east": 0}
+for mterm in slice_master.getMTerms():
+    if mterm.getSigType() != "SIGNAL":
+        continue
+    for mpin in mterm.getMPins():
+        boxes = list(mpin.getGeometry())
+        if any(box.xMin() <= 0 for box in boxes):
+            edge_pins["west"] += 1
+        elif any(box.xMax() >= slice_width for box in boxes):
+            edge_pins["east"] += 1
+tracks_per_um = sum(1.0 / um(layer.getPitchX()) for layer in tech_db.getLayers()
+                    if layer.getType() == "ROUTING" and layer.getDirection() == "VERTICAL"
+                    and 2 <= layer.getRoutingLevel() <= 7)
+sides = {edge: max(ceil_to(20 * site_width, grid_x),
+                   ceil_to(dbu(count / (tracks_per_um * track_share)), grid_x))
+         for edge, count in edge_pins.items()}
+
+width = ceil_to(slice_width + sides["west"] + sides["east"], site_width)
 
 top_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                for inst in block.getInsts()
@@ -101,7 +127,7 @@ design.evalTclString(f"source {platform}/openRoad/make_tracks.tcl")
 # Slice column, u_slice0 north to u_slice7 south
 # ----------------------------------------------------------------------------
 
-x = side
+x = sides["west"]
 for index, inst in sorted(slices.items()):
     y = south_strip + (7 - index) * slice_pitch
     inst.setOrient("R0")
@@ -115,7 +141,7 @@ for index, inst in sorted(slices.items()):
 # Rows stay only in the channels, the north strip and the south strip. The
 # halo keeps two rows free above and below each slice and removes the short
 # rows beside it.
-halo_x = um(side)
+halo_x = um(max(sides.values()))
 halo_y = um(2 * row_height)
 design.evalTclString(
     f"cut_rows -halo_width_x {halo_x} -halo_width_y {halo_y}"
@@ -129,7 +155,7 @@ design.evalTclString(
 # The placement halo is one row short of the row cut, so that the power grid
 # can still drop vias onto the outer rails of each channel.
 for inst in slices.values():
-    odb.dbBox_create(inst, side, row_height, side, row_height)
+    odb.dbBox_create(inst, sides["west"], row_height, sides["east"], row_height)
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -145,5 +171,7 @@ print(f"floorplan: top cell area {um2(top_area):.1f} um2,"
       f" strip {um(strip):.3f} um at {strip_utilization:.0%},"
       f" south strip {um(south_strip):.3f} um")
 print(f"floorplan: {len(rows)} rows, {um2(row_area):.1f} um2 of row area")
+print(f"floorplan: gaps beside the slices {um(sides['west']):.3f} um west for"
+      f" {edge_pins['west']} pins, {um(sides['east']):.3f} um east for {edge_pins['east']} pins")
 
 design.writeDb(os.environ["OUTPUT"])

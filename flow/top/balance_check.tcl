@@ -1,0 +1,23 @@
+# ============================================================================
+# balance_check.tcl   Clock balance of a placed top database
+# ============================================================================
+
+source flow/slice/stage_report.tcl
+source flow/top/clock_balance.tcl
+
+read_db $::env(INPUT)
+source flow/common/libraries.tcl
+read_liberty -corner ss $::env(SLICE_SLOW)
+read_liberty -corner ff $::env(SLICE_FAST)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_wire_rc -clock -layer M7
+estimate_parasitics -placement
+start_report $::env(REPORT)
+
+set insertion {}
+foreach corner {ss ff} liberty [list $::env(SLICE_SLOW) $::env(SLICE_FAST)] {
+  dict set insertion $corner [lindex [clock_balance::slice_insertion $liberty] 2]
+}
+clock_balance::figures $insertion
+puts "balance_check: every arrival within $clock_balance::limit_ps ps of the slice registers"
