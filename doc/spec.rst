@@ -383,12 +383,16 @@ are snapped to the site and the M4 track.
 -------
 
 The eight slices stand in one column in R0, ``u_slice0`` under the top's
-logic strip on the north edge and ``u_slice7`` at the south edge, each 1.08 um
-(20 sites) in from the west and east die edges. The slice pitch is the slice
-height plus 10 um, rounded up to whole rows, which makes every channel
-between neighbours 10.26 um high. The channels hold rows and tap cells for
-the top's port buffers and clock buffers. A strip of 13 rows (3.51 um) along
-the south edge holds the scan output buffers. The logic strip is sized for
+logic strip on the north edge and ``u_slice7`` at the south edge. Each slice
+stands on the common grid of sites and M5 tracks across, and of rows and M4
+tracks upward, because the router finds no access to slice pins that lie
+off the top's tracks. Every net to a pin on a slice's west or east edge climbs
+to the channel in the gap beside the slice, on the vertical layers up to M7,
+so each gap is as wide as its slice's edge pins take at half of those
+tracks, and never under 20 sites. The slice pitch is the slice height plus
+10 um, rounded up to the common grid. The channels hold rows and tap cells
+for the top's port buffers and clock buffers. A strip of at least 13 rows
+along the south edge holds the scan output buffers. The logic strip is sized for
 the top's cells at 40% and is never lower than a channel. Rows remain only
 in the strips and channels, because the row cut keeps two rows clear above
 and below each slice and removes the short rows beside it. The placement
@@ -564,32 +568,36 @@ of the ROB's 9,596 placed cells east of x = 67.0 um, just east of the macros.
 ------------------
 
 The top floorplan script derives the outline from the slice abstract and the
-top's cell area, as listed below for run T2.
+top's cell area, as listed below for run T3.
 
 ====================  =============================================  ===========
-Quantity              Rule and values                                T2 (um)
+Quantity              Rule and values                                T3 (um)
 ====================  =============================================  ===========
-Width                 Slice width + 2 x 1.08                         127.872
-Slice pitch           Slice height + 10, up to whole rows            106.380
-Channel               Slice pitch - slice height                     10.260
-Logic strip           1,623.0 um2 of top cells / 0.40 / width,       31.860
-                      118 rows
-South strip           13 rows                                        3.510
-Height                South strip + 8 slices + 7 channels            876.150
+West gap              66 pins at half the vertical tracks, at least  2.160
+                      20 sites, on the grid
+East gap              220 pins at half the vertical tracks, on the   6.912
+                      grid
+Width                 Slice width + west gap + east gap              134.784
+Slice pitch           Slice height + 10, up to the grid              108.000
+Channel               Slice pitch - slice height                     11.880
+Logic strip           1,623.0 um2 of top cells / 0.40 / width,       30.240
+                      on the grid
+South strip           13 rows, up to the grid                        4.320
+Height                South strip + 8 slices + 7 channels            886.680
                       + logic strip
-Aspect                Height / width                                 1 : 6.85
+Aspect                Height / width                                 1 : 6.58
 ====================  =============================================  ===========
 
 The plan puts the outline at about 1:6. The block is taller than that for its
 width, because the 32-entry slice keeps its 53% utilization by growing
 narrower, not lower. Its height is set by the macro rows, so the slice is
 125.712 x 96.120 um (1.31 : 1), and eight of them with their channels and
-strips stand 6.85 times as high as they are wide. Run T1, on the 64-entry
+strips stand 6.58 times as high as they are wide. Run T1, on the 64-entry
 slice of 156.816 x 102.060 um, gave a die of 158.976 x 917.460 um (1 : 5.77).
 
-The channel check of run T2 found seven channels of 10.260 um against the
-limit of 12 um. The 363 rows of run T2 cover 12,532.7 um2 in the strips and
-channels.
+The channel check of run T3 found seven channels of 11.880 um against the
+limit of 12 um. Run T2, before the slices were put on the track grid, had
+channels of 10.260 um in a die of 127.872 x 876.150 um.
 
 10.4 Pins
 ---------
@@ -628,9 +636,9 @@ East   1,760  M4, M6  220 a slice, on about 60% of the tracks of the band
 South  9      M5      Below the scan outputs of ``u_slice7``
 =====  =====  ======  ===================================================
 
-The east band of a slice is one channel high (10.26 um) and has about 360
-tracks on M4 and M6, so its 220 pins leave little room. If the top cannot
-route them, the channels can grow to their limit of 12 um.
+The east band of a slice is one channel high (11.88 um in run T3) and has
+about 420 tracks on M4 and M6, so its 220 pins leave little room. The channels
+are 0.12 um under their limit of 12 um.
 
 10.5 Fixed tag cycle
 --------------------
