@@ -292,3 +292,39 @@ top-gds: $(TOP_DIR)/6_final.gds
 top-stage-cases: $(TOP_DIR)/6_1_scan.odb $(TOP_DIR)/6_2_cts.odb
 	env $(TOP_STAGE_SET) BALANCE_LIMIT_PS=$(BALANCE_LIMIT_PS) flow/top/stage_cases.sh $(TOP_DIR)/stage_cases \
 	  $(TOP_DIR)/6_1_scan.odb $(TOP_DIR)/6_2_cts.odb
+
+# ============================================================================
+# Block hand-off views
+# ============================================================================
+
+.PHONY: top-views
+
+TOP_VIEWS_DIR := $(BUILD)/dcr_top_views
+TOP_VIEWS_SDC := flow/top/dcr_top_views.sdc
+TOP_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS_DIR)/dcr_top_$(corner).lib)
+
+top-views: $(TOP_VIEWS_DIR)/dcr_top.lef $(TOP_VIEW_LIBS)
+
+$(TOP_VIEWS_DIR)/abstract.stamp: $(TOP_DIR)/6_final.odb FORCE
+	@$(STAMP) $@ --files $(TOP_DIR)/6_final.odb flow/slice_views/abstract.tcl
+
+$(TOP_VIEWS_DIR)/dcr_top.lef: $(TOP_VIEWS_DIR)/abstract.stamp
+	$(call run_logged, env SLICE_DB=$(TOP_DIR)/6_final.odb OUTPUT=$@.tmp \
+	  $(TOP_OPENROAD) flow/slice_views/abstract.tcl, $(TOP_VIEWS_DIR)/logs/abstract.log)
+	@mv $@.tmp $@
+
+# One session a corner, as for the slice's views
+define top_view_rules
+$(TOP_VIEWS_DIR)/dcr_top_$(1).stamp: $(TOP_DIR)/6_final.odb $(VIEWS_DIR)/dcr_slice_$(1).lib FORCE
+	@$$(STAMP) $$@ --files $(TOP_DIR)/6_final.odb $(VIEWS_DIR)/dcr_slice_$(1).lib $$(TOP_VIEWS_SDC) \
+	  flow/top/views.tcl $$(PLATFORM_STAMP)
+
+$(TOP_VIEWS_DIR)/dcr_top_$(1).lib: $(TOP_VIEWS_DIR)/dcr_top_$(1).stamp
+	$$(call run_logged, env PLATFORM_DIR=$$(PLATFORM_DIR) TOP_DB=$(TOP_DIR)/6_final.odb \
+	  VIEWS_SDC=$$(TOP_VIEWS_SDC) CORNER=$(1) \
+	  LIBERTY="$$(call corner_libs,$(1)) $(VIEWS_DIR)/dcr_slice_$(1).lib" \
+	  OUTPUT=$$@.tmp $$(TOP_OPENROAD) flow/top/views.tcl, $(TOP_VIEWS_DIR)/logs/views_$(1).log)
+	@mv $$@.tmp $$@
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view_rules,$(corner))))

@@ -66,16 +66,18 @@ signoff-top: signoff-slice $(TOP_DIR)/6_final.gds
 	$(SIGNOFF) run signoff/dcr_top.toml -j $(SIGNOFF_CORES)
 
 # ----------------------------------------------------------------------------
-# Layout picture of the README, from the placed slice and top
+# Layout picture of the README, from the final slice and top
 # ----------------------------------------------------------------------------
 
-PICTURE_DIR := $(BUILD)/pictures
+PICTURE_DIR      := $(BUILD)/pictures
+PICTURE_SLICE_DB ?= $(BUILD)/dcr_slice/6_final.odb
+PICTURE_TOP_DB   ?= $(BUILD)/dcr_top/6_final.odb
 
-pictures: $(BUILD)/dcr_slice/3_place.odb $(BUILD)/dcr_top/5_place.odb
+pictures: $(PICTURE_SLICE_DB) $(PICTURE_TOP_DB)
 	mkdir -p $(PICTURE_DIR)
-	DB=$(BUILD)/dcr_slice/3_place.odb WIDTH=700 IMAGE=$(PICTURE_DIR)/slice.png QT_QPA_PLATFORM=offscreen \
+	DB=$(PICTURE_SLICE_DB) WIDTH=700 IMAGE=$(PICTURE_DIR)/slice.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -threads 2 flow/common/picture.tcl > $(PICTURE_DIR)/slice.log 2>&1
-	DB=$(BUILD)/dcr_top/5_place.odb WIDTH=300 IMAGE=$(PICTURE_DIR)/top.png QT_QPA_PLATFORM=offscreen \
+	DB=$(PICTURE_TOP_DB) WIDTH=300 IMAGE=$(PICTURE_DIR)/top.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -threads 2 flow/common/picture.tcl > $(PICTURE_DIR)/top.log 2>&1
 	convert $(PICTURE_DIR)/top.png -resize x546 $(PICTURE_DIR)/top_small.png
 	convert $(PICTURE_DIR)/slice.png $(PICTURE_DIR)/top_small.png -background black -splice 12x0 +append \

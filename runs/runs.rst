@@ -23,6 +23,7 @@ T1   dcr_top    32   placement  +72.2   0    -39.0  --        --   15,035  --   
 T2   dcr_top    32   placement  +121.0  0    -39.0  --        --   15,009  --         t1_t2_top_place.rst
 S3   dcr_slice  32   global rt  +19.5   0    +14.5  0         --   34,434  66.8       s3_slice_backend.rst
 S4   dcr_slice  32   final      +7.2    0    +1.3   0         3    28,464  63.1       s4_slice_route.rst
+T3   dcr_top    32   global rt  +18.4   0    +9.0   0         --   17,578  --         t3_top_backend.rst
 ===  =========  ===  =========  ======  ===  =====  ========  ===  ======  =========  ===================
 
 The hold figures of the top are at FF (SS: -18.0 ps). The top's

@@ -15,47 +15,76 @@ a 4-way metadata cache, and returns one descriptor per tap in tap order,
 answering cleared blocks from its clear table and fetching all others through
 the texture L1.
 
-![Placed slice (left) and the placed block (right)](runs/layout.png)
+![Routed slice of run S4 (left) and the block after the global route of run T3 (right)](runs/layout.png)
 
 ## Status
 
-This is the trial netlist. The full-size RTL, its testbench and protocol
-models, and the flow through placement at both levels exist. The slice has a
-first pass of scan stitching, clock tree and global routing (run S3). The
-top's clock tree, the routed databases, GDS, hand-off views and the whole
-sign-off run do not exist yet, so **the design is not signed off**. The figures below come from commit
-`bdf95cd` (RTL, bench and flow) and the runs named in `runs/runs.rst`.
+The full-size RTL, its testbench and protocol models, and the flow to GDS at
+the slice level exist. The slice has been routed, filled and streamed (run
+S4), and its whole sign-off run ends in **SIGNOFF OPEN**: 23 checks pass and
+four stay open, each listed in `signoff/pending` with its figure. The top
+level has its scan chain 8, clock trees balanced to the slices' registers
+(19.6 ps at SS and 16.8 ps at FF against 20 ps) and a global route with no
+overflow (run T3). Its detailed route was still running at the time of this
+commit, so the top has no GDS and no sign-off run yet. Nothing is signed off.
+The slice figures below come from commit `ea62407` and run S4, the top's
+from commit `02904a7` and run T3.
+
+RTL freeze is declared at commit `f266eb6`, the last commit that changed
+`rtl/`. Later RTL changes need a reason from a report, a review or a failing
+test, and are listed in `runs/runs.rst`.
 
 The targets and the figures measured so far are listed below.
 
 | Target | Value | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack at placement +62.3 ps slice, +121.0 ps top (ideal clocks, no hold repair yet) | runs S2, T2 |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | slice setup +7.2 ps at SS, hold +1.3 ps at FF, extracted (sign-off slack passes); top +18.4 ps and +9.0 ps at global route | runs S4, T3 |
 | Throughput, all hits | 8 taps per clock | 8.000 | bench `tap_rate` |
 | Throughput, fetched, R = 23 | 8 taps per clock | 8.000 (7.760 at R = 24) | bench `tap_rate_fetch` |
 | Hit latency, cleared or constant | 12 cycles at most | 9 | bench `hit_latency` |
-| Rebank | no file names the withdrawn shape; bench latency equals the model's | none found; equal on 56 taps | `make rebank-check`, bench |
-| Cells | about 24,000 a slice, 205,000 placed in all | 23,874 synthesized and 26,083 placed a slice; top 12,240 synthesized and 15,009 placed; 223,673 placed in all | runs S2, T2 |
-| SLVT | 25% of cells at most | 0.03% slice (9 of 28,385 cells, taps included), 0.0% top | `make slvt-check` on run S2, run T2 |
-| Utilization | 53% at the partition floorplan | 52.8% | run S2 |
-| Channels | 12 um at most | 10.26 um | channel check, run T2 |
-| Outline | about 1:6 | 127.872 x 876.15 um, 1:6.85 | run T2 |
-| IR drop | 0.5% slice, 2.5% top | not run | |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | set in the flow and its checks, not routed yet | |
+| Rebank | no file names the withdrawn shape; bench latency equals the model's | none found; equal on 40 taps | `make rebank-check`, bench |
+| Cells | about 24,000 a slice, 205,000 placed in all | 23,865 synthesized and 28,464 routed a slice; 17,578 at the top after global route; 245,290 in all | runs S4, T3 |
+| SLVT | 25% of cells at most | 0.01% slice | `make slvt-check-final`, run S4 |
+| Utilization | 53% at the partition floorplan | 52.8% at the floorplan, 63.1% routed | runs S2, S4 |
+| Channels | 12 um at most | 11.88 um | channel check, run T3 |
+| Outline | about 1:6 | 134.784 x 886.68 um, 1:6.58 | run T3 |
+| IR drop | 0.5% slice, 2.5% top | slice 1.46% (open) | run S4, `signoff` |
+| Power | | 59.5 mW a slice on the workload | run S4, `signoff` |
+| Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | top 19.6 ps at SS, 16.8 ps at FF after global route; slice port registers 17.4 ps and 19.5 ps | run T3, `make clock-check-slice` |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, top global route on M2-M7 | runs S4, T3 |
 
 The block misses its planned cell count at the smallest accepted ROB depth
-(32 entries): a slice places at 26,083 cells against about 24,000, and the
-block at 223,673 against 205,000. With 32 entries the rate of eight taps per
-clock holds while the L1 round trip is at most 23 cycles. See
-`runs/s1_s2_rob_depth.rst`.
+(32 entries): a slice routes at 28,464 cells against about 24,000, and the
+block holds 245,290 against 205,000. With 32
+entries the rate of eight taps per clock holds while the L1 round trip is at
+most 23 cycles. See `runs/s1_s2_rob_depth.rst`.
+
+The open items of the slice are listed below. The fixes of the first three
+are planned for the next pass, which starts again at the floorplan.
+
+| Check | Figure | Cause |
+|---|---|---|
+| routing | 3 M4 spacings of 48 nm against 72 nm | tag macros abutted in their stack (the floorplan now leaves 96 nm, not run yet) |
+| ir | 1.46% against 0.5% | sparse M5 straps over the tag macros |
+| electrical | 8 scan-enable pins at 328 ps against 320 ps | repair on estimated parasitics with a 10% margin |
+| rtl | 429 of 7,837 next states not proved | the ROB's state registers find no partner between RTL and netlist |
 
 ## Sign-off
 
 The project's sign-off is the installed command `signoff` (version 1.6d),
 configured in `signoff/` for `dcr_slice` and `dcr_top`. Only a run that ends
-in SIGNOFF PASS at every level is signed off. No whole run has been made yet.
-CI runs its function checks (lock, design, bench) and its early check of the
-constraints and taps on each level.
+in SIGNOFF PASS at every level is signed off. The last run of each level is
+kept under `runs/` (`signoff_dcr_slice.txt`, `signoff_dcr_top.txt`) and its
+figures in `runs/signoff.csv`. CI runs the function checks (lock, design,
+bench, coverage, mutants) and the early check of the constraints and taps on
+each level.
+
+`make signoff` builds both levels to GDS, runs `signoff` on the slice and then
+on the top, and then the project's own scripts for what the command does not
+measure: the scan flush of every chain, clock skew and insertion at both
+levels, flat timing across the hierarchy, the SLVT share, the floorplan's
+utilization and channels, and the rebank check. Each script fails on a bad
+input in `make check-tests`.
 
 ## Building
 
@@ -67,10 +96,13 @@ image.
 | `signoff` 1.6d | sign-off |
 | OpenROAD with `openroad -python` | floorplan, placement and the rest of the flow |
 | Yosys with `read_slang` | synthesis |
-| Verilator 5 | testbench |
+| Verilator 5 | testbench, scan flush of the gate netlists |
 | Icarus Verilog | four-state check after reset (`make sim-ivl`) |
 | rumur | protocol models (`make model`, outside CI) |
 | Python 3 | reference model, vectors and checks |
+| KLayout | GDS streaming |
+| OpenSTA (`sta`) | flat timing across the hierarchy |
+| ImageMagick (`convert`) | layout picture |
 
 The main targets are listed below.
 
@@ -81,8 +113,11 @@ The main targets are listed below.
 | `make vectors` | the expected vectors in `tests/cases` from the reference model |
 | `make model` | the Murphi protocol models |
 | `make slice-place`, `make top-place` | each level through placement under `build/` |
+| `make slice-gds`, `make top-gds` | each level through routing, fill and GDS |
+| `make slice-views` | the slice's abstract and timing views for the top, one session a corner |
+| `make signoff-scripts` | the project's own sign-off scripts on the final databases |
 | `make pictures` | the layout picture `runs/layout.png` |
-| `make signoff` | the sign-off of the slice, then the top |
+| `make signoff` | both levels to GDS, `signoff` on the slice and then the top, and the project's scripts |
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the
 content of its inputs changes.
