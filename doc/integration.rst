@@ -25,17 +25,21 @@ which views the flow builds today.
 =======================  =================================  ====================================
 View                     Form                               Status
 =======================  =================================  ====================================
-Layout                   GDS of ``dcr_slice`` and of        Not built. The flow ends at
-                         ``dcr_top`` with the slices        placement.
-Abstracts                LEF of ``dcr_slice`` and of        Slice LEF built from the placed
-                         ``dcr_top``                        slice. Block LEF not built.
-Timing views             Liberty at SS, TT and FF of        Slice views built with an ideal
-                         ``dcr_slice`` and ``dcr_top``      clock. Block views not built.
-Netlists                 Verilog of both levels             Synthesized netlists built. Final
-                                                            netlists with scan chains and
-                                                            clock trees not built.
-Parasitics               SPEF of both levels at each        Not built. Extraction follows
-                         corner                             routing.
+Layout                   GDS of ``dcr_slice`` and of        Both built (runs S4 and T3), the
+                         ``dcr_top`` with the slices        top's with the slice's merged in.
+                         merged in                          Neither is signed off.
+Abstracts                LEF of ``dcr_slice`` and of        Slice LEF built from the routed
+                         ``dcr_top``                        slice. Block LEF written by
+                                                            ``make top-views``, not yet run.
+Timing views             Liberty at SS, TT and FF of        Slice views built from the routed
+                         ``dcr_slice`` and ``dcr_top``      slice, one session a corner. Block
+                                                            views written by ``make
+                                                            top-views``, not yet run.
+Netlists                 Verilog of both levels             Final netlists with scan chains
+                                                            and clock trees built.
+Parasitics               SPEF of both levels                One SPEF a level from the
+                                                            platform's extraction rules,
+                                                            which serve every corner.
 Constraints              SDC of both levels for ``func``    Written
                          and ``scan_shift``
 Memory map               Section 9 below                    Written
@@ -88,8 +92,11 @@ with the same relation.
 
 The top's clock tree is balanced to the arrival at the slices' registers, and
 not to the slices' clock pins, so the block's insertion delay includes the
-slices' own trees. The insertion delay of each clock at each corner will be
-stated in the block's timing views. The clock trees are not built yet.
+slices' own trees. In run T3 the slice clock pins arrive at 480 to 496 ps at
+SS and the block's registers at about 600 to 720 ps. The balance met 20 ps on
+the estimated parasitics but not on the extracted layout, where ``axi_clk``
+arrives 87 ps before ``clk`` at FF, so the trees are to be trimmed again.
+The block's timing views will state the insertion delay of each clock.
 
 5 Resets
 ========
@@ -123,8 +130,11 @@ given as feed points across its pad. The bump pitch is not fixed yet.
 The static drop is at most 3% per rail from the feed points to every cell
 inside the block, shared between the top and the slices as section 9.3 of
 the design specification states, together with the macro powers used for IR
-analysis. The chip's own drop to the bumps is outside this limit. Neither the
-block's power nor its IR drop has been analysed yet.
+analysis. The chip's own drop to the bumps is outside this limit. The
+sign-off run of each level analyses the static drop on the workload's power.
+A slice takes 59.5 mW and drops 1.46% against its share of 0.5% (run S4,
+open). The top's own cells take 6.1 mW and drop 0.52% at most, within the
+top's share (run T3).
 
 7 Scan
 ======

@@ -108,8 +108,37 @@ Iteration  Violations
 2          1,784
 3          220
 4          93
-5 to 7     43
+5 to 21    43 to 9
+22         0
 =========  ==========
 
-The route had not ended when this record was written, so the fill, GDS,
-extracted timing and sign-off run of the top are not in it yet.
+The route took 1 h 34 min (12.6 h of processor time, 20.8 GB at its peak) and
+ended with no violation and no antenna violation.
+
+7 Final
+=======
+
+Fill, extraction with the platform's rules and timing on the extracted
+parasitics broke the balance that the estimates had given. The figures are
+listed below with those of the global route (``reports/6_final.rpt``).
+
+==============================  ==========  ==========  ==========  ==========
+Figure                          SS, grt     SS, final   FF, grt     FF, final
+==============================  ==========  ==========  ==========  ==========
+Slice clock pins, latest        527.0 ps    496.3 ps    346.8 ps    329.7 ps
+Slice registers                 692.2 ps    661.0 ps    439.6 ps    422.4 ps
+``clk`` registers, mean         705.3 ps    711.5 ps    449.4 ps    461.8 ps
+``axi_clk`` registers, mean     675.4 ps    603.4 ps    424.6 ps    374.4 ps
+Worst offset from the slices    19.6 ps     60.4 ps     16.8 ps     49.8 ps
+Setup WNS                       +18.4 ps    +10.3 ps    --          --
+Hold WNS                        --          +8.8 ps     +9.0 ps     -55.4 ps
+==============================  ==========  ==========  ==========  ==========
+
+The extracted column feed is faster than its estimate, so the slice pins
+move earlier, and the ``axi_clk`` trees lose 72 ps at SS against 6 ps more on
+``clk``. The paths from the register port's ``axi_clk`` registers to the
+register file's ``clk`` registers then miss hold by up to 55.4 ps at FF
+(6,920 ps in all), through the hold buffers that the global-route repair had
+sized. The delay chains must be trimmed again on the extracted parasitics,
+followed by a hold repair, as an ECO stage on the routed database. That stage
+has not been written.

@@ -70,6 +70,14 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "chain 8 passes a lockup latch where it leaves axi_clk for clk and ends in one, each open while its clock is low"
 
+# Each slice synchronizes rst_n inside its own layout, whose reset scheme the
+# slice's own run checks.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_slice*.rst_n"]
+reason = "each slice takes the raw rst_n into its own reset synchronizer, which the slice's own sign-off run checks as a reset crossing"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "axi_rst_n"]

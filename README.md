@@ -15,20 +15,19 @@ a 4-way metadata cache, and returns one descriptor per tap in tap order,
 answering cleared blocks from its clear table and fetching all others through
 the texture L1.
 
-![Routed slice of run S4 (left) and the block after the global route of run T3 (right)](runs/layout.png)
+![Routed slice of run S4 (left) and the routed block of run T3 (right)](runs/layout.png)
 
 ## Status
 
 The full-size RTL, its testbench and protocol models, and the flow to GDS at
-the slice level exist. The slice has been routed, filled and streamed (run
-S4), and its whole sign-off run ends in **SIGNOFF OPEN**: 23 checks pass and
-four stay open, each listed in `signoff/pending` with its figure. The top
-level has its scan chain 8, clock trees balanced to the slices' registers
-(19.6 ps at SS and 16.8 ps at FF against 20 ps) and a global route with no
-overflow (run T3). Its detailed route was still running at the time of this
-commit, so the top has no GDS and no sign-off run yet. Nothing is signed off.
-The slice figures below come from commit `ea62407` and run S4, the top's
-from commit `02904a7` and run T3.
+both levels exist. The slice has been routed, filled and streamed (run S4),
+and its whole sign-off run ends in **SIGNOFF OPEN**: 23 checks pass and four
+stay open. The top level has been routed with no violation, filled and
+streamed with the slices merged in (run T3), and its whole sign-off run fails
+on hold at FF and TT, on n-well taps and on the slice's open run; every miss
+of both levels is listed in `signoff/pending` with its figure. Nothing is
+signed off. The slice figures below come from commit `ea62407` and run S4,
+the top's from commit `02904a7` and run T3.
 
 RTL freeze is declared at commit `f266eb6`, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a failing
@@ -38,20 +37,21 @@ The targets and the figures measured so far are listed below.
 
 | Target | Value | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | slice setup +7.2 ps at SS, hold +1.3 ps at FF, extracted (sign-off slack passes); top +18.4 ps and +9.0 ps at global route | runs S4, T3 |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | slice setup +7.2 ps at SS, hold +1.3 ps at FF (sign-off slack passes); top on the slice views setup +10.3 ps at SS, hold -55.4 ps at FF (open); flat setup -84.3 ps at SS, hold -55.4 ps at FF | runs S4, T3, `signoff`, `make flat-timing` |
 | Throughput, all hits | 8 taps per clock | 8.000 | bench `tap_rate` |
 | Throughput, fetched, R = 23 | 8 taps per clock | 8.000 (7.760 at R = 24) | bench `tap_rate_fetch` |
 | Hit latency, cleared or constant | 12 cycles at most | 9 | bench `hit_latency` |
 | Rebank | no file names the withdrawn shape; bench latency equals the model's | none found; equal on 40 taps | `make rebank-check`, bench |
-| Cells | about 24,000 a slice, 205,000 placed in all | 23,865 synthesized and 28,464 routed a slice; 17,578 at the top after global route; 245,290 in all | runs S4, T3 |
-| SLVT | 25% of cells at most | 0.01% slice | `make slvt-check-final`, run S4 |
+| Cells | about 24,000 a slice, 205,000 placed in all | 23,865 synthesized and 28,464 routed a slice; 17,578 routed at the top; 245,290 in all | runs S4, T3 |
+| SLVT | 25% of cells at most | 0.01% slice, 0.00% top | `make slvt-check-final`, runs S4, T3 |
 | Utilization | 53% at the partition floorplan | 52.8% at the floorplan, 63.1% routed | runs S2, S4 |
 | Channels | 12 um at most | 11.88 um | channel check, run T3 |
 | Outline | about 1:6 | 134.784 x 886.68 um, 1:6.58 | run T3 |
-| IR drop | 0.5% slice, 2.5% top | slice 1.46% (open) | run S4, `signoff` |
+| IR drop | 0.5% slice, 2.5% top | slice 1.46% (open); top within its limit (ir passes) | runs S4, T3, `signoff` |
 | Power | | 59.5 mW a slice on the workload | run S4, `signoff` |
-| Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | top 19.6 ps at SS, 16.8 ps at FF after global route; slice port registers 17.4 ps and 19.5 ps | run T3, `make clock-check-slice` |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, top global route on M2-M7 | runs S4, T3 |
+| Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | after extraction 87.4 ps spread at FF, axi_clk 48.0 ps before the slice registers (open; 19.6 ps and 16.8 ps at global route); port registers within 6.1 ps at the top and 19.5 ps in the slice | run T3, `make clock-check-top`, `make clock-check-slice` |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, top on M2-M7 | runs S4, T3 |
+| Scan | nine block chains, each flushed | 9 chains, 65,924 flip-flops, no mismatch | `make scan-flush-top`, run T3 |
 
 The block misses its planned cell count at the smallest accepted ROB depth
 (32 entries): a slice routes at 28,464 cells against about 24,000, and the
@@ -59,15 +59,19 @@ block holds 245,290 against 205,000. With 32
 entries the rate of eight taps per clock holds while the L1 round trip is at
 most 23 cycles. See `runs/s1_s2_rob_depth.rst`.
 
-The open items of the slice are listed below. The fixes of the first three
-are planned for the next pass, which starts again at the floorplan.
+The open items of both levels are listed below. Their fixes are planned for
+the next pass, which starts again at the slice floorplan.
 
-| Check | Figure | Cause |
-|---|---|---|
-| routing | 3 M4 spacings of 48 nm against 72 nm | tag macros abutted in their stack (the floorplan now leaves 96 nm, not run yet) |
-| ir | 1.46% against 0.5% | sparse M5 straps over the tag macros |
-| electrical | 8 scan-enable pins at 328 ps against 320 ps | repair on estimated parasitics with a 10% margin |
-| rtl | 429 of 7,837 next states not proved | the ROB's state registers find no partner between RTL and netlist |
+| Level | Check | Figure | Cause |
+|---|---|---|---|
+| slice | routing | 3 M4 spacings of 48 nm against 72 nm | tag macros abutted in their stack (the floorplan is to leave 96 nm) |
+| slice | ir | 1.46% against 0.5% | sparse M5 straps over the tag macros |
+| slice | electrical | 8 scan-enable pins at 328 ps against 320 ps | repair on estimated parasitics with a 10% margin |
+| slice | rtl | 429 of 7,837 next states not proved | the ROB's state registers find no partner between RTL and netlist |
+| top | slack | hold -55.4 ps at FF, 341 endpoints | after extraction axi_clk arrives 87 ps before clk, and the delay chains are not trimmed again |
+| top | lvs | 3,712 n-wells reach no tap | not yet traced |
+| top | levels | the slice's run is OPEN | the slice items above |
+| both | flat timing | setup -84.3 ps at SS, hold -55.4 ps at FF | the same clock offsets, seen across the hierarchy |
 
 ## Sign-off
 
