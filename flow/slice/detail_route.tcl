@@ -10,7 +10,7 @@ set_thread_count $::env(THREADS)
 # ----------------------------------------------------------------------------
 
 set_routing_layers -signal M2-M6 -clock M4-M6
-tee -variable route_log {detailed_route -output_drc $::env(VIOLATIONS) -verbose 1}
+tee -variable route_log [list detailed_route -verbose 1]
 write_db $::env(OUT)
 
 # ----------------------------------------------------------------------------

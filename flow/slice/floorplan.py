@@ -146,8 +146,11 @@ place(lines[1], line_east + channel, line_y, "R0")
 
 # South row: tag column facing the first clear-table half, the second half
 # back to back with it and facing the reorder buffer
+# The tags are stacked 96 nm apart. Abutted, the lowest pin of one stands
+# 48 nm from the obstruction of the one below, and wide M4 needs 72 nm.
+tag_gap = 0.096
 for way, tag in enumerate(tags):
-    tag_east = place(tag, west_band, edge_band + (len(tags) - 1 - way) * tag_height, "MY")
+    tag_east = place(tag, west_band, edge_band + (len(tags) - 1 - way) * (tag_height + tag_gap), "MY")
 clear_east = place(clears[0], tag_east + channel, edge_band, "R0")
 place(clears[1], clear_east, edge_band, "MY")
 

@@ -27,7 +27,7 @@ proc route_overflow {log} {
 
 set_global_routing_layer_adjustment M2-M6 0.25
 pin_access
-tee -variable route_log {global_route -verbose -congestion_report_file $::env(CONGESTION)}
+tee -variable route_log [list global_route -verbose -congestion_report_file $::env(CONGESTION)]
 lassign [route_overflow $route_log] usage overflow
 figure route_usage_pct     $usage
 figure route_overflow      $overflow
@@ -49,7 +49,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 0
 detailed_placement
-tee -variable route_log {global_route -end_incremental -verbose -congestion_report_file $::env(CONGESTION)}
+tee -variable route_log [list global_route -end_incremental -verbose -congestion_report_file $::env(CONGESTION)]
 lassign [route_overflow $route_log] usage overflow
 check_placement -verbose
 

@@ -101,7 +101,7 @@ close $channel
 
 # Congestion from a global route that is not kept
 set_global_routing_layer_adjustment M2-M6 0.25
-tee -variable route_log {global_route -verbose -allow_congestion -congestion_report_file $::env(CONGESTION)}
+tee -variable route_log [list global_route -verbose -allow_congestion -congestion_report_file $::env(CONGESTION)]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> usage horizontal vertical overflow]} {
   error "place: no congestion total in the global route log"
 }

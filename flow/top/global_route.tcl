@@ -38,7 +38,7 @@ proc route_overflow {log} {
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
 pin_access
-tee -variable route_log {global_route -verbose -congestion_report_file $::env(CONGESTION)}
+tee -variable route_log [list global_route -verbose -congestion_report_file $::env(CONGESTION)]
 lassign [route_overflow $route_log] usage overflow
 figure route_usage_pct     $usage
 figure route_overflow      $overflow
@@ -59,7 +59,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40
 detailed_placement
-tee -variable route_log {global_route -end_incremental -verbose -congestion_report_file $::env(CONGESTION)}
+tee -variable route_log [list global_route -end_incremental -verbose -congestion_report_file $::env(CONGESTION)]
 lassign [route_overflow $route_log] usage overflow
 check_placement -verbose
 global_connect
