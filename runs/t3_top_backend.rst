@@ -142,3 +142,40 @@ register file's ``clk`` registers then miss hold by up to 55.4 ps at FF
 sized. The delay chains must be trimmed again on the extracted parasitics,
 followed by a hold repair, as an ECO stage on the routed database. That stage
 has not been written.
+
+8 Sign-off
+==========
+
+``signoff run signoff/dcr_top.toml`` on the routed top ended in SIGNOFF FAIL
+(``runs/signoff_dcr_top.txt``). Slack, crossings, lvs, drc and levels failed,
+and the other checks passed, among them rtl, equiv, gatesim, bench,
+mutants, coverage, routing, electrical, clocks, power and ir.
+
+- slack: hold misses at TT and FF in both modes (-55.4 ps at FF, 341
+  endpoints), from the ``axi_clk``-to-``clk`` offset of section 7.
+- crossings: the raw ``rst_n`` reaches the slices' ``rst_n`` pins, which the
+  reset scheme takes for no flip-flop. Each slice synchronizes the reset in
+  its own layout, which the slice's own run checks, so the configuration now
+  names those pins in a crossing of their own. A run of the crossings check
+  alone then passed 4 of 4 items. The whole run was not repeated.
+- lvs: 3,712 n-wells reach no tap. The cause has not been traced.
+- levels: the slice's own run is OPEN.
+
+The project's scripts gave the figures below on the final databases.
+
+==========================  ==============================================
+Script                      Result
+==========================  ==============================================
+``make scan-flush-top``     Pass: 9 chains, 65,924 flip-flops
+``make clock-check-top``    Fail: registers spread 87.4 ps at FF, axi_clk
+                            48.0 ps before the slice registers
+``make flat-timing``        Fail: setup -84.3 ps at SS (views +8.7 ps),
+                            hold -55.4 ps at FF
+``make slvt-check-final``   Pass: 0.00% at the top, 0.01% in the slice
+==========================  ==============================================
+
+The worst flat setup path enters at ``desc_ready[4]``, whose input delay is
+taken from the top's mean register arrival, and ends at a slice register
+clocked about 95 ps earlier. Both the hold misses and the flat setup miss
+come from the trees that were balanced on estimated parasitics. The next pass
+trims them again on the extracted layout.

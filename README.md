@@ -27,7 +27,9 @@ streamed with the slices merged in (run T3), and its whole sign-off run fails
 on hold at FF and TT, on n-well taps and on the slice's open run; every miss
 of both levels is listed in `signoff/pending` with its figure. Nothing is
 signed off. The slice figures below come from commit `ea62407` and run S4,
-the top's from commit `02904a7` and run T3.
+the top's from commit `02904a7` and run T3. Commit `1b3b12a` changed the
+slice floorplan and the route scripts after those runs, so `make` restarts
+both levels from the slice floorplan.
 
 RTL freeze is declared at commit `f266eb6`, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a failing
@@ -64,7 +66,7 @@ the next pass, which starts again at the slice floorplan.
 
 | Level | Check | Figure | Cause |
 |---|---|---|---|
-| slice | routing | 3 M4 spacings of 48 nm against 72 nm | tag macros abutted in their stack (the floorplan is to leave 96 nm) |
+| slice | routing | 3 M4 spacings of 48 nm against 72 nm | tag macros abutted in their stack (the floorplan now leaves 96 nm, not run yet) |
 | slice | ir | 1.46% against 0.5% | sparse M5 straps over the tag macros |
 | slice | electrical | 8 scan-enable pins at 328 ps against 320 ps | repair on estimated parasitics with a 10% margin |
 | slice | rtl | 429 of 7,837 next states not proved | the ROB's state registers find no partner between RTL and netlist |
