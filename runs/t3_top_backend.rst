@@ -146,12 +146,12 @@ has not been written.
 8 Sign-off
 ==========
 
-``signoff run signoff/dcr_top.toml`` was run on the routed top. Its DRC of
-250 windows had not ended when this record was written. Slack, crossings and
-lvs had failed by then, and rtl, equiv, gatesim, bench, mutants, coverage,
-routing, electrical, clocks, power and ir had passed. The first DRC windows
-held markers of the via rules V2.M3.AUX.2 to V7.M8.AUX.2, LIG.S.4-5, M5.W.2
-and M4.S.5, which have not been traced.
+``signoff run signoff/dcr_top.toml`` on the routed top ended in SIGNOFF FAIL
+with 25 checks passed (``runs/signoff_dcr_top.txt``). Slack, crossings, lvs
+and record failed. Among the checks that passed are drc (250 windows in
+70 minutes), rtl, equiv, gatesim, bench, mutants, coverage, routing,
+electrical, clocks, power and ir. Levels was not applicable, because the
+slice's macro entry had no GDS, so the configuration now gives it one.
 
 - slack: hold misses at TT and FF in both modes (-55.4 ps at FF, 341
   endpoints), from the ``axi_clk``-to-``clk`` offset of section 7.
@@ -161,7 +161,8 @@ and M4.S.5, which have not been traced.
   names those pins in a crossing of their own. A run of the crossings check
   alone then passed 4 of 4 items. The whole run was not repeated.
 - lvs: 3,712 n-wells reach no tap. The cause has not been traced.
-- levels: the slice's own run is OPEN, so this check cannot pass.
+- record: ``runs/signoff.csv`` has no row for the top, because the run was
+  not made with ``--record``.
 
 The project's scripts gave the figures below on the final databases.
 

@@ -33,6 +33,7 @@ sdc  = ["constraints/dcr_top_scan_shift.sdc"]
 [[macro]]
 name = "dcr_slice"
 lef  = "build/slice_views/dcr_slice.lef"
+gds  = "build/dcr_slice/6_final.gds"
 lib  = { slow = "build/slice_views/dcr_slice_SS.lib", typical = "build/slice_views/dcr_slice_TT.lib", fast = "build/slice_views/dcr_slice_FF.lib" }
 
 # ----------------------------------------------------------------------------

@@ -23,9 +23,11 @@ The full-size RTL, its testbench and protocol models, and the flow to GDS at
 both levels exist. The slice has been routed, filled and streamed (run S4),
 and its whole sign-off run ends in **SIGNOFF OPEN**: 23 checks pass and four
 stay open. The top level has been routed with no violation, filled and
-streamed with the slices merged in (run T3), and its whole sign-off run fails
-on hold at FF and TT, on n-well taps and on the slice's open run; every miss
-of both levels is listed in `signoff/pending` with its figure. Nothing is
+streamed with the slices merged in (run T3), and its whole sign-off run ends
+in SIGNOFF FAIL with 25 checks passed, drc among them, and hold at TT and FF,
+n-well taps, a reset crossing into the slices (since configured) and the
+figure record failing. Every miss of both levels is listed in
+`signoff/pending` with its figure. Nothing is
 signed off. The slice figures below come from commit `ea62407` and run S4,
 the top's from commit `02904a7` and run T3. Commit `1b3b12a` changed the
 slice floorplan and the route scripts after those runs, so `make` restarts
@@ -72,7 +74,8 @@ the next pass, which starts again at the slice floorplan.
 | slice | rtl | 429 of 7,837 next states not proved | the ROB's state registers find no partner between RTL and netlist |
 | top | slack | hold -55.4 ps at FF, 341 endpoints | after extraction axi_clk arrives 87 ps before clk, and the delay chains are not trimmed again |
 | top | lvs | 3,712 n-wells reach no tap | not yet traced |
-| top | levels | the slice's run is OPEN | the slice items above |
+| top | levels | the slice's run is OPEN | the slice items above (not applicable in run T3, whose slice entry had no GDS) |
+| top | record | no row for the top in `runs/signoff.csv` | run T3 was not made with `--record` |
 | both | flat timing | setup -84.3 ps at SS, hold -55.4 ps at FF | the same clock offsets, seen across the hierarchy |
 
 ## Sign-off
