@@ -10,9 +10,9 @@ Each run that decided something is listed below with the stage that it
 reached. Slack is setup at SS and hold at FF, in ps, from the flow's own timing
 with ideal clocks before the clock tree. Overflow is from global routing where
 it was run. Run S3 has a clock tree and repaired hold, and its figures are
-after the global route. Run S4 is routed, and its slack is from the extracted
-layout after fill, as the sign-off run gave it. Its DRC count is that of the
-router.
+after the global route. Runs S4 and T3 are routed, and their slack is from the
+extracted layout after fill. Their DRC count is that of the router. The
+top's slack of run T3 is timed on the slice views.
 
 ===  =========  ===  =========  ======  ===  =====  ========  ===  ======  =========  ===================
 Run  Level      ROB  Stage      WNS     TNS  Hold   Overflow  DRC  Cells   Util. (%)  Record
@@ -23,7 +23,7 @@ T1   dcr_top    32   placement  +72.2   0    -39.0  --        --   15,035  --   
 T2   dcr_top    32   placement  +121.0  0    -39.0  --        --   15,009  --         t1_t2_top_place.rst
 S3   dcr_slice  32   global rt  +19.5   0    +14.5  0         --   34,434  66.8       s3_slice_backend.rst
 S4   dcr_slice  32   final      +7.2    0    +1.3   0         3    28,464  63.1       s4_slice_route.rst
-T3   dcr_top    32   global rt  +18.4   0    +9.0   0         --   17,578  --         t3_top_backend.rst
+T3   dcr_top    32   final      +10.3   0    -55.4  0         0    17,578  --         t3_top_backend.rst
 ===  =========  ===  =========  ======  ===  =====  ========  ===  ======  =========  ===================
 
 The hold figures of the top are at FF (SS: -18.0 ps). The top's
