@@ -71,6 +71,15 @@ foreach module $::env(BLACKBOXES) {
 }
 opt_clean -purge
 
+# Register arrays (the ROB's entry states) become flip-flops word by word
+# here, before the coarse memory passes can widen or transpose them. Each
+# flip-flop then keeps the RTL's name, state[31][0] for bit 0 of entry 31,
+# which the comparison of the final netlist with the RTL pairs by name.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # ----------------------------------------------------------------------------
 # Hierarchy
 # ----------------------------------------------------------------------------

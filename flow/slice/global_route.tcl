@@ -41,10 +41,12 @@ timing_figures unrepaired_
 
 # The scan enable is constant in functional mode, and repair_design skips a
 # constant net. It is freed for the repair, so that its tree keeps to the slew
-# limit on the routed parasitics too.
+# limit on the routed parasitics too. At a slew margin of 10% eight
+# scan-enable pins of one ROB entry read 328 ps against 320 ps once
+# extracted (run S4), 14% above their estimate, so the margin is 20%.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 0

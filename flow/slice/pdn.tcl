@@ -33,12 +33,30 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 
 # Macro supply pins are M4 rails across the whole macro. M5 straps over
-# each macro pick them up and join the M6 straps above.
+# each macro pick them up and join the M6 straps above. A macro's current
+# climbs its M5 straps to the nearest M6 strap (5.4 um pitch), so the
+# straps' resistance sets the drop: at 0.12 um every 2.7 um the tags drew
+# 10.2 mV (1.46% of 0.7 V, run S4) and the clear tables and the surface
+# table 5.6 and 4.1 mV. The tags (4.3 mW on 14.6 by 6.0 um) get 0.216 um
+# straps every 0.6 um, the clear tables and the surface table 0.216 um
+# every 0.9 um; the line arrays, at 1.5 mV, keep the sparse grid.
 define_pdn_grid -name macros -macro -voltage_domains CORE \
-  -cells $::env(MACROS) -halo {0 0 0 0}
+  -cells {fakeram_256x64} -halo {0 0 0 0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+define_pdn_grid -name macros_medium -macro -voltage_domains CORE \
+  -cells {fakeregfile_64x64 fakeram_32x46} -halo {0 0 0 0}
+add_pdn_stripe -grid macros_medium -layer M5 -width 0.216 -spacing 0.072 -pitch 0.9 -offset 0.3
+add_pdn_connect -grid macros_medium -layers {M4 M5}
+add_pdn_connect -grid macros_medium -layers {M5 M6}
+
+define_pdn_grid -name macros_dense -macro -voltage_domains CORE \
+  -cells {fakeram7_64x28} -halo {0 0 0 0}
+add_pdn_stripe -grid macros_dense -layer M5 -width 0.216 -spacing 0.072 -pitch 0.6 -offset 0.3
+add_pdn_connect -grid macros_dense -layers {M4 M5}
+add_pdn_connect -grid macros_dense -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
