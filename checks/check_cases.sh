@@ -31,6 +31,18 @@ expect() {
   fi
 }
 
+# Early and final slice abstracts: a moved pin and an obstruction on another
+# layer fail, an implant obstruction alone passes
+expect lef_moved_pin "FAIL item .*pin a" python3 flow/top/lef_same.py "$cases/lef_same/block.lef" "$cases/lef_same/moved_pin.lef"
+expect lef_obs_layer "FAIL item .*obs: 'LAYER M4" python3 flow/top/lef_same.py "$cases/lef_same/block.lef" "$cases/lef_same/obs_layer.lef"
+if python3 flow/top/lef_same.py "$cases/lef_same/block.lef" "$cases/lef_same/block_implant.lef" > "$work/lef_implant.log" 2>&1; then
+  echo "passed  lef_implant"
+  passed=$((passed + 1))
+else
+  echo "MISSED  lef_implant (an implant obstruction failed the comparison, see $work/lef_implant.log)"
+  failed=$((failed + 1))
+fi
+
 # Rebank
 expect rebank_netlist "line 13: fakeram_256x128" python3 checks/rebank_check.py "$cases/rebank"
 

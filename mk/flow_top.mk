@@ -2,15 +2,17 @@
 # flow_top.mk   Slice views and top stages to placement
 # ============================================================================
 
-.PHONY: slice-views top-floorplan top-pins top-pdn top-bumps top-bumps-check top-place top-early \
+.PHONY: slice-views slice-views-early top-floorplan top-pins top-pdn top-bumps top-bumps-check top-place top-early \
         channel-check-cases
 
 TOP_OPENROAD    := openroad -no_init -exit -threads $(THREADS)
 TOP_OPENROAD_PY := openroad -python -exit -threads $(THREADS)
 
-TOP_NETLIST ?= $(TOP_DIR)/1_synth.v
-SLICE_DB    ?= $(SLICE_DIR)/6_final.odb
-VIEWS_DIR   := $(BUILD)/slice_views
+TOP_NETLIST    ?= $(TOP_DIR)/1_synth.v
+SLICE_DB       ?= $(SLICE_DIR)/6_final.odb
+VIEWS_DIR      := $(BUILD)/slice_views
+SLICE_EARLY_DB ?= $(SLICE_DIR)/5_1_grt.odb
+EARLY_DIR      := $(BUILD)/slice_views_early
 
 place: top-place
 
@@ -18,16 +20,21 @@ place: top-place
 # Slice views
 # ============================================================================
 
-# The views come from the final slice, with its built clock tree. Earlier
-# databases can stand in through SLICE_DB, with SLICE_CLOCK_PROPAGATED=0 before the tree.
+# Two sets of views. The early views come from the slice after its global
+# route (clock tree built, placement parasitics), so that the top can be
+# placed, balanced and routed while the slice routes. The final views come
+# from the routed slice; the top's ECO stage balances its trees to them
+# again, and its final stage, GDS and sign-off read them. Both abstracts
+# must block the same routing layers and keep the same pins, which the ECO
+# stage checks.
 SLICE_CLOCK_PROPAGATED ?= 1
 
-VIEWS_SDC      := flow/slice_views/dcr_slice_views.sdc
-SLICE_LEF      := $(VIEWS_DIR)/dcr_slice.lef
-VIEW_CORNERS   := SS TT FF
-SLICE_LIBS     := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dcr_slice_$(corner).lib)
-VIEWS_ENV       = PLATFORM_DIR=$(PLATFORM_DIR) SLICE_DB=$(SLICE_DB) VIEWS_SDC=$(VIEWS_SDC) \
-                  SLICE_CLOCK_PROPAGATED=$(SLICE_CLOCK_PROPAGATED)
+VIEWS_SDC        := flow/slice_views/dcr_slice_views.sdc
+SLICE_LEF        := $(VIEWS_DIR)/dcr_slice.lef
+EARLY_LEF        := $(EARLY_DIR)/dcr_slice.lef
+VIEW_CORNERS     := SS TT FF
+SLICE_LIBS       := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dcr_slice_$(corner).lib)
+EARLY_LIBS       := $(foreach corner,$(VIEW_CORNERS),$(EARLY_DIR)/dcr_slice_$(corner).lib)
 
 # $(call corner_libs,CORNER): the cell and macro Liberty files of one corner
 corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach family,SEQ INVBUF SIMPLE AO OA, \
@@ -35,29 +42,37 @@ corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach family,SEQ INVBUF SIMPLE AO OA
               $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro).lib)
 
 slice-views: $(SLICE_LEF) $(SLICE_LIBS)
+slice-views-early: $(EARLY_LEF) $(EARLY_LIBS)
 
-$(VIEWS_DIR)/abstract.stamp: $(SLICE_DB) FORCE
-	@$(STAMP) $@ --files $(SLICE_DB) flow/slice_views/abstract.tcl
+# $(call abstract_rules,DIR,DB)
+define abstract_rules
+$(1)/abstract.stamp: $(2) FORCE
+	@$$(STAMP) $$@ --files $(2) flow/slice_views/abstract.tcl
 
-$(SLICE_LEF): $(VIEWS_DIR)/abstract.stamp
-	$(call run_logged, env SLICE_DB=$(SLICE_DB) OUTPUT=$@.tmp \
-	  $(TOP_OPENROAD) flow/slice_views/abstract.tcl, $(VIEWS_DIR)/logs/abstract.log)
-	@mv $@.tmp $@
-
-# One session a corner, because a session with several corners gives every
-# view the slow corner's clock-to-output.
-define view_rules
-$(VIEWS_DIR)/dcr_slice_$(1).stamp: $(SLICE_DB) $(BUILD)/platform/asap7.ready FORCE
-	@$$(STAMP) $$@ PROPAGATED=$$(SLICE_CLOCK_PROPAGATED) \
-	  --files $$(SLICE_DB) $$(VIEWS_SDC) flow/slice_views/views.tcl $$(PLATFORM_STAMP)
-
-$(VIEWS_DIR)/dcr_slice_$(1).lib: $(VIEWS_DIR)/dcr_slice_$(1).stamp
-	$$(call run_logged, env $$(VIEWS_ENV) CORNER=$(1) LIBERTY="$$(call corner_libs,$(1))" \
-	  OUTPUT=$$@.tmp $$(TOP_OPENROAD) flow/slice_views/views.tcl, $(VIEWS_DIR)/logs/views_$(1).log)
+$(1)/dcr_slice.lef: $(1)/abstract.stamp
+	$$(call run_logged, env SLICE_DB=$(2) OUTPUT=$$@.tmp \
+	  $$(TOP_OPENROAD) flow/slice_views/abstract.tcl, $(1)/logs/abstract.log)
 	@mv $$@.tmp $$@
 endef
 
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(corner))))
+# $(call view_rules,CORNER,DIR,DB): one session a corner, because a session
+# with several corners gives every view the slow corner's clock-to-output
+define view_rules
+$(2)/dcr_slice_$(1).stamp: $(3) $(BUILD)/platform/asap7.ready FORCE
+	@$$(STAMP) $$@ PROPAGATED=$$(SLICE_CLOCK_PROPAGATED) \
+	  --files $(3) $$(VIEWS_SDC) flow/slice_views/views.tcl $$(PLATFORM_STAMP)
+
+$(2)/dcr_slice_$(1).lib: $(2)/dcr_slice_$(1).stamp
+	$$(call run_logged, env PLATFORM_DIR=$$(PLATFORM_DIR) SLICE_DB=$(3) VIEWS_SDC=$$(VIEWS_SDC) \
+	  SLICE_CLOCK_PROPAGATED=$$(SLICE_CLOCK_PROPAGATED) CORNER=$(1) LIBERTY="$$(call corner_libs,$(1))" \
+	  OUTPUT=$$@.tmp $$(TOP_OPENROAD) flow/slice_views/views.tcl, $(2)/logs/views_$(1).log)
+	@mv $$@.tmp $$@
+endef
+
+$(eval $(call abstract_rules,$(VIEWS_DIR),$(SLICE_DB)))
+$(eval $(call abstract_rules,$(EARLY_DIR),$(SLICE_EARLY_DB)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(corner),$(VIEWS_DIR),$(SLICE_DB))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(corner),$(EARLY_DIR),$(SLICE_EARLY_DB))))
 
 # ============================================================================
 # Top floorplan
@@ -71,13 +86,13 @@ TOP_LEFS          := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                      $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TOP_FLOORPLAN_SET := CHANNEL_UM=$(TOP_CHANNEL) STRIP_UTILIZATION=$(STRIP_UTILIZATION)
 
-$(TOP_DIR)/2_floorplan.stamp: $(TOP_NETLIST) $(SLICE_LEF) $(BUILD)/platform/asap7.ready FORCE
+$(TOP_DIR)/2_floorplan.stamp: $(TOP_NETLIST) $(EARLY_LEF) $(BUILD)/platform/asap7.ready FORCE
 	@$(STAMP) $@ $(TOP_FLOORPLAN_SET) \
-	  --files $(TOP_NETLIST) $(SLICE_LEF) flow/top/floorplan.py $(PLATFORM_STAMP)
+	  --files $(TOP_NETLIST) $(EARLY_LEF) flow/top/floorplan.py $(PLATFORM_STAMP)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.stamp
 	$(call run_logged, env $(TOP_ENV) $(TOP_FLOORPLAN_SET) TOP_NETLIST=$(TOP_NETLIST) \
-	  LEF_FILES="$(TOP_LEFS) $(SLICE_LEF)" OUTPUT=$@.tmp $(TOP_OPENROAD_PY) flow/top/floorplan.py, \
+	  LEF_FILES="$(TOP_LEFS) $(EARLY_LEF)" OUTPUT=$@.tmp $(TOP_OPENROAD_PY) flow/top/floorplan.py, \
 	  $(TOP_DIR)/logs/2_floorplan.log)
 	@grep "^floorplan:" $(TOP_DIR)/logs/2_floorplan.log
 	@mv $@.tmp $@
@@ -149,14 +164,14 @@ TOP_PLACE_SET    := TOP_DENSITY=$(TOP_DENSITY)
 TOP_PLACE_FILES  := flow/top/place.tcl flow/common/libraries.tcl flow/common/stage_checks.tcl \
                     $(TOP_SDC) /opt/signoff/sdc.tcl
 
-$(TOP_DIR)/5_place.stamp: $(TOP_DIR)/4_pdn.odb $(SLICE_LIBS) top-bumps-check FORCE
+$(TOP_DIR)/5_place.stamp: $(TOP_DIR)/4_pdn.odb $(EARLY_LIBS) top-bumps-check FORCE
 	@$(STAMP) $@ $(TOP_PLACE_SET) \
-	  --files $(TOP_DIR)/4_pdn.odb $(SLICE_LIBS) $(TOP_PLACE_FILES) $(PLATFORM_STAMP)
+	  --files $(TOP_DIR)/4_pdn.odb $(EARLY_LIBS) $(TOP_PLACE_FILES) $(PLATFORM_STAMP)
 
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.stamp
 	$(call run_logged, env $(TOP_ENV) $(TOP_PLACE_SET) MACROS= INPUT=$(TOP_DIR)/4_pdn.odb \
-	  OUTPUT=$@.tmp SDC=$(TOP_SDC) SLICE_SLOW=$(VIEWS_DIR)/dcr_slice_SS.lib \
-	  SLICE_FAST=$(VIEWS_DIR)/dcr_slice_FF.lib REPORTS=$(TOP_DIR)/reports \
+	  OUTPUT=$@.tmp SDC=$(TOP_SDC) SLICE_SLOW=$(EARLY_DIR)/dcr_slice_SS.lib \
+	  SLICE_FAST=$(EARLY_DIR)/dcr_slice_FF.lib REPORTS=$(TOP_DIR)/reports \
 	  IMAGE=$(TOP_DIR)/5_place.png QT_QPA_PLATFORM=offscreen \
 	  $(TOP_OPENROAD) flow/top/place.tcl, $(TOP_DIR)/logs/5_place.log)
 	flow/common/no_unmatched.sh $(TOP_DIR)/logs/5_place.log
@@ -184,11 +199,17 @@ channel-check-cases:
 # Top scan chain, clock trees, routing and GDS
 # ============================================================================
 
-.PHONY: top-scan top-cts top-grt top-route top-final top-gds top-stage-cases
+.PHONY: top-scan top-cts top-grt top-route top-eco top-final top-gds top-stage-cases
 
+# Stages to the detailed route read the early views, the ECO and final
+# stages the final ones.
 TOP_STAGE_SET   := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) MACROS= SDC=$(TOP_SDC) \
-                   SLICE_SLOW=$(VIEWS_DIR)/dcr_slice_SS.lib SLICE_FAST=$(VIEWS_DIR)/dcr_slice_FF.lib
+                   SLICE_SLOW=$(EARLY_DIR)/dcr_slice_SS.lib SLICE_FAST=$(EARLY_DIR)/dcr_slice_FF.lib
 TOP_STAGE_FILES := flow/common/libraries.tcl flow/common/stage_checks.tcl flow/slice/stage_report.tcl \
+                   $(TOP_SDC) /opt/signoff/sdc.tcl $(EARLY_LIBS) $(PLATFORM_STAMP)
+TOP_FINAL_SET   := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) MACROS= SDC=$(TOP_SDC) \
+                   SLICE_SLOW=$(VIEWS_DIR)/dcr_slice_SS.lib SLICE_FAST=$(VIEWS_DIR)/dcr_slice_FF.lib
+TOP_FINAL_FILES := flow/common/libraries.tcl flow/common/stage_checks.tcl flow/slice/stage_report.tcl \
                    $(TOP_SDC) /opt/signoff/sdc.tcl $(SLICE_LIBS) $(PLATFORM_STAMP)
 
 # Chain 8 through the top's own flops, the synchronizers left out
@@ -247,14 +268,34 @@ $(TOP_DIR)/6_4_route.odb: $(TOP_DIR)/6_4_route.stamp
 	@grep "^detail_route:" $(TOP_DIR)/logs/6_4_route.log
 	@mv $@.tmp $@
 
+# Clock balance to the final slice views and hold repair on the extracted
+# layout, with the changed nets routed again. The early and final abstracts
+# must agree on pins and routing layers first.
+ECO_ROUNDS := 2
+
+$(TOP_DIR)/6_5_eco.stamp: $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) FORCE
+	@$(STAMP) $@ ECO_ROUNDS=$(ECO_ROUNDS) BALANCE_LIMIT_PS=$(BALANCE_LIMIT_PS) \
+	  --files $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) flow/top/eco.tcl flow/top/lef_same.py \
+	  flow/top/clock_balance.tcl $(TOP_FINAL_FILES)
+
+$(TOP_DIR)/6_5_eco.odb: $(TOP_DIR)/6_5_eco.stamp
+	@mkdir -p $(TOP_DIR)/reports
+	$(PYTHON) flow/top/lef_same.py $(EARLY_LEF) $(SLICE_LEF)
+	$(call run_logged, env $(TOP_FINAL_SET) ECO_ROUNDS=$(ECO_ROUNDS) BALANCE_LIMIT_PS=$(BALANCE_LIMIT_PS) \
+	  INPUT=$(TOP_DIR)/6_4_route.odb OUTPUT=$@.tmp SPEF=$(TOP_DIR)/6_5_eco.spef \
+	  REPORT=$(TOP_DIR)/reports/6_5_eco.rpt $(TOP_OPENROAD) flow/top/eco.tcl, $(TOP_DIR)/logs/6_5_eco.log)
+	flow/common/no_unmatched.sh $(TOP_DIR)/logs/6_5_eco.log
+	@grep -E "^(start_|round[0-9]_)?(setup_wns|hold_wns|balance_worst)|^rounds|_violations" $(TOP_DIR)/reports/6_5_eco.rpt
+	@mv $@.tmp $@
+
 # Fill, final database, DEF, netlist, extracted timing and picture
-$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/6_4_route.odb FORCE
-	@$(STAMP) $@ FILL_CELLS="$(FILL_CELLS)" --files $(TOP_DIR)/6_4_route.odb flow/top/final.tcl \
-	  flow/top/clock_balance.tcl $(TOP_STAGE_FILES)
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/6_5_eco.odb FORCE
+	@$(STAMP) $@ FILL_CELLS="$(FILL_CELLS)" --files $(TOP_DIR)/6_5_eco.odb flow/top/final.tcl \
+	  flow/top/clock_balance.tcl $(TOP_FINAL_FILES)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp
 	@mkdir -p $(TOP_DIR)/reports
-	$(call run_logged, env $(TOP_STAGE_SET) FILL_CELLS="$(FILL_CELLS)" INPUT=$(TOP_DIR)/6_4_route.odb \
+	$(call run_logged, env $(TOP_FINAL_SET) FILL_CELLS="$(FILL_CELLS)" INPUT=$(TOP_DIR)/6_5_eco.odb \
 	  OUTPUT=$@.tmp DEF=$(TOP_DIR)/6_final.def NETLIST=$(TOP_DIR)/6_final.v \
 	  SPEF=$(TOP_DIR)/6_final.spef REPORT=$(TOP_DIR)/reports/6_final.rpt \
 	  IMAGE=$(TOP_DIR)/6_final.png QT_QPA_PLATFORM=offscreen \
@@ -285,6 +326,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(wildcard $(TOP_SLICE_GDS))
 
 top-grt: $(TOP_DIR)/6_3_grt.odb
 top-route: $(TOP_DIR)/6_4_route.odb
+top-eco: $(TOP_DIR)/6_5_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 

@@ -5,6 +5,17 @@
 namespace eval clock_balance {
   variable corners {ss ff}
   variable limit_ps [expr {[info exists ::env(BALANCE_LIMIT_PS)] ? $::env(BALANCE_LIMIT_PS) : 20}]
+  # Parasitics are estimated again after each edit. On a routed database the
+  # ECO stage empties this, and the unchanged nets keep their extracted
+  # parasitics, while a net whose pins change is timed without wire.
+  variable refresh {estimate_parasitics -placement}
+}
+
+proc clock_balance::refresh_parasitics {} {
+  variable refresh
+  if {$refresh ne ""} {
+    uplevel #0 $refresh
+  }
 }
 
 proc clock_balance::fail {message} {
@@ -367,12 +378,12 @@ proc clock_balance::worst_error {means targets} {
 # or shortened. Returns the chain, the buffer next to the pin last.
 proc clock_balance::delay_to {iterm cells prefix targets measure {chain {}} {limit 64}} {
   variable corners
-  estimate_parasitics -placement
+  refresh_parasitics
   set base [uplevel 1 $measure]
   set steps {}
   foreach cell $cells {
     set inst [insert_ahead $iterm $cell ${prefix}_probe]
-    estimate_parasitics -placement
+    refresh_parasitics
     set probe [uplevel 1 $measure]
     take_out $inst
     foreach corner $corners {
@@ -408,7 +419,7 @@ proc clock_balance::delay_to {iterm cells prefix targets measure {chain {}} {lim
       lappend chain [insert_ahead $iterm $cell ${prefix}_[llength $chain] [expr {[llength $chain] + 1}]]
     }
   }
-  estimate_parasitics -placement
+  refresh_parasitics
   set error [worst_error [uplevel 1 $measure] $targets]
 
   # Correction, one buffer in or out at a time
@@ -432,7 +443,7 @@ proc clock_balance::delay_to {iterm cells prefix targets measure {chain {}} {lim
         take_out $what
         set chain [lrange $chain 0 end-1]
       }
-      estimate_parasitics -placement
+      refresh_parasitics
       set next [worst_error [uplevel 1 $measure] $targets]
       if {$next < $error - 0.5} {
         set error $next
@@ -449,7 +460,7 @@ proc clock_balance::delay_to {iterm cells prefix targets measure {chain {}} {lim
       }
     }
   }
-  estimate_parasitics -placement
+  refresh_parasitics
   set counts [dict create]
   foreach inst $chain {
     dict incr counts [[$inst getMaster] getName]
@@ -473,7 +484,7 @@ proc clock_balance::trim_groups {even_root odd_root cells} {
       lappend even_pins $pin
     }
   }
-  estimate_parasitics -placement
+  refresh_parasitics
   set even [means $even_pins]
   set odd [means $odd_pins]
   if {[dict get $even ss] < [dict get $odd ss]} {
@@ -490,7 +501,7 @@ proc clock_balance::trim_groups {even_root odd_root cells} {
   set start_error $best_error
   foreach cell $cells {
     set inst [insert_ahead [$early findITerm A] $cell clkbuf_slice_trim]
-    estimate_parasitics -placement
+    refresh_parasitics
     set error [worst_error [means $early_pins] $late_means]
     take_out $inst
     if {$error < $best_error} {
@@ -501,7 +512,7 @@ proc clock_balance::trim_groups {even_root odd_root cells} {
   if {$best ne ""} {
     insert_ahead [$early findITerm A] $best clkbuf_slice_trim
   }
-  estimate_parasitics -placement
+  refresh_parasitics
   puts [format "clock_balance: group offset %.1f ps, trimmed by %s to %.1f ps" $start_error \
     [expr {$best eq "" ? "nothing" : $best}] $best_error]
 }
@@ -513,7 +524,7 @@ proc clock_balance::trim_groups {even_root odd_root cells} {
 # Figures of the balance at each corner. Slice registers count as the pin
 # arrival plus the slice's insertion. Every slice and every register of the
 # top must lie within limit_ps of the mean slice register arrival.
-proc clock_balance::figures {insertion {check 1}} {
+proc clock_balance::figures {insertion {check 1} {prefix ""}} {
   variable corners
   variable limit_ps
   set slice_times [arrivals [slice_pins]]
@@ -526,11 +537,11 @@ proc clock_balance::figures {insertion {check 1}} {
     set pins [dict get $slice_times $corner]
     set inside [dict get $insertion $corner]
     set target [expr {[mean $pins] + $inside}]
-    figure slice_insertion_${corner}_ps   [format %.1f $inside]
-    figure slice_pin_min_${corner}_ps     [format %.1f [tcl::mathfunc::min {*}$pins]]
-    figure slice_pin_max_${corner}_ps     [format %.1f [tcl::mathfunc::max {*}$pins]]
-    figure slice_pin_skew_${corner}_ps    [format %.1f [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
-    figure slice_register_${corner}_ps    [format %.1f $target]
+    figure ${prefix}slice_insertion_${corner}_ps   [format %.1f $inside]
+    figure ${prefix}slice_pin_min_${corner}_ps     [format %.1f [tcl::mathfunc::min {*}$pins]]
+    figure ${prefix}slice_pin_max_${corner}_ps     [format %.1f [tcl::mathfunc::max {*}$pins]]
+    figure ${prefix}slice_pin_skew_${corner}_ps    [format %.1f [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
+    figure ${prefix}slice_register_${corner}_ps    [format %.1f $target]
     set worst 0.0
     foreach pin $pins {
       set worst [expr {max($worst, abs($pin + $inside - $target))}]
@@ -538,15 +549,15 @@ proc clock_balance::figures {insertion {check 1}} {
     foreach clock {clk axi_clk} {
       set times [dict get $clock_times $clock $corner]
       set name [string map {axi_clk axi} $clock]
-      figure ${name}_register_min_${corner}_ps  [format %.1f [tcl::mathfunc::min {*}$times]]
-      figure ${name}_register_max_${corner}_ps  [format %.1f [tcl::mathfunc::max {*}$times]]
-      figure ${name}_register_mean_${corner}_ps [format %.1f [mean $times]]
-      figure ${name}_skew_${corner}_ps          [format %.1f [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+      figure ${prefix}${name}_register_min_${corner}_ps  [format %.1f [tcl::mathfunc::min {*}$times]]
+      figure ${prefix}${name}_register_max_${corner}_ps  [format %.1f [tcl::mathfunc::max {*}$times]]
+      figure ${prefix}${name}_register_mean_${corner}_ps [format %.1f [mean $times]]
+      figure ${prefix}${name}_skew_${corner}_ps          [format %.1f [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
       foreach time $times {
         set worst [expr {max($worst, abs($time - $target))}]
       }
     }
-    figure balance_worst_${corner}_ps [format %.1f $worst]
+    figure ${prefix}balance_worst_${corner}_ps [format %.1f $worst]
     if {$worst > $limit_ps} {
       lappend faults [format "%s %.1f ps" $corner $worst]
     }

@@ -238,17 +238,23 @@ for name in loose:
 # Pin shapes
 # ----------------------------------------------------------------------------
 
+# place_pin centres the shape on its location, so each location stands half a
+# pin inside its edge and the shape ends flush with the die (centred on the
+# edge, it stood 0.25 um outside).
 counts = {}
+half = pin_length // 2
 for name, layer, x, y, edge in placements:
     width = db_tech.findLayer(layer).getWidth()
     if layer == vertical_layer:
         size = f"{um(width)} {um(pin_length)}"
+        y = y - half if y == die.yMax() else y + half
     else:
         size = f"{um(pin_length)} {um(width)}"
+        x = x + half if x == die.xMin() else x - half
     design.evalTclString(
         f"place_pin -pin_name {{{name}}} -layer {layer}"
         f" -location {{{um(x)} {um(y)}}} -pin_size {{{size}}}")
-    edge_name = edge if edge != "side" else ("west" if x == die.xMin() else "east")
+    edge_name = edge if edge != "side" else ("west" if x == die.xMin() + half else "east")
     counts[edge_name] = counts.get(edge_name, 0) + 1
 
 unplaced = [term.getName() for term in ports if not term.getBPins()]
