@@ -268,24 +268,25 @@ $(TOP_DIR)/6_4_route.odb: $(TOP_DIR)/6_4_route.stamp
 	@grep "^detail_route:" $(TOP_DIR)/logs/6_4_route.log
 	@mv $@.tmp $@
 
-# Clock balance to the final slice views and hold repair on the extracted
-# layout, with the changed nets routed again. The early and final abstracts
-# must agree on pins and routing layers first.
-ECO_ROUNDS := 2
+# Clock balance to the final slice views and hold by Vt swaps on the routed
+# layout, each hold swap keeping HOLD_SETUP_MARGIN_PS of setup. The early
+# and final abstracts must agree on pins and routing layers first.
+HOLD_SETUP_MARGIN_PS := 20
 
 $(TOP_DIR)/6_5_eco.stamp: $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) FORCE
-	@$(STAMP) $@ ECO_ROUNDS=$(ECO_ROUNDS) BALANCE_LIMIT_PS=$(BALANCE_LIMIT_PS) \
-	  --files $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) flow/top/eco.tcl flow/top/lef_same.py \
-	  flow/top/clock_balance.tcl $(TOP_FINAL_FILES)
+	@$(STAMP) $@ HOLD_SETUP_MARGIN_PS=$(HOLD_SETUP_MARGIN_PS) --files $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) flow/top/eco.tcl \
+	  flow/top/lef_same.py flow/top/clock_balance.tcl $(TOP_FINAL_FILES)
 
 $(TOP_DIR)/6_5_eco.odb: $(TOP_DIR)/6_5_eco.stamp
 	@mkdir -p $(TOP_DIR)/reports
 	$(PYTHON) flow/top/lef_same.py $(EARLY_LEF) $(SLICE_LEF)
-	$(call run_logged, env $(TOP_FINAL_SET) ECO_ROUNDS=$(ECO_ROUNDS) BALANCE_LIMIT_PS=$(BALANCE_LIMIT_PS) \
-	  INPUT=$(TOP_DIR)/6_4_route.odb OUTPUT=$@.tmp SPEF=$(TOP_DIR)/6_5_eco.spef \
-	  REPORT=$(TOP_DIR)/reports/6_5_eco.rpt $(TOP_OPENROAD) flow/top/eco.tcl, $(TOP_DIR)/logs/6_5_eco.log)
+	$(call run_logged, env $(TOP_FINAL_SET) HOLD_SETUP_MARGIN_PS=$(HOLD_SETUP_MARGIN_PS) \
+	  INPUT=$(TOP_DIR)/6_4_route.odb OUTPUT=$@.tmp \
+	  SPEF=$(TOP_DIR)/6_5_eco.spef REPORT=$(TOP_DIR)/reports/6_5_eco.rpt \
+	  $(TOP_OPENROAD) flow/top/eco.tcl, $(TOP_DIR)/logs/6_5_eco.log)
 	flow/common/no_unmatched.sh $(TOP_DIR)/logs/6_5_eco.log
-	@grep -E "^(start_|round[0-9]_)?(setup_wns|hold_wns|balance_worst)|^rounds|_violations" $(TOP_DIR)/reports/6_5_eco.rpt
+	@grep -E "^eco:" $(TOP_DIR)/logs/6_5_eco.log
+	@grep -E "^(start_)?(setup_wns|hold_wns|balance_worst)" $(TOP_DIR)/reports/6_5_eco.rpt
 	@mv $@.tmp $@
 
 # Fill, final database, DEF, netlist, extracted timing and picture

@@ -32,6 +32,10 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
+    # As in the slice's clock-tree stage: the platform's clock wire of
+    # 51 ohm/um put the early views' insertion about 90 ps above the routed
+    # slice's.
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
 

@@ -1,16 +1,14 @@
 # ============================================================================
-# eco.tcl   Top clock balance and hold repair on the routed, extracted layout
+# eco.tcl   Top clock balance to the final slice views by Vt swaps
 # ============================================================================
 
-# The clock trees are balanced on estimated parasitics before routing. Once
-# routed and extracted, the long nets of the column differ from their
-# estimate net by net (run T3: the clk return 61 to 66 ps a pitch, the
-# axi_clk copy beside it 45), so the register trees strayed 50 to 58 ps
-# from the slices' registers and hold failed by 55 ps at FF. This stage
-# extracts the routed top, lengthens or shortens the delay chains ahead of
-# the clk and axi_clk register trees against the slices' final views,
-# repairs hold, and routes the changed nets again, in up to ECO_ROUNDS
-# rounds, until the balance is within BALANCE_LIMIT_PS and hold is met.
+# The clock trees are balanced on estimated parasitics and the early slice
+# views. Once routed and extracted, and with the routed slice's views, the
+# register trees of clk and axi_clk stray from the slices' registers (run
+# T3: 50 and 58 ps). Each tree is trimmed back here by swapping the
+# threshold flavour of the buffers that only it uses (its return or copy of
+# the feed, and its delay chain). The flavours of a cell share one layout,
+# so the routing stands and the stage is a metal-free ECO.
 
 source flow/common/stage_checks.tcl
 source flow/slice/stage_report.tcl
@@ -23,209 +21,209 @@ read_liberty -corner ff $::env(SLICE_FAST)
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-set_dont_use [get_lib_cells {*/DFFHQx4_* */*x1p*_ASAP7_* */*xp*_ASAP7_*}]
-
-# As at global route: M8 with no capacity, so that M7 stays open over the
-# slices.
-set_routing_layers -signal M2-M8 -clock M4-M8
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M8 1.0
 start_report $::env(REPORT)
-
 set block [ord::get_db_block]
-set rounds $::env(ECO_ROUNDS)
-set clock_balance::refresh {}
 
 # ----------------------------------------------------------------------------
-# Parasitics and figures
+# Extraction
 # ----------------------------------------------------------------------------
 
 # The kit has one set of extraction rules, read into both corners
 define_process_corner -ext_model_index 0 X
-proc eco_extract {} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(SPEF)
-  read_spef -corner ss $::env(SPEF)
-  read_spef -corner ff $::env(SPEF)
-}
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(SPEF)
+read_spef -corner ss $::env(SPEF)
+read_spef -corner ff $::env(SPEF)
 
 set insertion {}
 foreach corner {ss ff} liberty [list $::env(SLICE_SLOW) $::env(SLICE_FAST)] {
   dict set insertion $corner [lindex [clock_balance::slice_insertion $liberty] 2]
 }
+timing_figures start_
+clock_balance::figures $insertion 0 start_
 
-# Balance and timing of one round, figures under the given prefix. Returns
-# the worst balance and the worst hold slack.
-proc eco_figures {prefix} {
-  global insertion
-  timing_figures $prefix
-  clock_balance::figures $insertion 0 $prefix
+# ----------------------------------------------------------------------------
+# Vt swaps
+# ----------------------------------------------------------------------------
+
+# Buffers of each tree alone, by instance name: the return or copy of the
+# feed, the delay chain, and the top two levels of the register tree
+set trees {
+  clk     {clkbuf_register_return_* clkbuf_clk_delay_* clkbuf_0_clk clkbuf_1_*__f_clk}
+  axi_clk {clkbuf_axi_feed_* clkbuf_axi_return_* clkbuf_axi_clk_delay_* clkbuf_0_axi_clk
+           clkbuf_1_*__f_axi_clk}
+}
+set flavours {L R SL}
+
+proc flavour_of {cell} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $cell -> stem flavour]} {
+    error "eco: $cell has no threshold flavour"
+  }
+  return [list $stem $flavour]
+}
+
+# Swaps take the timer's instances, since names with brackets do not
+# survive a get_cells pattern
+proc swap {instance cell} {
+  replace_cell $instance [lindex [get_lib_cells */$cell] 0]
+}
+
+proc cell_of {instance} {
+  return [get_property $instance ref_name]
+}
+
+set slice_means [clock_balance::means [clock_balance::slice_pins]]
+set targets [dict map {corner time} $slice_means {
+  expr {$time + [dict get $insertion $corner]}
+}]
+
+# Error of the two trees at the worse corner: each from the slices'
+# registers, and the one from the other, since the register port's paths
+# run from axi_clk to clk
+proc tree_error {} {
+  global targets
+  set means {}
+  foreach clock {clk axi_clk} {
+    dict set means $clock [clock_balance::means [clock_balance::register_pins $clock]]
+  }
   set worst 0.0
-  foreach line [split [read [set channel [open $::stage_report]]] \n] {
-    if {[regexp "^${prefix}balance_worst_\\S+_ps\\s+(\\S+)" $line -> value]} {
-      set worst [expr {max($worst, $value)}]
-    }
+  foreach corner {ss ff} {
+    set clk [dict get $means clk $corner]
+    set axi [dict get $means axi_clk $corner]
+    set target [dict get $targets $corner]
+    set worst [expr {max($worst, abs($clk - $target), abs($axi - $target), abs($clk - $axi))}]
   }
-  close $channel
-  set hold [expr {min([sta::worst_slack -min -corner ff], [sta::worst_slack -min -corner ss])}]
-  return [list $worst $hold]
+  return $worst
 }
 
-# ----------------------------------------------------------------------------
-# Delay chains
-# ----------------------------------------------------------------------------
-
-# The chain of a register tree runs from the last buffer of its return to the
-# tree's root buffer. Returns the chain, the buffer next to the root last, and
-# the root's input.
-proc eco_chain {return_net patterns} {
-  set net [[ord::get_db_block] findNet $return_net]
-  if {$net eq "NULL"} {
-    error "eco: no net $return_net"
-  }
-  set chain {}
-  while {1} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1} {
-      error "eco: [$net getName] drives [llength $loads] pins, expected one in the chain"
-    }
-    set iterm [lindex $loads 0]
-    set inst [$iterm getInst]
-    set found 0
-    foreach pattern $patterns {
+# One swap at a time, the one that leaves the smallest error, while the
+# error falls by more than half a picosecond
+set buffers {}
+foreach {clock patterns} $trees {
+  set found 0
+  foreach pattern $patterns {
+    foreach inst [$block getInsts] {
       if {[string match $pattern [$inst getName]]} {
-        set found 1
+        lappend buffers [get_cells [$inst getName]]
+        incr found
       }
     }
-    if {!$found} {
-      return [list $chain $iterm]
-    }
-    lappend chain $inst
-    set net [[$inst findITerm Y] getNet]
+  }
+  if {!$found} {
+    error "eco: no buffers of the $clock tree"
   }
 }
-
-# ----------------------------------------------------------------------------
-# Legalization and routing of the changes
-# ----------------------------------------------------------------------------
-
-# Pins of every net, to find the nets that an edit touched
-proc eco_connections {} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+set error [tree_error]
+set start $error
+set swaps 0
+while {1} {
+  set best ""
+  set best_error $error
+  foreach inst $buffers {
+    set cell [cell_of $inst]
+    lassign [flavour_of $cell] stem current
+    foreach flavour $flavours {
+      if {$flavour eq $current} {
+        continue
+      }
+      swap $inst $stem$flavour
+      set trial [tree_error]
+      swap $inst $cell
+      if {$trial < $best_error - 0.5} {
+        set best [list $inst $stem$flavour]
+        set best_error $trial
+      }
     }
-    dict set found [$net getName] [lsort $pins]
+  }
+  if {$best eq ""} {
+    break
+  }
+  swap {*}$best
+  set error $best_error
+  incr swaps
+}
+figure tree_swaps          $swaps
+figure tree_error_start_ps [format %.1f $start]
+figure tree_error_ps       [format %.1f $error]
+puts [format "eco: trees %.1f ps from the slices and each other, %.1f ps after %d swaps" $start $error $swaps]
+
+# ----------------------------------------------------------------------------
+# Hold by Vt swaps
+# ----------------------------------------------------------------------------
+
+# Hold buffers cannot be added without routing, so the cells of each path
+# that misses hold at FF, launching register included, move to a slower
+# flavour (SL to L, L to R) while setup keeps HOLD_SETUP_MARGIN_PS at every
+# corner on the cell's output.
+set setup_margin $::env(HOLD_SETUP_MARGIN_PS)
+set slower {SL L L R}
+
+# Worst setup slack in ps on a cell's outputs, at every corner
+proc output_slack {instance} {
+  set worst 1e6
+  foreach pin [get_pins -of_objects $instance -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Cells of a path from its launching register to its end, by name
+proc data_cells {end} {
+  set found {}
+  foreach pin [[$end path] pins] {
+    set instance [$pin instance]
+    set name [get_full_name $instance]
+    if {$name ne "" && ![dict exists $found $name]} {
+      dict set found $name $instance
+    }
+    if {[string match */CLK [get_full_name $pin]]} {
+      break
+    }
   }
   return $found
 }
 
-# New cells are legalized around the others, which stay where they were
-proc eco_legalize {before} {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
+set hold_swaps 0
+for {set pass 0} {$pass < 10} {incr pass} {
+  set ends [find_timing_paths -path_delay min -corner ff -group_path_count 2000 \
+    -endpoint_path_count 1 -slack_max 0]
+  if {![llength $ends]} {
+    break
+  }
+  set tried {}
+  set changed 0
+  foreach end $ends {
+    dict for {name instance} [data_cells $end] {
+      if {[dict exists $tried $name]} {
+        continue
+      }
+      dict set tried $name 1
+      set cell [cell_of $instance]
+      if {[catch {flavour_of $cell} found]} {
+        continue
+      }
+      lassign $found stem flavour
+      if {![dict exists $slower $flavour]} {
+        continue
+      }
+      swap $instance $stem[dict get $slower $flavour]
+      if {[output_slack $instance] < $setup_margin} {
+        swap $instance $cell
+      } else {
+        incr changed
+      }
     }
   }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
+  incr hold_swaps $changed
+  puts [format "eco: hold pass %d, %d endpoints below zero, %d cells slowed" $pass [llength $ends] $changed]
+  if {!$changed} {
+    break
   }
-  check_placement -verbose
 }
-
-# The wires of every net whose pins changed are taken out, so that the
-# router connects it again
-proc eco_unroute {connections} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    if {[dict exists $connections $name] && [dict get $connections $name] eq [lsort $pins]} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr count
-  }
-  return $count
-}
-
-# ----------------------------------------------------------------------------
-# Rounds
-# ----------------------------------------------------------------------------
-
-set delay_cells {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL BUFx2_ASAP7_75t_R}
-# Each chain: its clock, the net it starts from, its buffers' names and the
-# prefix of the buffers that this stage adds
-set chains {
-  clk     clkbuf_register_return_0_out {clkbuf_clk_delay_* clkbuf_clk_eco_*}     clkbuf_clk_eco
-  axi_clk clkbuf_axi_return_0_out      {clkbuf_axi_clk_delay_* clkbuf_axi_clk_eco_*} clkbuf_axi_clk_eco
-}
-
-eco_extract
-lassign [eco_figures start_] balance hold
-set round 0
-while {$round < $rounds && ($balance > $clock_balance::limit_ps || $hold < 0.0)} {
-  incr round
-  puts [format "eco: round %d, balance %.1f ps, hold %.1f ps" $round $balance $hold]
-  set connections [eco_connections]
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
-  global_route -start_incremental
-
-  # The chains are measured on the extracted nets. A net whose pins change
-  # loses its parasitics and is timed without wire, which the next
-  # extraction corrects.
-  set slice_means [clock_balance::means [clock_balance::slice_pins]]
-  set targets [dict map {corner time} $slice_means {
-    expr {$time + [dict get $insertion $corner]}
-  }]
-  foreach {clock return_net patterns prefix} $chains {
-    lassign [eco_chain $return_net $patterns] chain root
-    set chain [clock_balance::delay_to $root $delay_cells ${prefix}_r${round} $targets \
-      [list clock_balance::means [clock_balance::register_pins $clock]] $chain]
-  }
-  eco_legalize $before
-
-  # Hold, with the balance restored
-  repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 10
-  eco_legalize $before
-  global_connect
-
-  set changed [eco_unroute $connections]
-  puts "eco: round $round, $changed nets to route again"
-  global_route -end_incremental -verbose
-  tee -variable route_log [list detailed_route -verbose 1]
-  set counts [regexp -all -inline -line {Number of violations = (\d+)} $route_log]
-  if {![llength $counts]} {
-    error "eco: no violation count in the router's log"
-  }
-  figure round${round}_nets_rerouted $changed
-  figure round${round}_violations    [lindex $counts end]
-
-  eco_extract
-  lassign [eco_figures round${round}_] balance hold
-}
-figure rounds $round
+figure hold_swaps $hold_swaps
 
 check_placement -verbose
 global_connect
@@ -236,5 +234,7 @@ write_db $::env(OUTPUT)
 # Reports
 # ----------------------------------------------------------------------------
 
+timing_figures
+clock_balance::figures $insertion 0
 cell_figures
 path_reports
