@@ -630,14 +630,20 @@ def workload(scenario):
         scenario.probe(probe_taps(contents, plan, wanted))
     scenario.probe({k: (rng.getrandbits(32), 31) for k in range(SLICES)})
 
-    # Sustained hits on every slice
+    # Sustained hits on every slice. One tap in eight names a slot that is not
+    # valid, which passes the tag stage without a lookup and keeps the rate.
     scenario.set(KNOB_L1_ROUND, 4)
     for slice_index in range(SLICES):
-        stream(scenario, slice_index, working[slice_index], slots[slice_index], 1400,
-               bases[slots[slice_index]])
+        for _ in range(1400):
+            if rng.random() < 0.125:
+                scenario.tap(slice_index, rng.getrandbits(32), rng.choice([3, 17, 31]))
+            else:
+                stream(scenario, slice_index, working[slice_index], slots[slice_index], 1,
+                       bases[slots[slice_index]])
     for slice_index in range(SLICES):
         for index in scenario.inflight[slice_index]:
-            if not scenario.records[slice_index][index]["outcome"].hit:
+            outcome = scenario.records[slice_index][index]["outcome"]
+            if outcome.lookup and not outcome.hit:
                 raise ModelError("sustained window holds a miss")
     scenario.release_all()
     scenario.wait(150)
@@ -1135,6 +1141,26 @@ def core_reset(scenario):
     scenario.set_surface(0, bases[0])
     for slice_index in range(SLICES):
         stream(scenario, slice_index, lines, 0, 60, bases[0])
+    scenario.release_all()
+    scenario.settle()
+    scenario.check_counters()
+
+    # Core reset while every descriptor stage holds two words
+    for slice_index in range(SLICES):
+        warm(scenario, slice_index, lines[:6], 0, bases[0])
+    scenario.release_all()
+    scenario.drain()
+    scenario.set(KNOB_DESC_READY, ready(100, 40))
+    for slice_index in range(SLICES):
+        stream(scenario, slice_index, lines[:6], 0, 24, bases[0])
+    scenario.release_all()
+    scenario.wait(20)
+    scenario.core_reset_begin()
+    scenario.core_reset_end()
+    scenario.wait(24)
+    scenario.set_surface(0, bases[0])
+    for slice_index in range(SLICES):
+        stream(scenario, slice_index, lines, 0, 20, bases[0])
     scenario.release_all()
     scenario.settle()
     scenario.check_counters()

@@ -248,6 +248,7 @@ module dcr_tb;
   int     axi_reset_edges;
   int     axi_up_edges;
   logic   core_quiet;
+  logic   bench_reset;
   logic   core_up;
   logic   axi_quiet;
 
@@ -308,6 +309,7 @@ module dcr_tb;
   longint offer_cycle  [0:SLICES-1];
   logic [159:0] offer_data [0:SLICES-1];
   logic   ready_seen   [0:SLICES-1];
+  logic [159:0] reset_data [0:SLICES-1];
   logic [1:0]  queue_fetch [0:SLICES-1][0:QUEUE-1];
   logic [6:0]  queue_tag   [0:SLICES-1][0:QUEUE-1];
   logic [47:0] queue_main  [0:SLICES-1][0:QUEUE-1];
@@ -397,6 +399,16 @@ module dcr_tb;
         fail($sformatf("slice %0d offered a descriptor during core reset", k));
       if (core_quiet && l1req_valid[k])
         fail($sformatf("slice %0d offered a fetch request during core reset", k));
+
+      // A core reset from the sequencer acts at the third edge after rst_n falls.
+      // The descriptor register may load at that edge, and then holds until rst_n rises.
+      if (bench_reset && !rst_n && core_reset_edges == 3)
+        reset_data[k] = seen;
+      if (bench_reset && !rst_n && core_reset_edges > 3 && seen != reset_data[k]) begin
+        fail($sformatf("slice %0d descriptor output changed %0d edges into core reset", k,
+                       core_reset_edges));
+        reset_data[k] = seen;
+      end
       if (!flush && offer_seen[k] && rst_n && (!desc_valid[k] || seen != offer_data[k]))
         fail($sformatf("slice %0d descriptor changed before it was taken", k));
       if (rst_n && l1_prev_valid[k] && !l1_prev_ready[k]
@@ -1073,6 +1085,7 @@ module dcr_tb;
       tap_hold = 1'b1;
       #(period * 0.2);
       rst_n = 1'b0;
+      bench_reset = 1'b1;
       repeat (RESET_EDGES) @(posedge clk);
       #(period * 0.1);
       for (int k = 0; k < SLICES; k++) begin
@@ -1190,6 +1203,7 @@ module dcr_tb;
     fill_busy_extra = 1'b0;
     core_reset_edges = 0;
     core_up_edges = 0;
+    bench_reset = 1'b0;
     axi_reset_edges = 0;
     axi_up_edges = 0;
     axi_requests = 0;
