@@ -46,12 +46,17 @@ clock_balance::figures $insertion 0 start_
 # Vt swaps
 # ----------------------------------------------------------------------------
 
-# Buffers of each tree alone, by instance name: the return or copy of the
-# feed, the delay chain, and the top two levels of the register tree
+# Buffers that only one tree uses, by instance name. For clk and axi_clk:
+# the return or copy of the feed, the delay chain and the top two levels of
+# the register tree. For the slices: the group roots and everything below
+# them, so that the slice registers can move too when the routed slice's
+# insertion differs from the early views'.
 set trees {
   clk     {clkbuf_register_return_* clkbuf_clk_delay_* clkbuf_0_clk clkbuf_1_*__f_clk}
   axi_clk {clkbuf_axi_feed_* clkbuf_axi_return_* clkbuf_axi_clk_delay_* clkbuf_0_axi_clk
            clkbuf_1_*__f_axi_clk}
+  slices  {clkbuf_slice_odd clkbuf_slice_even clkbuf_slice_trim clkbuf_slice_branch_*
+           clkbuf_slice_repeat_* clkbuf_slice_leaf_*}
 }
 set flavours {L R SL}
 
@@ -72,32 +77,61 @@ proc cell_of {instance} {
   return [get_property $instance ref_name]
 }
 
-set slice_means [clock_balance::means [clock_balance::slice_pins]]
-set targets [dict map {corner time} $slice_means {
-  expr {$time + [dict get $insertion $corner]}
-}]
+# Error at the worse corner: every slice register from their mean, each
+# register tree's mean from it, and the two trees from each other, since the
+# register port's paths run from axi_clk to clk. Every sixteenth register
+# stands in for its tree.
+set slice_pins [clock_balance::slice_pins]
+set sampled {}
+foreach clock {clk axi_clk} {
+  set pins {}
+  set index 0
+  foreach pin [clock_balance::register_pins $clock] {
+    if {$index % 16 == 0} {
+      lappend pins $pin
+    }
+    incr index
+  }
+  dict set sampled $clock $pins
+}
 
-# Error of the two trees at the worse corner: each from the slices'
-# registers, and the one from the other, since the register port's paths
-# run from axi_clk to clk
-proc tree_error {} {
-  global targets
+# Arrivals as one list: for each corner the eight slice pins, then the
+# mean of each register tree
+proc measure {} {
+  global slice_pins sampled
+  set slices [clock_balance::arrivals $slice_pins]
   set means {}
   foreach clock {clk axi_clk} {
-    dict set means $clock [clock_balance::means [clock_balance::register_pins $clock]]
+    dict set means $clock [clock_balance::means [dict get $sampled $clock]]
   }
-  set worst 0.0
+  set values {}
   foreach corner {ss ff} {
-    set clk [dict get $means clk $corner]
-    set axi [dict get $means axi_clk $corner]
-    set target [dict get $targets $corner]
-    set worst [expr {max($worst, abs($clk - $target), abs($axi - $target), abs($clk - $axi))}]
+    lappend values {*}[dict get $slices $corner] [dict get $means clk $corner] \
+      [dict get $means axi_clk $corner]
+  }
+  return $values
+}
+
+proc tree_error {values} {
+  global insertion
+  set worst 0.0
+  foreach corner {ss ff} start {0 10} {
+    set inside [dict get $insertion $corner]
+    set pins [lrange $values $start [expr {$start + 7}]]
+    set target [expr {[clock_balance::mean $pins] + $inside}]
+    set clk [lindex $values [expr {$start + 8}]]
+    set axi [lindex $values [expr {$start + 9}]]
+    set worst [expr {max($worst, $target - [tcl::mathfunc::min {*}$pins] - $inside, \
+      [tcl::mathfunc::max {*}$pins] + $inside - $target, abs($clk - $target), \
+      abs($axi - $target), abs($clk - $axi))}]
   }
   return $worst
 }
 
-# One swap at a time, the one that leaves the smallest error, while the
-# error falls by more than half a picosecond
+proc add_lists {one two {sign 1}} {
+  return [lmap a $one b $two {expr {$a + $sign * $b}}]
+}
+
 set buffers {}
 foreach {clock patterns} $trees {
   set found 0
@@ -113,39 +147,60 @@ foreach {clock patterns} $trees {
     error "eco: no buffers of the $clock tree"
   }
 }
-set error [tree_error]
-set start $error
-set swaps 0
+
+# Each swap is tried once and its change of the arrivals kept. A swap moves
+# little but its own buffer's delay, so the changes add up, and the set of
+# swaps is chosen on the sums: one swap at a time, the one that leaves the
+# smallest error, while the error falls by more than half a picosecond.
+set base [measure]
+set start [tree_error $base]
+set moves {}
+foreach inst $buffers {
+  set cell [cell_of $inst]
+  lassign [flavour_of $cell] stem current
+  foreach flavour $flavours {
+    if {$flavour ne $current} {
+      swap $inst $stem$flavour
+      lappend moves [list $inst $stem$flavour [add_lists [measure] $base -1]]
+      swap $inst $cell
+    }
+  }
+}
+
+set predicted $base
+set chosen {}
+set error $start
 while {1} {
   set best ""
   set best_error $error
-  foreach inst $buffers {
-    set cell [cell_of $inst]
-    lassign [flavour_of $cell] stem current
-    foreach flavour $flavours {
-      if {$flavour eq $current} {
-        continue
-      }
-      swap $inst $stem$flavour
-      set trial [tree_error]
-      swap $inst $cell
-      if {$trial < $best_error - 0.5} {
-        set best [list $inst $stem$flavour]
-        set best_error $trial
-      }
+  foreach move $moves {
+    lassign $move inst cell delta
+    if {[dict exists $chosen $inst]} {
+      continue
+    }
+    set trial [tree_error [add_lists $predicted $delta]]
+    if {$trial < $best_error - 0.5} {
+      set best $move
+      set best_error $trial
     }
   }
   if {$best eq ""} {
     break
   }
-  swap {*}$best
+  lassign $best inst cell delta
+  dict set chosen $inst $cell
+  set predicted [add_lists $predicted $delta]
   set error $best_error
-  incr swaps
 }
-figure tree_swaps          $swaps
+dict for {inst cell} $chosen {
+  swap $inst $cell
+}
+set error [tree_error [measure]]
+figure tree_swaps          [dict size $chosen]
 figure tree_error_start_ps [format %.1f $start]
 figure tree_error_ps       [format %.1f $error]
-puts [format "eco: trees %.1f ps from the slices and each other, %.1f ps after %d swaps" $start $error $swaps]
+puts [format "eco: trees %.1f ps from the slices and each other, %.1f ps predicted and %.1f ps after %d swaps" \
+  $start [tree_error $predicted] $error [dict size $chosen]]
 
 # ----------------------------------------------------------------------------
 # Hold by Vt swaps
@@ -193,28 +248,26 @@ for {set pass 0} {$pass < 10} {incr pass} {
   if {![llength $ends]} {
     break
   }
-  set tried {}
-  set changed 0
+  # The paths go stale with the first swap, so their cells are read first
+  set cells {}
   foreach end $ends {
-    dict for {name instance} [data_cells $end] {
-      if {[dict exists $tried $name]} {
-        continue
-      }
-      dict set tried $name 1
-      set cell [cell_of $instance]
-      if {[catch {flavour_of $cell} found]} {
-        continue
-      }
-      lassign $found stem flavour
-      if {![dict exists $slower $flavour]} {
-        continue
-      }
-      swap $instance $stem[dict get $slower $flavour]
-      if {[output_slack $instance] < $setup_margin} {
-        swap $instance $cell
-      } else {
-        incr changed
-      }
+    set cells [dict merge $cells [data_cells $end]]
+  }
+  set changed 0
+  dict for {name instance} $cells {
+    set cell [cell_of $instance]
+    if {[catch {flavour_of $cell} found]} {
+      continue
+    }
+    lassign $found stem flavour
+    if {![dict exists $slower $flavour]} {
+      continue
+    }
+    swap $instance $stem[dict get $slower $flavour]
+    if {[output_slack $instance] < $setup_margin} {
+      swap $instance $cell
+    } else {
+      incr changed
     }
   }
   incr hold_swaps $changed
