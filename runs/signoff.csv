@@ -7,16 +7,16 @@ dcr_slice,bench_tap_rate_fetch,8
 dcr_slice,bench_tap_rate_fetch_beyond,7.76
 dcr_slice,bench_window_end_ns,3140.6
 dcr_slice,bench_window_start_ns,2140.6
-dcr_slice,cell_area_um2,5035.12
+dcr_slice,cell_area_um2,5031.3
 dcr_slice,core_area_um2,11608.9
 dcr_slice,die_area_um2,12083.4
 dcr_slice,excepted_endpoints,16
 dcr_slice,exceptions,7
-dcr_slice,hold_slack_ns,0.001303
+dcr_slice,hold_slack_ns,0.006921
 dcr_slice,max_delays_ns,1
 dcr_slice,period_ns,1
-dcr_slice,power_mw,59.4817
-dcr_slice,setup_slack_ns,0.007198
-dcr_slice,synth_cells,23865
-dcr_slice,timed_endpoints,34090
-dcr_slice,wire_length_um,291828
+dcr_slice,power_mw,59.5346
+dcr_slice,setup_slack_ns,2.7e-05
+dcr_slice,synth_cells,24044
+dcr_slice,timed_endpoints,34078
+dcr_slice,wire_length_um,291604
