@@ -11,7 +11,13 @@ TOP_OPENROAD_PY := openroad -python -exit -threads $(THREADS)
 TOP_NETLIST    ?= $(TOP_DIR)/1_synth.v
 SLICE_DB       ?= $(SLICE_DIR)/6_final.odb
 VIEWS_DIR      := $(BUILD)/slice_views
-SLICE_EARLY_DB ?= $(SLICE_DIR)/5_1_grt.odb
+# The top's stages to the detailed route read the views of SLICE_EARLY_DB.
+# By default that is the routed slice, so that the top is balanced to the
+# slice's extracted clock tree: in run T4 the views of the globally routed
+# slice (SLICE_EARLY_DB=$(SLICE_DIR)/5_1_grt.odb, which lets the top start
+# while the slice routes) stood 58 ps above the final ones at SS, more than
+# the ECO stage's Vt swaps could take back.
+SLICE_EARLY_DB ?= $(SLICE_DIR)/6_final.odb
 EARLY_DIR      := $(BUILD)/slice_views_early
 
 place: top-place
@@ -20,13 +26,14 @@ place: top-place
 # Slice views
 # ============================================================================
 
-# Two sets of views. The early views come from the slice after its global
-# route (clock tree built, placement parasitics), so that the top can be
-# placed, balanced and routed while the slice routes. The final views come
-# from the routed slice; the top's ECO stage balances its trees to them
-# again, and its final stage, GDS and sign-off read them. Both abstracts
-# must block the same routing layers and keep the same pins, which the ECO
-# stage checks.
+# Two sets of views. The early views, read by the top's stages to the
+# detailed route, come from SLICE_EARLY_DB: by default the routed slice, or
+# the slice after its global route (clock tree built, placement parasitics)
+# when the top is to be placed, balanced and routed while the slice routes.
+# The final views come from the routed slice; the top's ECO stage balances
+# its trees to them again, and its final stage, GDS and sign-off read them.
+# Both abstracts must block the same routing layers and keep the same pins,
+# which the ECO stage checks.
 SLICE_CLOCK_PROPAGATED ?= 1
 
 VIEWS_SDC        := flow/slice_views/dcr_slice_views.sdc
