@@ -132,8 +132,7 @@ inside the block, shared between the top and the slices as section 9.3 of
 the design specification states, together with the macro powers used for IR
 analysis. The chip's own drop to the bumps is outside this limit. The
 sign-off run of each level analyses the static drop on the workload's power.
-A slice takes 59.5 mW and drops 1.46% against its share of 0.5% (run S4,
-open). The top's own cells take 6.1 mW and drop 0.52% at most, within the
+A slice takes 59.5 mW and drops 0.33% against its share of 0.5% (run S5). The top's own cells take 6.1 mW and drop 0.52% at most, within the
 top's share (run T3).
 
 7 Scan

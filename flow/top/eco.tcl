@@ -207,16 +207,20 @@ puts [format "eco: trees %.1f ps from the slices and each other, %.1f ps predict
 # ----------------------------------------------------------------------------
 
 # Hold buffers cannot be added without routing, so the cells of each path
-# that misses hold at FF, launching register included, move to a slower
-# flavour (SL to L, L to R) while setup keeps HOLD_SETUP_MARGIN_PS at every
-# corner on the cell's output.
+# that misses hold at FF or SS, from its launching to its capturing
+# register, move to a slower flavour (SL to L, L to R) while setup keeps
+# HOLD_SETUP_MARGIN_PS at every corner on the cell's pins. In run T5 the
+# paths' clock trees were slowed too, which took hold from -50.1 to -19.9 ps
+# at FF but left the trees 65 ps apart; they are left alone now.
 set setup_margin $::env(HOLD_SETUP_MARGIN_PS)
 set slower {SL L L R}
 
-# Worst setup slack in ps on a cell's outputs, at every corner
-proc output_slack {instance} {
+# Worst setup slack in ps on a cell's pins, at every corner: on its outputs
+# for the paths through it, and on a register's data input for the paths
+# that end there
+proc cell_slack {instance} {
   set worst 1e6
-  foreach pin [get_pins -of_objects $instance -filter "direction==output"] {
+  foreach pin [get_pins -of_objects $instance] {
     set slack [get_property $pin slack_max]
     if {[string is double -strict $slack] && $slack < $worst} {
       set worst $slack
@@ -225,17 +229,26 @@ proc output_slack {instance} {
   return $worst
 }
 
-# Cells of a path from its launching register to its end, by name
+# Cells of a path from its launching register to its capturing register,
+# by name. The timer lists a path's pins from the clock's source, through
+# the launching clock tree, to the endpoint. The clock tree is left out, so
+# that the hold swaps do not move the trees that the swaps above balanced.
+# The capturing register stays in, since its hold time is shorter in the
+# slower flavours (2.3 ps at R against 4.9 ps at L, FF).
 proc data_cells {end} {
+  set path [$end path]
+  set pins [$path pins]
+  set start [get_full_name [[$path start_path] pin]]
+  set first [lsearch -exact [lmap pin $pins {get_full_name $pin}] $start]
+  if {$first < 0} {
+    error "eco: the startpoint $start is not on its own path"
+  }
   set found {}
-  foreach pin [[$end path] pins] {
+  foreach pin [lrange $pins $first end] {
     set instance [$pin instance]
     set name [get_full_name $instance]
     if {$name ne "" && ![dict exists $found $name]} {
       dict set found $name $instance
-    }
-    if {[string match */CLK [get_full_name $pin]]} {
-      break
     }
   }
   return $found
@@ -243,8 +256,11 @@ proc data_cells {end} {
 
 set hold_swaps 0
 for {set pass 0} {$pass < 10} {incr pass} {
-  set ends [find_timing_paths -path_delay min -corner ff -group_path_count 2000 \
-    -endpoint_path_count 1 -slack_max 0]
+  set ends {}
+  foreach corner {ff ss} {
+    lappend ends {*}[find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
+      -endpoint_path_count 1 -slack_max 0]
+  }
   if {![llength $ends]} {
     break
   }
@@ -264,7 +280,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
       continue
     }
     swap $instance $stem[dict get $slower $flavour]
-    if {[output_slack $instance] < $setup_margin} {
+    if {[cell_slack $instance] < $setup_margin} {
       swap $instance $cell
     } else {
       incr changed
