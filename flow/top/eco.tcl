@@ -256,18 +256,20 @@ proc data_cells {end} {
 
 set hold_swaps 0
 for {set pass 0} {$pass < 10} {incr pass} {
-  set ends {}
-  foreach corner {ff ss} {
-    lappend ends {*}[find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
-      -endpoint_path_count 1 -slack_max 0]
-  }
-  if {![llength $ends]} {
-    break
-  }
-  # The paths go stale with the first swap, so their cells are read first
+  # The paths go stale with the first swap, and a search frees the paths
+  # of the one before it, so the cells are read after each search
+  set count 0
   set cells {}
-  foreach end $ends {
-    set cells [dict merge $cells [data_cells $end]]
+  foreach corner {ff ss} {
+    set ends [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
+      -endpoint_path_count 1 -slack_max 0]
+    incr count [llength $ends]
+    foreach end $ends {
+      set cells [dict merge $cells [data_cells $end]]
+    }
+  }
+  if {!$count} {
+    break
   }
   set changed 0
   dict for {name instance} $cells {
@@ -287,7 +289,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
     }
   }
   incr hold_swaps $changed
-  puts [format "eco: hold pass %d, %d endpoints below zero, %d cells slowed" $pass [llength $ends] $changed]
+  puts [format "eco: hold pass %d, %d endpoints below zero at FF and SS, %d cells slowed" $pass $count $changed]
   if {!$changed} {
     break
   }
