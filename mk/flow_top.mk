@@ -282,18 +282,22 @@ HOLD_SETUP_MARGIN_PS := 20
 
 $(TOP_DIR)/6_5_eco.stamp: $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) FORCE
 	@$(STAMP) $@ HOLD_SETUP_MARGIN_PS=$(HOLD_SETUP_MARGIN_PS) --files $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) flow/top/eco.tcl \
-	  flow/top/lef_same.py flow/top/clock_balance.tcl $(TOP_FINAL_FILES)
+	  flow/top/eco_apply.tcl flow/top/lef_same.py flow/top/clock_balance.tcl $(TOP_FINAL_FILES)
 
 $(TOP_DIR)/6_5_eco.odb: $(TOP_DIR)/6_5_eco.stamp
 	@mkdir -p $(TOP_DIR)/reports
 	$(PYTHON) flow/top/lef_same.py $(EARLY_LEF) $(SLICE_LEF)
 	$(call run_logged, env $(TOP_FINAL_SET) HOLD_SETUP_MARGIN_PS=$(HOLD_SETUP_MARGIN_PS) \
-	  INPUT=$(TOP_DIR)/6_4_route.odb OUTPUT=$@.tmp \
+	  INPUT=$(TOP_DIR)/6_4_route.odb SWAPS=$(TOP_DIR)/6_5_eco.swaps \
 	  SPEF=$(TOP_DIR)/6_5_eco.spef REPORT=$(TOP_DIR)/reports/6_5_eco.rpt \
 	  $(TOP_OPENROAD) flow/top/eco.tcl, $(TOP_DIR)/logs/6_5_eco.log)
 	flow/common/no_unmatched.sh $(TOP_DIR)/logs/6_5_eco.log
 	@grep -E "^eco:" $(TOP_DIR)/logs/6_5_eco.log
 	@grep -E "^(start_)?(setup_wns|hold_wns|balance_worst)" $(TOP_DIR)/reports/6_5_eco.rpt
+	$(call run_logged, env INPUT=$(TOP_DIR)/6_4_route.odb SWAPS=$(TOP_DIR)/6_5_eco.swaps OUTPUT=$@.tmp \
+	  $(TOP_OPENROAD) flow/top/eco_apply.tcl, $(TOP_DIR)/logs/6_5_eco_apply.log)
+	flow/common/no_unmatched.sh $(TOP_DIR)/logs/6_5_eco_apply.log
+	@grep -E "^eco_apply:" $(TOP_DIR)/logs/6_5_eco_apply.log
 	@mv $@.tmp $@
 
 # Fill, final database, DEF, netlist, extracted timing and picture

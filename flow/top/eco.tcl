@@ -15,6 +15,15 @@ source flow/slice/stage_report.tcl
 source flow/top/clock_balance.tcl
 
 read_db $::env(INPUT)
+set block [ord::get_db_block]
+
+# Extraction drops the router's patches from the wires in memory, so this
+# session writes no database: it writes the swaps, one instance and its new
+# cell a line, and flow/top/eco_apply.tcl makes them on the routed database.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 source flow/common/libraries.tcl
 read_liberty -corner ss $::env(SLICE_SLOW)
 read_liberty -corner ff $::env(SLICE_FAST)
@@ -22,7 +31,6 @@ read_liberty -corner ff $::env(SLICE_FAST)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 start_report $::env(REPORT)
-set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Extraction
@@ -296,10 +304,24 @@ for {set pass 0} {$pass < 10} {incr pass} {
 }
 figure hold_swaps $hold_swaps
 
-check_placement -verbose
-global_connect
-check_supplies VDD VSS
-write_db $::env(OUTPUT)
+set swaps [open $::env(SWAPS) w]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name]} {
+    error "eco: $name was added"
+  }
+  if {$master ne [dict get $masters $name]} {
+    puts $swaps "$name $master"
+    incr changed
+  }
+}
+close $swaps
+if {[llength [$block getInsts]] != [dict size $masters]} {
+  error "eco: [llength [$block getInsts]] instances after the swaps, [dict size $masters] before"
+}
+puts "eco: $changed swaps written"
 
 # ----------------------------------------------------------------------------
 # Reports
