@@ -25,16 +25,17 @@ which views the flow builds today.
 =======================  =================================  ====================================
 View                     Form                               Status
 =======================  =================================  ====================================
-Layout                   GDS of ``dcr_slice`` and of        Both built (runs S4 and T3), the
+Layout                   GDS of ``dcr_slice`` and of        Both built (runs S5 and T5), the
                          ``dcr_top`` with the slices        top's with the slice's merged in.
-                         merged in                          Neither is signed off.
-Abstracts                LEF of ``dcr_slice`` and of        Slice LEF built from the routed
-                         ``dcr_top``                        slice. Block LEF written by
-                                                            ``make top-views``, not yet run.
-Timing views             Liberty at SS, TT and FF of        Slice views built from the routed
-                         ``dcr_slice`` and ``dcr_top``      slice, one session a corner. Block
-                                                            views written by ``make
-                                                            top-views``, not yet run.
+                         merged in                          The slice is signed off; the top
+                                                            is not.
+Abstracts                LEF of ``dcr_slice`` and of        Both built from the routed
+                         ``dcr_top``                        levels (runs S5 and T5), the
+                                                            block's by ``make top-views``.
+Timing views             Liberty at SS, TT and FF of        Both built, one session a corner,
+                         ``dcr_slice`` and ``dcr_top``      the block's from run T5 on the
+                                                            slice's views. The block's views
+                                                            carry its open hold misses.
 Netlists                 Verilog of both levels             Final netlists with scan chains
                                                             and clock trees built.
 Parasitics               SPEF of both levels                One SPEF a level from the
@@ -92,10 +93,14 @@ with the same relation.
 
 The top's clock tree is balanced to the arrival at the slices' registers, and
 not to the slices' clock pins, so the block's insertion delay includes the
-slices' own trees. In run T3 the slice clock pins arrive at 480 to 496 ps at
-SS and the block's registers at about 600 to 720 ps. The balance met 20 ps on
-the estimated parasitics but not on the extracted layout, where ``axi_clk``
-arrives 87 ps before ``clk`` at FF, so the trees are to be trimmed again.
+slices' own trees. The trees are balanced on estimated parasitics and
+trimmed again on the routed layout by threshold-flavour swaps (the ECO
+stage). In run T5 the slice clock pins arrive at 567 to 595 ps at SS and 341
+to 368 ps at FF, the slices' registers at about 751 and 453 ps, the block's
+``clk`` registers at 720 to 732 ps and 462 to 471 ps, and its ``axi_clk``
+registers at 686 to 690 ps and 408 to 411 ps. The trees stand 31.4 ps apart
+at SS and 28.8 ps at FF against the 20 ps that the design specification
+asks, which is open.
 The block's timing views will state the insertion delay of each clock.
 
 5 Resets
@@ -132,8 +137,9 @@ inside the block, shared between the top and the slices as section 9.3 of
 the design specification states, together with the macro powers used for IR
 analysis. The chip's own drop to the bumps is outside this limit. The
 sign-off run of each level analyses the static drop on the workload's power.
-A slice takes 59.5 mW and drops 0.33% against its share of 0.5% (run S5). The top's own cells take 6.1 mW and drop 0.52% at most, within the
-top's share (run T3).
+A slice takes 59.5 mW and drops 0.33% against its share of 0.5% (run S5).
+The block takes 482.3 mW on the workload and drops 2.56% on VDD inside a
+slice against the top's share of 2.5%, which is open (run T5).
 
 7 Scan
 ======

@@ -568,7 +568,8 @@ of the ROB's 9,596 placed cells east of x = 67.0 um, just east of the macros.
 ------------------
 
 The top floorplan script derives the outline from the slice abstract and the
-top's cell area, as listed below for run T3.
+top's cell area, as listed below for run T3. Run T5 gave the same
+figures.
 
 ====================  =============================================  ===========
 Quantity              Rule and values                                T3 (um)
@@ -595,9 +596,9 @@ narrower, not lower. Its height is set by the macro rows, so the slice is
 strips stand 6.58 times as high as they are wide. Run T1, on the 64-entry
 slice of 156.816 x 102.060 um, gave a die of 158.976 x 917.460 um (1 : 5.77).
 
-The channel check of run T3 found seven channels of 11.880 um against the
-limit of 12 um. Run T2, before the slices were put on the track grid, had
-channels of 10.260 um in a die of 127.872 x 876.150 um.
+The channel check of runs T3 and T5 found seven channels of 11.880 um
+against the limit of 12 um. Run T2, before the slices were put on the track
+grid, had channels of 10.260 um in a die of 127.872 x 876.150 um.
 
 10.4 Pins
 ---------
@@ -636,9 +637,9 @@ East   1,760  M4, M6  220 a slice, on about 60% of the tracks of the band
 South  9      M5      Below the scan outputs of ``u_slice7``
 =====  =====  ======  ===================================================
 
-The east band of a slice is one channel high (11.88 um in run T3) and has
-about 420 tracks on M4 and M6, so its 220 pins leave little room. The channels
-are 0.12 um under their limit of 12 um.
+The east band of a slice is one channel high (11.88 um in runs T3 and T5)
+and has about 420 tracks on M4 and M6, so its 220 pins leave little room.
+The channels are 0.12 um under their limit of 12 um.
 
 10.5 Fixed tag cycle
 --------------------
