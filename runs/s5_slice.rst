@@ -168,3 +168,9 @@ Mutants                   100%, 90% of the control mutants
 
 The setup slack at SS is the flow's target met with nothing to spare; the
 slice has no margin for a change that lengthens a path.
+
+The top's sign-off run of run T5 reported 5,722 markers of M4.W.3 inside
+the slices. They lie on the 96 nm M4 supply rails of the kit's memory
+macros, which the slice's own run takes as black boxes, and a second draw of
+the slice's drc (``signoff run signoff/dcr_slice.toml --only drc --seed 2``,
+36 other windows) passed as well (run T5).

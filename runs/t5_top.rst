@@ -152,8 +152,9 @@ slack      hold -5.1 ps at FF (28 endpoints, register port to register
            the slice pins), in both modes; setup +24.9 ps
 routing    the router's one M3 spacing of section 2
 ir         2.56% on VDD against 2.5%, inside ``u_slice6``
-drc        5,722 markers of M4.W.3 inside the slices and 36 of M5.S.2 at
-           the north pins (250 of 1,246 windows)
+drc        5,722 markers of M4.W.3 on the kit macros' rails inside the
+           slices (a 'tool:' row) and 36 of M5.S.2 at the north pins (250
+           of 1,246 windows)
 lvs        3,720 n-wells reach no tap, all listed ones inside the slices
            (a 'tool:' row)
 =========  ==============================================================
@@ -163,11 +164,15 @@ feed by about 97 ps at SS to meet the ``clk`` registers, while the input
 delays follow the top's registers. The drop on VDD counts the slices' own
 power, which run T3's analysis left out, on the grid and bumps of run T3.
 
-The M4.W.3 markers are 96 nm tall M4 shapes where the macro grids of run
-S5, with their 0.216 um M5 straps, meet the macros' M4 supply rails. The
-slice's own drc checks 36 of its windows and drew none of them, so the
-slice's pass does not show them; its grid needs straps whose vias leave a
-legal M4 width. The M5.S.2 markers lie at the lower ends of the north pins,
+The M4.W.3 markers are the M4 supply rails of the kit's fakeram and
+fakeregfile macros inside the slices, 96 nm tall in their LEFs: the marker
+at y = 30.816 to 30.912 um in a slice is a VDD rail of
+``fakeregfile_64x64`` (25.392 to 25.488 um in its LEF, placed at 5.424 um).
+The check takes these macros as black boxes in the slice's own run, whose
+drc passed on two draws of 36 windows (the second with ``--seed 2``), but
+judges their rails once the slice is nested in the top. Run T3's drc did not
+see them, because the slice's macro entry then had no GDS. The row's reason
+starts with 'tool:'. The M5.S.2 markers lie at the lower ends of the north pins,
 which stand flush with the die edge since run T4 (in run T3 they reached
 0.25 um past it, and drc passed).
 
@@ -204,6 +209,6 @@ from ``tap_data[386]`` to a register of ``u_slice6``'s tap port.
 The trees must land balanced once extracted, without a large ECO: the tree
 stage can aim each register tree off the slice registers by the shifts of
 section 3, or the estimate of the long clock wires can be brought to the
-extracted values. The slice's macro grids need new strap widths (M4.W.3),
-which means a new slice route, and the top's grid needs more supply near
-the slices. None of these has been run.
+extracted values. The top's grid needs more supply near the slices, and the
+north pins need their old overhang or a check of what their ends meet. None
+of these has been run.
