@@ -136,13 +136,14 @@ was found, and the run below is the one on record.
 ==========
 
 ``signoff run signoff/dcr_top.toml -j 12 --record`` on the GDS of commit
-``a0fde42`` ended in SIGNOFF FAIL with 23 checks passed
-(``runs/signoff_dcr_top.txt``). Among those that passed are placement,
+``a0fde42`` ended in SIGNOFF FAIL with 23 checks passed. Levels and record
+failed only on the stale pending rows of run T3 (the slice's run now
+passes), which were removed, and each miss got its row in
+``signoff/pending``. The same run with that list ended in **SIGNOFF OPEN**
+with 24 checks passed and the same figures (``runs/signoff_dcr_top.txt``,
+``runs/signoff.csv``). Among the checks that passed are levels, placement,
 grid, equiv, rtl, gatesim, bench, coverage, mutants, crossings, electrical,
-clocks, power and sdc. Levels and record failed only on the stale pending
-rows of run T3 (the slice's run now passes, and the top's figures are in
-``runs/signoff.csv``), which were removed. The misses are listed below, each
-with its row in ``signoff/pending``.
+clocks, power and sdc. The open items are listed below.
 
 =========  ==============================================================
 Check      Miss
@@ -172,9 +173,11 @@ The check takes these macros as black boxes in the slice's own run, whose
 drc passed on two draws of 36 windows (the second with ``--seed 2``), but
 judges their rails once the slice is nested in the top. Run T3's drc did not
 see them, because the slice's macro entry then had no GDS. The row's reason
-starts with 'tool:'. The M5.S.2 markers lie at the lower ends of the north pins,
-which stand flush with the die edge since run T4 (in run T3 they reached
-0.25 um past it, and drc passed).
+starts with 'tool:'.
+
+The M5.S.2 markers lie at the lower ends of the north pins, which stand
+flush with the die edge since run T4 (in run T3 they reached 0.25 um past
+it, and drc passed). What the pins' ends meet has not been traced.
 
 The n-wells are 8 x 465 (8 x 464 in run T3) and every one listed lies
 inside a slice outline. The check notes that it traces ``dcr_slice`` to its

@@ -25,10 +25,10 @@ violation, and its whole sign-off run ends in **SIGNOFF PASS** (27 checks
 passed, seven not applicable; `runs/signoff_dcr_slice.txt`). The top level
 has been routed, trimmed by an ECO of threshold-flavour swaps, filled and
 streamed with the slices merged in (run T5), and is **not signed off**: its
-whole sign-off run ends in SIGNOFF FAIL with 23 checks passed, and slack
-(hold), routing (one spacing), ir, drc and lvs (n-well taps, a `tool:` row)
-missed (`runs/signoff_dcr_top.txt`, `runs/t5_top.rst`). Every miss is listed
-in `signoff/pending` with its figure.
+whole sign-off run ends in SIGNOFF OPEN with 24 checks passed, and slack
+(hold), routing (one spacing), ir, drc and lvs open
+(`runs/signoff_dcr_top.txt`, `runs/t5_top.rst`). Every open item is listed
+in `signoff/pending` with its figure, two of them as `tool:` rows.
 
 The slice figures below come from commit `27a3fff` and run S5, the top's
 from commit `a0fde42` and run T5. Commit `528ee1b` set the top's stages
