@@ -11,7 +11,7 @@ read_liberty -corner ss $::env(SLICE_SLOW)
 read_liberty -corner ff $::env(SLICE_FAST)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-set_wire_rc -clock -layer M7
+clock_balance::column_wire_rc
 estimate_parasitics -placement
 start_report $::env(REPORT)
 

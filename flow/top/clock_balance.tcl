@@ -357,6 +357,73 @@ proc clock_balance::build_replica {port_net} {
 }
 
 # ----------------------------------------------------------------------------
+# Column wires
+# ----------------------------------------------------------------------------
+
+# The feed, the returns, the copy for axi_clk and the slice tree's upper
+# levels are each one to two slice pitches (108 to 235 um) of M7, about a
+# dozen side by side in a band 6 um wide. Extracted in run T5, a hop with a
+# neighbour on the next track carried 12 to 13 fF of coupling over its
+# 12.6 fF to ground and arrived up to 16 ps later than estimated, while a
+# hop with free tracks beside it arrived 4 to 5 ps earlier, so that the
+# trees drifted 50 to 90 ps apart between estimate and extraction. Each such
+# net is given a rule that keeps other wires three tracks away.
+namespace eval clock_balance {
+  variable column_rule clock_column
+  variable column_spacing {M4 0.12 M5 0.12 M6 0.16 M7 0.16}
+  variable column_nets {clkbuf_slice_feed_*_out clkbuf_slice_even_out clkbuf_slice_odd_out
+                        clkbuf_slice_trim_out clkbuf_slice_branch_*_out clkbuf_slice_repeat_*_out
+                        clkbuf_register_return_*_out clkbuf_axi_feed_*_out clkbuf_axi_return_*_out}
+  # Wire of a spaced column hop as extracted in run T5 (axi_clk's return and
+  # copy of the feed, and the slice repeaters with free tracks beside them:
+  # 1,542 to 1,639 ohm and 12.6 to 13.3 fF over 108 to 113 um, vias and the
+  # short ends on lower layers included), in kohm and fF a micron. The
+  # platform's M7 figures (12.5 ohm, 0.147 fF) put a hop 4 to 5 ps late.
+  variable column_rc {0.0143 0.116}
+}
+
+# Estimated clock wires take the spaced column's figures
+proc clock_balance::column_wire_rc {} {
+  variable column_rc
+  lassign $column_rc resistance capacitance
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+}
+
+# The spacing rule on every column net; returns the number of nets
+proc clock_balance::space_column_nets {} {
+  variable column_rule
+  variable column_spacing
+  variable column_nets
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule $column_rule]
+  if {$rule eq "NULL"} {
+    set spacing {}
+    foreach {layer value} $column_spacing {
+      lappend spacing "$layer $value"
+    }
+    create_ndr -name $column_rule -spacing [join $spacing " "]
+    set rule [$block findNonDefaultRule $column_rule]
+  }
+  set count 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    foreach pattern $column_nets {
+      if {[string match $pattern $name]} {
+        $net setNonDefaultRule $rule
+        incr count
+        break
+      }
+    }
+  }
+  # feed 5, roots 2, branches 4, repeaters 8, return 4, copy 5 and 4, and
+  # the trim where there is one
+  if {$count < 32} {
+    fail "$count column nets found for the spacing rule, expected 32 or 33"
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
 # Trims
 # ----------------------------------------------------------------------------
 

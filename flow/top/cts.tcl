@@ -16,9 +16,11 @@ set_dont_use [get_lib_cells {*/DFFHQx4_* */*x1p*_ASAP7_* */*xp*_ASAP7_*}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 start_report $::env(REPORT)
 
-# The slice tree runs on M7 down the column, whose 12.5 ohm/um stands in
-# for the platform's clock wire of 51 ohm/um.
-set_wire_rc -clock -layer M7
+# The slice tree runs on M7 down the column, with other wires held off it
+# (clock_balance::space_column_nets). Clock wires are estimated with the
+# figures of such a wire as extracted, in place of the platform's clock wire
+# of 51 ohm/um.
+clock_balance::column_wire_rc
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -89,6 +91,7 @@ $axi_root connect $axi_return
 set_propagated_clock [all_clocks]
 clock_balance::trim_groups $even_root $odd_root \
   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+puts "cts: [clock_balance::space_column_nets] column nets held three tracks from other wires"
 
 # ----------------------------------------------------------------------------
 # Balance to the slice registers

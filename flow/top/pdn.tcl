@@ -28,7 +28,11 @@ define_pdn_grid -name block -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.000
+# M7 stands at half the M8 and M9 pitch. At 10.8 um the drop to the slices
+# read 2.56% at sign-off (run T5), the slices' current entering through the
+# M6-M7 vias of too few straps; the same layout with the M7 straps of this
+# pitch read 1.94%.
+add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.000
 add_pdn_stripe -grid block -layer M8 -width 1.600 -spacing 1.100 -pitch 5.4  -offset 1.000
 add_pdn_stripe -grid block -layer M9 -width 1.600 -spacing 1.100 -pitch 5.4  -offset 1.000
 

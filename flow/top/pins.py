@@ -17,7 +17,11 @@ die = block.getDieArea()
 
 horizontal_layers = ["M4", "M6"]
 vertical_layer = "M5"
-pin_length = design.micronToDBU(0.5)
+# The power grid's stacked vias on the last row's rail leave M5 pads whose
+# upper edge stands 0.513 um inside the north edge. North pins of 0.5 um,
+# flush with the edge, ended 13 nm above them (run T5: 36 markers of
+# M5.S.2, which asks 40 nm), so every pin is 0.4 um long.
+pin_length = design.micronToDBU(0.4)
 north_step = 4
 group_gap = design.micronToDBU(2.0)
 
