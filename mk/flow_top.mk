@@ -13,10 +13,12 @@ SLICE_DB       ?= $(SLICE_DIR)/6_final.odb
 VIEWS_DIR      := $(BUILD)/slice_views
 # The top's stages to the detailed route read the views of SLICE_EARLY_DB.
 # By default that is the routed slice, so that the top is balanced to the
-# slice's extracted clock tree: in run T4 the views of the globally routed
-# slice (SLICE_EARLY_DB=$(SLICE_DIR)/5_1_grt.odb, which lets the top start
-# while the slice routes) stood 58 ps above the final ones at SS, more than
-# the ECO stage's Vt swaps could take back.
+# slice's extracted clock tree. The views of the globally routed slice
+# (SLICE_EARLY_DB=$(SLICE_DIR)/5_1_grt.odb, which lets the top start while
+# the slice routes) gave 212.0 to 247.6 ps of clock tree paths at SS against
+# 208.2 to 240.9 ps from the routed slice with its parasitics read (the
+# routed slice's views of runs S5 to T5 were written without them, and read
+# 158.0 to 185.3 ps).
 SLICE_EARLY_DB ?= $(SLICE_DIR)/6_final.odb
 EARLY_DIR      := $(BUILD)/slice_views_early
 
@@ -67,7 +69,7 @@ endef
 define view_rules
 $(2)/dcr_slice_$(1).stamp: $(3) $(BUILD)/platform/asap7.ready FORCE
 	@$$(STAMP) $$@ PROPAGATED=$$(SLICE_CLOCK_PROPAGATED) \
-	  --files $(3) $$(VIEWS_SDC) flow/slice_views/views.tcl $$(PLATFORM_STAMP)
+	  --files $(3) $$(VIEWS_SDC) flow/slice_views/views.tcl flow/common/extracted.tcl $$(PLATFORM_STAMP)
 
 $(2)/dcr_slice_$(1).lib: $(2)/dcr_slice_$(1).stamp
 	$$(call run_logged, env PLATFORM_DIR=$$(PLATFORM_DIR) SLICE_DB=$(3) VIEWS_SDC=$$(VIEWS_SDC) \
@@ -371,7 +373,7 @@ $(TOP_VIEWS_DIR)/dcr_top.lef: $(TOP_VIEWS_DIR)/abstract.stamp
 define top_view_rules
 $(TOP_VIEWS_DIR)/dcr_top_$(1).stamp: $(TOP_DIR)/6_final.odb $(VIEWS_DIR)/dcr_slice_$(1).lib FORCE
 	@$$(STAMP) $$@ --files $(TOP_DIR)/6_final.odb $(VIEWS_DIR)/dcr_slice_$(1).lib $$(TOP_VIEWS_SDC) \
-	  flow/top/views.tcl $$(PLATFORM_STAMP)
+	  flow/top/views.tcl flow/common/extracted.tcl $$(PLATFORM_STAMP)
 
 $(TOP_VIEWS_DIR)/dcr_top_$(1).lib: $(TOP_VIEWS_DIR)/dcr_top_$(1).stamp
 	$$(call run_logged, env PLATFORM_DIR=$$(PLATFORM_DIR) TOP_DB=$(TOP_DIR)/6_final.odb \

@@ -138,6 +138,14 @@ The early views stand about 58 ps above the final ones at SS and 43 ps at FF.
 The top's ECO stage balances its trees to the final views on the routed
 layout (run T4).
 
+Correction, found in run T6: the final views above were written without
+parasitics. ``extract_parasitics`` alone leaves the timer without wires, and
+every driver of the slice (29,374) was unannotated. Written with the
+extracted parasitics read back, the final views give 208.2 to 240.9 ps at SS
+and 128.1 to 154.1 ps at FF, within 7 ps of the early views, and
+``desc_valid``'s clock-to-output at SS rises from 292 to 441 ps. The 58 ps
+between the two sets came from that fault, not from the routing.
+
 7 Sign-off
 ==========
 

@@ -64,7 +64,9 @@ Worst offset                    17.1 ps         121.9 ps
 ==============================  ==============  ==============
 
 Three shifts add up here. The final slice views give 58 ps less insertion
-than the early ones, whose clock wires were estimated on placement. The
+than the early ones, whose clock wires were estimated on placement (found in
+run T6 to be a fault of the final views, which were written without the
+slice's parasitics; with them they agree with the early views within 7 ps). The
 extracted feed to the slice pins is 30 to 53 ps faster than its estimate.
 The ``axi_clk`` tree is 70 ps faster, while the ``clk`` tree, whose return
 runs beside the feed, is 4 ps slower: the same asymmetry as in run T3.

@@ -34,6 +34,12 @@ Hold WNS, global route           --           +10.0 ps
 The global route used 8.49% of the resources with no overflow. The block
 then held 17,539 cells, with 1,868 hold buffers and 296 clock buffers.
 
+The slice insertion of the final view was found in run T6 to be 53 ps short
+at SS and 39 ps at FF: the views were written without the slice's
+parasitics. Every figure of this run that involves the slice's registers
+(balance, the timing read through the views, sign-off's slack) carries that
+fault.
+
 Detailed routing took 50 min on 12 threads (7.2 h of processor time, 18.2 GB
 at its peak) and left one violation after 56 iterations, the last 20 of
 them at one:

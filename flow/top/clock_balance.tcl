@@ -371,9 +371,14 @@ proc clock_balance::build_replica {port_net} {
 namespace eval clock_balance {
   variable column_rule clock_column
   variable column_spacing {M4 0.12 M5 0.12 M6 0.16 M7 0.16}
+  # The returns' last nets and the trim stay in the strip or channel on M4
+  # and M5, and are left out: with the rule on the last return, the global
+  # router counted 99 tracks of use against 5 in a column of the north strip
+  # and overflowed (465 on M6).
   variable column_nets {clkbuf_slice_feed_*_out clkbuf_slice_even_out clkbuf_slice_odd_out
-                        clkbuf_slice_trim_out clkbuf_slice_branch_*_out clkbuf_slice_repeat_*_out
-                        clkbuf_register_return_*_out clkbuf_axi_feed_*_out clkbuf_axi_return_*_out}
+                        clkbuf_slice_branch_*_out clkbuf_slice_repeat_*_out
+                        clkbuf_register_return_[123]_out clkbuf_axi_feed_*_out
+                        clkbuf_axi_return_[123]_out}
   # Wire of a spaced column hop as extracted in run T5 (axi_clk's return and
   # copy of the feed, and the slice repeaters with free tracks beside them:
   # 1,542 to 1,639 ohm and 12.6 to 13.3 fF over 108 to 113 um, vias and the
@@ -415,10 +420,9 @@ proc clock_balance::space_column_nets {} {
       }
     }
   }
-  # feed 5, roots 2, branches 4, repeaters 8, return 4, copy 5 and 4, and
-  # the trim where there is one
-  if {$count < 32} {
-    fail "$count column nets found for the spacing rule, expected 32 or 33"
+  # feed 5, roots 2, branches 4, repeaters 8, return 3, copy 5 and 3
+  if {$count != 30} {
+    fail "$count column nets found for the spacing rule, expected 30"
   }
   return $count
 }
