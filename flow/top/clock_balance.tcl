@@ -344,16 +344,22 @@ proc clock_balance::build_return {root_net {prefix clkbuf_register_return} {slot
 # axi_clk comes from a port of its own, so its tree cannot share the feed.
 # It gets a copy of the feed and the return instead, beside them, which
 # scales between the corners as they do.
+#
+# The copy stands east of the return, so that the whole column of buffers
+# lies in one band from the slice clock pin eastward (about 7 um), which the
+# power grid leaves free of M7 straps. In run T6 the copy stood west of the
+# pin under a pair of straps, and its spaced nets took 30 um detours on M4
+# and M6 around them (+8 to +15 ps a hop against the estimate).
 proc clock_balance::build_replica {port_net} {
   variable tree_cell
   set box [[[[ord::get_db_block] findInst u_slice0] findITerm clk] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2 - 2 * [[master $tree_cell] getWidth]}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 + 5 * [[master $tree_cell] getWidth]}]
   set net $port_net
   foreach index {0 1 2 3 4} {
     set inst [add_buffer clkbuf_axi_feed_$index $tree_cell $net $x [site $index]]
     set net [[$inst findITerm Y] getNet]
   }
-  return [build_return $net clkbuf_axi_return -1]
+  return [build_return $net clkbuf_axi_return 1]
 }
 
 # ----------------------------------------------------------------------------
@@ -374,7 +380,8 @@ namespace eval clock_balance {
   # The returns' last nets and the trim stay in the strip or channel on M4
   # and M5, and are left out: with the rule on the last return, the global
   # router counted 99 tracks of use against 5 in a column of the north strip
-  # and overflowed (465 on M6).
+  # and overflowed (455 in all, 452 on M6, in the first global route of run
+  # T6).
   variable column_nets {clkbuf_slice_feed_*_out clkbuf_slice_even_out clkbuf_slice_odd_out
                         clkbuf_slice_branch_*_out clkbuf_slice_repeat_*_out
                         clkbuf_register_return_[123]_out clkbuf_axi_feed_*_out

@@ -28,11 +28,17 @@ define_pdn_grid -name block -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
-# M7 stands at half the M8 and M9 pitch. At 10.8 um the drop to the slices
-# read 2.56% at sign-off (run T5), the slices' current entering through the
-# M6-M7 vias of too few straps; the same layout with the M7 straps of this
-# pitch read 1.94%.
-add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.000
+# Sign-off's drop analysis lists each slice as one node at its centre, where
+# the block's worst drop lies, and that drop falls as M7 straps come nearer
+# to the centres. Run T5's layout regridded and analysed
+# in the same way read 2.56% with a pair 1.8 um east of the centres (pitch
+# 10.8 um, offset 2.0), 1.94% at half that pitch, 2.76% with the nearest pair
+# 3.4 um away, and 2.08% with this grid. The straps of half the pitch in
+# run T6 stood in the clock column east of the slice clock pins, whose spaced
+# nets then detoured around them; here a pair ends 0.1 um west of the leaf
+# buffers, and the column (flow/top/clock_balance.tcl) keeps to the 9.6 um
+# east of it.
+add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 8.900
 add_pdn_stripe -grid block -layer M8 -width 1.600 -spacing 1.100 -pitch 5.4  -offset 1.000
 add_pdn_stripe -grid block -layer M9 -width 1.600 -spacing 1.100 -pitch 5.4  -offset 1.000
 
