@@ -281,15 +281,21 @@ $(TOP_DIR)/6_4_route.odb: $(TOP_DIR)/6_4_route.stamp
 # layout, each hold swap keeping HOLD_SETUP_MARGIN_PS of setup. The early
 # and final abstracts must agree on pins and routing layers first.
 HOLD_SETUP_MARGIN_PS := 20
+# Each tree swap is kept only while setup at SS stays at this floor or
+# above and hold at FF and SS at the other (or at their start, if lower).
+TREE_SETUP_FLOOR_PS  := 5
+TREE_HOLD_FLOOR_PS   := 2
 
 $(TOP_DIR)/6_5_eco.stamp: $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) FORCE
-	@$(STAMP) $@ HOLD_SETUP_MARGIN_PS=$(HOLD_SETUP_MARGIN_PS) --files $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) flow/top/eco.tcl \
+	@$(STAMP) $@ HOLD_SETUP_MARGIN_PS=$(HOLD_SETUP_MARGIN_PS) TREE_SETUP_FLOOR_PS=$(TREE_SETUP_FLOOR_PS) \
+	  TREE_HOLD_FLOOR_PS=$(TREE_HOLD_FLOOR_PS) --files $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) flow/top/eco.tcl \
 	  flow/top/eco_apply.tcl flow/top/lef_same.py flow/top/clock_balance.tcl $(TOP_FINAL_FILES)
 
 $(TOP_DIR)/6_5_eco.odb: $(TOP_DIR)/6_5_eco.stamp
 	@mkdir -p $(TOP_DIR)/reports
 	$(PYTHON) flow/top/lef_same.py $(EARLY_LEF) $(SLICE_LEF)
 	$(call run_logged, env $(TOP_FINAL_SET) HOLD_SETUP_MARGIN_PS=$(HOLD_SETUP_MARGIN_PS) \
+	  TREE_SETUP_FLOOR_PS=$(TREE_SETUP_FLOOR_PS) TREE_HOLD_FLOOR_PS=$(TREE_HOLD_FLOOR_PS) \
 	  INPUT=$(TOP_DIR)/6_4_route.odb SWAPS=$(TOP_DIR)/6_5_eco.swaps \
 	  SPEF=$(TOP_DIR)/6_5_eco.spef REPORT=$(TOP_DIR)/reports/6_5_eco.rpt \
 	  $(TOP_OPENROAD) flow/top/eco.tcl, $(TOP_DIR)/logs/6_5_eco.log)

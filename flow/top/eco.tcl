@@ -200,15 +200,43 @@ while {1} {
   set predicted [add_lists $predicted $delta]
   set error $best_error
 }
+
+# The swaps are made in the order chosen, and each is kept only while the
+# block's timing holds: setup at SS at least TREE_SETUP_FLOOR_PS (or its
+# start, if lower) and hold at FF and SS at least TREE_HOLD_FLOOR_PS (or
+# its start). In run T7 the trees stood 62.4 ps apart at the start with
+# setup +15.2 ps and hold +8.6 ps met, and all 16 chosen swaps took setup
+# to -55.9 ps; sign-off judges the slack, and the balance is the design
+# specification's own target, which stays open where timing forbids it.
+proc timing_now {} {
+  return [list [sta::worst_slack -max -corner ss] \
+    [expr {min([sta::worst_slack -min -corner ff], [sta::worst_slack -min -corner ss])}]]
+}
+lassign [timing_now] setup_start hold_start
+set setup_floor [expr {min($setup_start, $::env(TREE_SETUP_FLOOR_PS))}]
+set hold_floor  [expr {min($hold_start, $::env(TREE_HOLD_FLOOR_PS))}]
+set kept 0
+set refused 0
 dict for {inst cell} $chosen {
+  set old [cell_of $inst]
   swap $inst $cell
+  lassign [timing_now] setup hold
+  if {$setup < $setup_floor || $hold < $hold_floor} {
+    swap $inst $old
+    incr refused
+    puts [format "eco: swap of %s to %s refused, setup %.1f ps, hold %.1f ps" \
+      [get_full_name $inst] $cell $setup $hold]
+  } else {
+    incr kept
+  }
 }
 set error [tree_error [measure]]
-figure tree_swaps          [dict size $chosen]
+figure tree_swaps          $kept
+figure tree_swaps_refused  $refused
 figure tree_error_start_ps [format %.1f $start]
 figure tree_error_ps       [format %.1f $error]
-puts [format "eco: trees %.1f ps from the slices and each other, %.1f ps predicted and %.1f ps after %d swaps" \
-  $start [tree_error $predicted] $error [dict size $chosen]]
+puts [format "eco: trees %.1f ps from the slices and each other, %.1f ps predicted for %d swaps, %.1f ps after the %d kept" \
+  $start [tree_error $predicted] [dict size $chosen] $error $kept]
 
 # ----------------------------------------------------------------------------
 # Hold by Vt swaps
