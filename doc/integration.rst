@@ -25,17 +25,17 @@ which views the flow builds today.
 =======================  =================================  ====================================
 View                     Form                               Status
 =======================  =================================  ====================================
-Layout                   GDS of ``dcr_slice`` and of        Both built (runs S5 and T5), the
+Layout                   GDS of ``dcr_slice`` and of        Both built (runs S5 and T7), the
                          ``dcr_top`` with the slices        top's with the slice's merged in.
                          merged in                          The slice is signed off; the top
                                                             is not.
 Abstracts                LEF of ``dcr_slice`` and of        Both built from the routed
-                         ``dcr_top``                        levels (runs S5 and T5), the
+                         ``dcr_top``                        levels (runs S5 and T7), the
                                                             block's by ``make top-views``.
 Timing views             Liberty at SS, TT and FF of        Both built, one session a corner,
-                         ``dcr_slice`` and ``dcr_top``      the block's from run T5 on the
-                                                            slice's views. The block's views
-                                                            carry its open hold misses.
+                         ``dcr_slice`` and ``dcr_top``      the block's from run T7 on the
+                                                            slice's views, each with the
+                                                            level's extracted parasitics.
 Netlists                 Verilog of both levels             Final netlists with scan chains
                                                             and clock trees built.
 Parasitics               SPEF of both levels                One SPEF a level from the
@@ -95,13 +95,15 @@ The top's clock tree is balanced to the arrival at the slices' registers, and
 not to the slices' clock pins, so the block's insertion delay includes the
 slices' own trees. The trees are balanced on estimated parasitics and
 trimmed again on the routed layout by threshold-flavour swaps (the ECO
-stage). In run T5 the slice clock pins arrive at 567 to 595 ps at SS and 341
-to 368 ps at FF, the slices' registers at about 751 and 453 ps, the block's
-``clk`` registers at 720 to 732 ps and 462 to 471 ps, and its ``axi_clk``
-registers at 686 to 690 ps and 408 to 411 ps. The trees stand 31.4 ps apart
-at SS and 28.8 ps at FF against the 20 ps that the design specification
-asks, which is open.
-The block's timing views will state the insertion delay of each clock.
+stage), each kept only while the block's timing holds. In run T7 the slice
+clock pins arrive at 439 to 459 ps at SS and 284 to 296 ps at FF, the
+slices' registers at about 678 and 430 ps, the block's ``clk`` registers at
+676 and 430 ps on average, and its ``axi_clk`` registers at 718 and 477 ps.
+The ``axi_clk`` registers stand 40 to 47 ps after the slice registers
+against the 20 ps that the design specification asks, which is open; the
+block's timing is met with that offset.
+The block's timing views (``make top-views``) state the insertion delay of
+each clock as the clock-tree paths of its pin.
 
 5 Resets
 ========
@@ -138,8 +140,8 @@ the design specification states, together with the macro powers used for IR
 analysis. The chip's own drop to the bumps is outside this limit. The
 sign-off run of each level analyses the static drop on the workload's power.
 A slice takes 59.5 mW and drops 0.33% against its share of 0.5% (run S5).
-The block takes 482.3 mW on the workload and drops 2.56% on VDD inside a
-slice against the top's share of 2.5%, which is open (run T5).
+The block takes 482.4 mW on the workload and drops 2.08% on VDD and 2.22%
+on VSS against the top's share of 2.5% (run T7).
 
 7 Scan
 ======

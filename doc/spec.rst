@@ -427,7 +427,11 @@ Top        M1 to M7            M1, M2, M7, M8 and M9   M9
 
 The slice's flow routes signals on M2 to M6 and its clock on M4 to M6, and
 leaves M1 to the rails and the cells' own pins. The top's clock trunk runs on
-M7 over the slices, with its buffers in the channels. The slice's grid ends
+M7 over the slices, with its buffers in the channels, in one band that
+starts at the slices' clock pins and runs about 7 um east of them. The M7
+straps leave that band free, and the trunk's nets are held three tracks
+from other wires by a non-default rule, so that each extracts as its
+estimate does. The slice's grid ends
 on its M6 straps, which are its supply pins. The top joins them from
 M7, which also drops straight to the rails of the strips and channels, so M3
 to M6 stay free there for the block pins. M8 and M9 carry the current from
@@ -446,7 +450,7 @@ Slice      M5       Straps             0.120    0.072    5.40     0.300
 Slice      M5       Over each macro    0.120    0.072    2.70     0.600
 Slice      M6       Straps             0.288    0.096    5.40     0.513
 Top        M1, M2   Rails              0.018    --       rows     --
-Top        M7       Straps             0.544    0.096    10.80    2.000
+Top        M7       Straps             0.544    0.096    10.80    8.900
 Top        M8       Straps             1.600    1.100    5.40     1.000
 Top        M9       Straps             1.600    1.100    5.40     1.000
 =========  =======  =================  =======  =======  =======  ======
@@ -481,10 +485,14 @@ Total                                9      20.0
 ======================  ===========  =====  ===========
 
 The macros of the block thus draw 160 mW. The top is fed at the bumps on its
-M9 straps, each bump given as feed points spread across its pad. The bump
-pitch is not fixed yet. The top's grid script places no feed points and the
-top's sign-off configuration lists none, so the IR analysis of the top has
-not been set up.
+M9 straps, each bump given as feed points spread across its pad: a square
+array of 25 um with 16 um pads, VDD and VSS alternating like a chessboard,
+each bump feeding its rail at three points on every strap of that rail under
+its pad (``make top-bumps`` writes them for the sign-off configuration). The
+sign-off's analysis lists each slice as one node at its centre, where the
+block's worst drop lies; a pair of M7 straps ends just west of the slice
+clock pins, 1.5 um from the centres, which gives 2.08% on VDD and 2.22% on
+VSS in run T7.
 
 10 Sizes and margins
 ====================

@@ -112,4 +112,71 @@ with it, and the guard refused every swap that would close it.
 this run passed all three checks once the rows of run T5 were taken off
 ``signoff/pending``: setup +6.7 ps, hold +9.0 ps (both modes, every corner),
 the drop 2.08% on VDD and 2.22% on VSS against 2.5%, and no routing
-violation. The whole run follows in section 7.
+violation.
+
+7 Whole sign-off run
+====================
+
+``signoff run signoff/dcr_top.toml -j 14 --record`` on the GDS of commit
+``a181c29`` ended in **SIGNOFF OPEN** with 27 checks passed and four not
+applicable (``runs/signoff_dcr_top.txt``, ``runs/signoff.csv``). The two
+open checks stand only on their 'tool:' rows of ``signoff/pending``:
+
+=========  ==============================================================
+Check      Open item
+=========  ==============================================================
+lvs        3,720 n-wells reach no tap, all listed ones inside the slices,
+           which the check traces only to their pins (the same count as in
+           run T5)
+drc        5,722 markers of M4.W.3 on the 96 nm M4 supply rails of the
+           kit's macros inside the slices (250 of 1,246 windows); M5.S.2
+           no longer appears
+=========  ==============================================================
+
+Both rows were tried again at signoff 1.6d on run T5's GDS before this run,
+with the same result. Among the checks that passed are slack, ir, routing,
+grid, placement, clocks, electrical, equiv, rtl, gatesim, bench, coverage,
+mutants, crossings, power (482.4 mW) and levels.
+
+8 Project scripts
+=================
+
+The project's scripts gave the figures below on the final databases of this
+run.
+
+==========================  ================================================
+Script                      Result
+==========================  ================================================
+``make scan-flush-top``     Pass: 9 chains, 65,900 scan flip-flops
+``make clock-check-top``    Fail: slice clock pins 19.1 ps apart at SS and
+                            11.9 ps at FF (pass), ``axi_clk`` registers
+                            39.8 and 47.0 ps after the slice registers,
+                            column and top registers spread 53.5 and
+                            52.1 ps, against 20 ps; port registers within
+                            5.9 ps (pass)
+``make flat-timing``        Fail: setup -21.0 ps at SS (views +7.5 ps), hold
+                            -2.5 ps at FF (views +8.5 ps); hold at SS
+                            +23.5 ps and setup at FF +208.0 ps pass
+``make slvt-check-final``   Pass: 0.00% in the slice, 0.02% at the top
+``make top-views``          Block LEF and Liberty at SS, TT and FF, each
+                            with the top's extracted parasitics read
+==========================  ================================================
+
+Flat timing improved from run T5 (setup -63.9 ps, hold -23.3 ps), whose
+trees were balanced to the views without parasitics. Its worst setup paths
+now run from ``tap_valid[4]`` into ``u_slice4``'s tap queue, 488 ps inside
+the slice. Flat, the input delay follows the mean arrival of every ``clk``
+register, the slices' registers included (723.9 ps, late, at SS), while the
+capturing register's early arrival is 628.5 ps; the view's arc sees the
+slice as one point. The worst hold paths run from ``tap_data`` into
+``u_slice2``'s tap queue. Closing either needs margin on the slice's
+tap-port paths, or a port budget that allows for the slice's internal
+clock spread; neither has been run.
+
+9 Next run
+==========
+
+The ``axi_clk`` return still detours on M6 (section 3): its nets need a
+trace of what they go round, or the return can share the ``clk`` return's
+straight route. The flat misses at the slices' tap ports need the slice
+re-closed with margin on those paths.
