@@ -148,8 +148,10 @@ Balance at SS / FF              26.0 / 28.6 ps
 The setup miss is chain 8's input ``scan_in[8]`` into the shift input of an
 ``axi_clk`` register of the register port, through ten hold buffers, which
 the hold repair put in while ``axi_clk`` stood late. The run was not
-signed off. Its drc and routing checks were run on its GDS to judge the pin
-change (section 7).
+signed off. ``signoff run signoff/dcr_top.toml --only drc,routing`` on its
+GDS found no routing violation and no M5.S.2 marker (the shorter pins), and
+the same 5,722 markers of M4.W.3 as run T5; both checks failed only on the
+pending rows of run T5 that nothing failed under any more.
 
 7 Next run
 ==========
