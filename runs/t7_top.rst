@@ -63,7 +63,10 @@ The straps no longer cross the column, and the feed, the copy and the
 ``clk`` return run straight on M7 and arrive as estimated. The three
 ``axi_clk`` return nets and the copy's last net still took about 36 um of
 M6 each (146 um against 110 um straight), and the slice repeaters' nets 31
-to 36 um; what they went round has not been traced. At the start of the
+to 36 um: their M7 runs lie 19 to 20 um from the band (x = 89.6 um for the
+second net of the ``axi_clk`` return, 47.2 um for the second repeater's),
+reached by M6 jogs out and back in the channels. Why the router left the
+band, which is free of straps, has not been traced. At the start of the
 ECO the slice clock pins stood within 14.0 ps of each other and the ``clk``
 registers on the slice registers (676.1 against 673.7 ps at SS, 429.5
 against 429.1 ps at FF), but the ``axi_clk`` registers 62.6 ps after them at
@@ -176,7 +179,7 @@ clock spread; neither has been run.
 9 Next run
 ==========
 
-The ``axi_clk`` return still detours on M6 (section 3): its nets need a
-trace of what they go round, or the return can share the ``clk`` return's
-straight route. The flat misses at the slices' tap ports need the slice
+The ``axi_clk`` return still detours on M6 (section 3): the use of M7 in
+the band, where the spaced nets need about 0.35 um a net, should be read
+from the global route before the next detailed route. The flat misses at the slices' tap ports need the slice
 re-closed with margin on those paths.
