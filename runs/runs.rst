@@ -40,7 +40,7 @@ utilization is not reported, because its core is mostly the slice
 instances.
 
 The layout picture ``layout.png`` (the slice of run S5 beside the block of
-run T5) is made by ``make pictures``.
+run T7) is made by ``make pictures``.
 
 Utilization is that of the placed design (cells, taps and macros over the
 core). The floorplan of both runs is sized at 53% (52.8% in S2). The overflow

@@ -59,7 +59,7 @@ The targets and the figures measured so far are listed below.
 | Cells | about 24,000 a slice, 205,000 placed in all | 24,053 synthesized and 28,475 routed a slice; 17,368 routed at the top; 245,168 in all | runs S5, T7 |
 | SLVT | 25% of cells at most | 0.00% slice, 0.02% top | `make slvt-check-final`, runs S5, T7 |
 | Utilization | 53% at the partition floorplan | 52.8% at the floorplan, 63.1% routed | `make floorplan-check`, run S5 |
-| Channels | 12 um at most | 11.88 um | channel check, run T7 |
+| Channels | 12 um at most | 11.88 um | channel check on the floorplan of runs T5 to T7 |
 | Outline | about 1:6 | 134.784 x 886.68 um, 1:6.58 | run T7 |
 | IR drop | 0.5% slice, 2.5% top | slice 0.33%; top 2.08% on VDD, 2.22% on VSS (both pass) | runs S5, T7, `signoff` |
 | Power | | 59.5 mW a slice and 482.4 mW for the block on the workload | runs S5, T7, `signoff` |
