@@ -65,8 +65,10 @@ The straps no longer cross the column, and the feed, the copy and the
 M6 each (146 um against 110 um straight), and the slice repeaters' nets 31
 to 36 um: their M7 runs lie 19 to 20 um from the band (x = 89.6 um for the
 second net of the ``axi_clk`` return, 47.2 um for the second repeater's),
-reached by M6 jogs out and back in the channels. Why the router left the
-band, which is free of straps, has not been traced. At the start of the
+reached by M6 jogs out and back in the channels. The band is not crowded:
+at y = 700 um only eight M7 wires cross x = 40 to 95 um, six of them column
+nets. Why the router left the band, which is free of straps, has not been
+found; the global route's guides already place those M7 runs there. At the start of the
 ECO the slice clock pins stood within 14.0 ps of each other and the ``clk``
 registers on the slice registers (676.1 against 673.7 ps at SS, 429.5
 against 429.1 ps at FF), but the ``axi_clk`` registers 62.6 ps after them at
