@@ -54,23 +54,34 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The ports that face the block's own pins (tap, descriptor and fetch) also
+# carry the top's share of the path: the block's port buffer and the wire to
+# the slice pin (about 45 ps at SS), and the early and late derates on the
+# top's clock tree ahead of the slice's clock pin, which the block's budget,
+# counted from the mean arrival over every register, does not share with the
+# slice's registers (about 65 ps at SS, with the spread of the slice clock
+# pins). Flat timing of run T7 lost 108 ps of setup and 11 ps of hold on these
+# paths against the slice alone. The block's budgets below are widened by
+# 130 ps (late) and 20 ps (early) here; neighbour and reset ports keep
+# theirs.
+
 # Tap port, west
-set_input_delay  {*}$outside -max 350 [get_ports {tap_valid tap_data[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {tap_valid tap_data[*]}]
-set_output_delay {*}$outside -max 350 [get_ports tap_ready]
-set_output_delay {*}$outside -min 0   [get_ports tap_ready]
+set_input_delay  {*}$outside -max 480 [get_ports {tap_valid tap_data[*]}]
+set_input_delay  {*}$outside -min -20 [get_ports {tap_valid tap_data[*]}]
+set_output_delay {*}$outside -max 480 [get_ports tap_ready]
+set_output_delay {*}$outside -min -20 [get_ports tap_ready]
 
 # Descriptor port, east
-set_output_delay {*}$outside -max 400 [get_ports {desc_valid desc_data[*]}]
-set_output_delay {*}$outside -min 0   [get_ports {desc_valid desc_data[*]}]
-set_input_delay  {*}$outside -max 400 [get_ports desc_ready]
-set_input_delay  {*}$outside -min 0   [get_ports desc_ready]
+set_output_delay {*}$outside -max 530 [get_ports {desc_valid desc_data[*]}]
+set_output_delay {*}$outside -min -20 [get_ports {desc_valid desc_data[*]}]
+set_input_delay  {*}$outside -max 530 [get_ports desc_ready]
+set_input_delay  {*}$outside -min -20 [get_ports desc_ready]
 
 # Fetch request and completion ports, east
-set_output_delay {*}$outside -max 450 [get_ports {l1req_valid l1req_data[*]}]
-set_output_delay {*}$outside -min 0   [get_ports {l1req_valid l1req_data[*]}]
-set_input_delay  {*}$outside -max 450 [get_ports {l1req_ready l1cmp_valid l1cmp_tag[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {l1req_ready l1cmp_valid l1cmp_tag[*]}]
+set_output_delay {*}$outside -max 580 [get_ports {l1req_valid l1req_data[*]}]
+set_output_delay {*}$outside -min -20 [get_ports {l1req_valid l1req_data[*]}]
+set_input_delay  {*}$outside -max 580 [get_ports {l1req_ready l1cmp_valid l1cmp_tag[*]}]
+set_input_delay  {*}$outside -min -20 [get_ports {l1req_ready l1cmp_valid l1cmp_tag[*]}]
 
 # Broadcast and lanes, between neighbouring slices. Both ends are registers,
 # so each slice takes half the cycle.

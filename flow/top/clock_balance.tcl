@@ -434,6 +434,33 @@ proc clock_balance::space_column_nets {} {
   return $count
 }
 
+# Takes the spacing rule off the column nets for the global route and
+# returns their names. With the rule on, the global router gave the axi_clk
+# return, the copy's last net and the slice repeaters M7 runs 19 to 21 um
+# from the column (x = 89.5 and 46.7 um in run T7), whatever the rule's M7
+# spacing (0.096 or 0.16 um) or the M7 capacity adjustment (0 to 0.25), and
+# the detailed router followed those guides. Without the rule, on run T7's
+# tree database, the same nets kept to the column (the axi_clk return at
+# x = 70.7 um, 108 um of guide for 108 um between its pins), and the guides
+# of the 30 column nets came to 4,069 um against 4,479 um. The rule is put
+# back before the detailed route, which keeps the spacing inside the
+# straight guides.
+proc clock_balance::lift_column_rule {} {
+  variable column_rule
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq $column_rule} {
+      $net setNonDefaultRule NULL
+      lappend names [$net getName]
+    }
+  }
+  if {[llength $names] != 30} {
+    fail "[llength $names] column nets held the spacing rule, expected 30"
+  }
+  return $names
+}
+
 # ----------------------------------------------------------------------------
 # Trims
 # ----------------------------------------------------------------------------

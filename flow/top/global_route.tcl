@@ -37,6 +37,9 @@ proc route_overflow {log} {
 
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
+# The column's spacing rule is off for the global route and back on for the
+# detailed route (clock_balance::lift_column_rule)
+puts "global_route: [llength [clock_balance::lift_column_rule]] column nets routed without their spacing rule"
 pin_access
 tee -variable route_log [list global_route -verbose -congestion_report_file $::env(CONGESTION)]
 lassign [route_overflow $route_log] usage overflow
@@ -79,6 +82,7 @@ if {$antennas > 0} {
 }
 
 estimate_parasitics -global_routing
+puts "global_route: [clock_balance::space_column_nets] column nets held three tracks from other wires again"
 write_db $::env(OUTPUT)
 
 # ----------------------------------------------------------------------------
