@@ -431,7 +431,9 @@ M7 over the slices, with its buffers in the channels, in one band that
 starts at the slices' clock pins and runs about 7 um east of them. The M7
 straps leave that band free, and the trunk's nets are held three tracks
 from other wires by a non-default rule, so that each extracts as its
-estimate does. The slice's grid ends
+estimate does. The rule is taken off for the global route, because the
+global router gave ruled nets M7 runs about 20 um from the band, and is put
+back for the detailed route. The slice's grid ends
 on its M6 straps, which are its supply pins. The top joins them from
 M7, which also drops straight to the rails of the strips and channels, so M3
 to M6 stay free there for the block pins. M8 and M9 carry the current from
