@@ -719,26 +719,40 @@ from a flip-flop. The share inside the block covers the port buffer and the
 wire between the pin and the flip-flop. For a ready input it also covers the
 enable tree of the two-entry output stage (about 320 flip-flops for
 ``desc_ready`` and 100 for ``l1req_ready``). The inside share is the period
-less the outside budget and the setup uncertainty of 30 ps. The budgets hold
-at the block's pins and at the slice's own ports alike. They are listed
-below, with the slack at the slice's ports in run S2.
+less the outside budget and the setup uncertainty of 30 ps. The budgets
+below hold at the block's pins.
 
-================================  =========  =========  ==================
-Port                              Outside    Inside     Slack, slice (ps)
-================================  =========  =========  ==================
-``tap_valid``, ``tap_data``       350 ps     620 ps     165.5
-``tap_ready``                     350 ps     620 ps     412.8
-``desc_valid``, ``desc_data``     400 ps     570 ps     352.0
-``desc_ready``                    400 ps     570 ps     157.7
-``l1req_valid``, ``l1req_data``   450 ps     520 ps     328.8
-``l1req_ready``                   450 ps     520 ps     217.7
-``l1cmp_*``                       450 ps     520 ps     397.8
-Broadcast and lanes in            500 ps     470 ps     299.4
-Broadcast and lanes out           500 ps     470 ps     164.3
-``l2req_*``, ``l2fill_*``         550 ps     420 ps     Top only
-``s_axi_*``                       1000 ps    970 ps     Top only
-``scan_*`` in ``scan_shift``      2000 ps    7970 ps    Not run
-================================  =========  =========  ==================
+The slice's own constraints give the ports that face the block's pins (tap,
+descriptor and fetch) 130 ps more outside budget late and 20 ps early
+(-20 ps), in both directions. That share belongs to the top: the block's
+port buffer and the wire to the slice pin (about 45 ps at SS), and the
+derated top tree ahead of the slice's clock pin, which the block's budget,
+counted from the mean arrival of every ``clk`` register, does not share with
+the slice's registers (about 65 ps at SS). Flat timing of run T7, with the
+slice closed to the block's budgets, lost 108 ps of setup and 11 ps of hold
+on these paths against the slice alone. The neighbour ports and ``rst_n``
+keep the block's budgets, because both ends of their paths are slice
+registers on trees balanced alike. The slack column is that of the routed
+slice of run S6, with its extracted parasitics, under the slice's own
+budgets (setup at SS, hold at FF).
+
+================================  =========  =========  =========  ==========  =========
+Port                              Outside    Inside     Slice      Setup       Hold
+                                                        outside    slack, S6   slack, S6
+================================  =========  =========  =========  ==========  =========
+``tap_valid``, ``tap_data``       350 ps     620 ps     480 ps     +21.6       +11.1
+``tap_ready``                     350 ps     620 ps     480 ps     +280.7      +65.9
+``desc_valid``, ``desc_data``     400 ps     570 ps     530 ps     +193.3      +26.3
+``desc_ready``                    400 ps     570 ps     530 ps     +12.6       +14.6
+``l1req_valid``, ``l1req_data``   450 ps     520 ps     580 ps     +146.1      +38.8
+``l1req_ready``                   450 ps     520 ps     580 ps     +16.0       +20.5
+``l1cmp_*``                       450 ps     520 ps     580 ps     +146.2      +10.1
+Broadcast and lanes in            500 ps     470 ps     500 ps     +209.7      +10.3
+Broadcast and lanes out           500 ps     470 ps     500 ps     +128.6      +40.7
+``l2req_*``, ``l2fill_*``         550 ps     420 ps     Top only   --          --
+``s_axi_*``                       1000 ps    970 ps     Top only   --          --
+``scan_*`` in ``scan_shift``      2000 ps    7970 ps    --         Not run     Not run
+================================  =========  =========  =========  ==========  =========
 
 The broadcast and lane ports take half the cycle on each side, because both
 ends are registers in neighbouring slices. The AXI4-Lite budget is taken
