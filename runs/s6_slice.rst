@@ -154,3 +154,31 @@ touched. The slice therefore stays as routed, and its drop stands open in
 ``signoff/pending`` with its figure. The buffers are better kept out of the
 pockets before the route (after the clock tree), where no wire has to be
 torn up; that has not been run.
+
+6 Sign-off
+==========
+
+``signoff run signoff/dcr_slice.toml --record`` on the GDS of this run ended
+in **SIGNOFF FAIL** the first time, with only ir failing, because no row
+named it. With the row added to ``signoff/pending``, the second whole run on
+the same layout ended in **SIGNOFF OPEN** with 26 checks passed, ir open and
+seven not applicable (``runs/signoff_dcr_slice.txt``, ``runs/signoff.csv``).
+
+========================  =====================================
+Figure                    Run S6
+========================  =====================================
+Setup slack               +13.4 ps at SS
+Hold slack                +6.0 ps at FF
+Synthesized cells         24,044
+Cell area                 5,041.7 um2 in a core of 11,609 um2
+Wire length               293,667 um
+Power                     59.6 mW on the workload
+Static drop               0.543% (3.80 mV) on VSS, open
+Coverage                  100% of lines and branches
+Mutants                   100% (30 of 30), 90% of the control
+                          mutants (18 of 20); survivors 93 and
+                          103, as listed in the verification plan
+========================  =====================================
+
+lvs and drc pass on the slice's own GDS, which stands in for the top's two
+'tool:' rows (``t8_top.rst``).
