@@ -10,7 +10,7 @@ Each run that decided something is listed below with the stage that it
 reached. Slack is setup at SS and hold at FF, in ps, from the flow's own timing
 with ideal clocks before the clock tree. Overflow is from global routing where
 it was run. Run S3 has a clock tree and repaired hold, and its figures are
-after the global route. Runs S4, S5 and T3 to T7 are routed, and their slack
+after the global route. Runs S4 to S6 and T3 to T8 are routed, and their slack
 is from the extracted layout after fill. Their DRC count is that of the
 router. The top's slack is timed on the slice views; from run T4 on, it is
 taken after the ECO stage.
@@ -30,17 +30,23 @@ T4   dcr_top    32   final      -32.8   -33  -56.3  0         0    17,476  --   
 T5   dcr_top    32   final      +22.6   0    -5.1   0         1    17,539  --         t5_top.rst
 T6   dcr_top    32   final      -49.7   -56  +4.3   0         0    17,710  --         t6_top.rst
 T7   dcr_top    32   final      +6.1    0    +8.6   0         0    17,368  --         t7_top.rst
+S6   dcr_slice  32   final      +12.6   0    +6.0   0         0    28,601  63.2       s6_slice.rst
+T8   dcr_top    32   final      +28.8   0    +6.4   0         0    17,378  --         t8_top.rst
 ===  =========  ===  =========  ======  ===  =====  ========  ===  ======  =========  ===================
 
 The hold figures of the top are at FF (SS: -18.0 ps in run T3, +5.1 ps in
-run T4, -10.9 ps in run T5, +30.6 ps in run T6 and +28.6 ps in run T7). Runs T3 to T5 were timed
+run T4, -10.9 ps in run T5, +30.6 ps in run T6, +28.6 ps in run T7 and +30.5 ps in run T8). Runs T3 to T5 were timed
 on slice views written without the slice's parasitics (found in run T6). Run S5 was made twice from the same files,
 with the same figures (``s5_slice.rst``); its slice is signed off. The top's
 utilization is not reported, because its core is mostly the slice
 instances.
 
-The layout picture ``layout.png`` (the slice of run S5 beside the block of
-run T7) is made by ``make pictures``.
+The layout picture ``layout.png`` (the slice of run S6 beside the block of
+run T8) is made by ``make pictures``.
+
+Run S6 passes every check of the slice's sign-off but ir (0.543% on VSS
+against 0.5%, ``s6_slice.rst``), which stands open. Runs S6 and T8 were made
+in an empty build folder on a new machine of the project's kind.
 
 Utilization is that of the placed design (cells, taps and macros over the
 core). The floorplan of both runs is sized at 53% (52.8% in S2). The overflow
@@ -51,6 +57,6 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit ``f266eb6``, the last commit that changed
-``rtl/``. Runs S4, S5 and T3 to T7 were made on it. A later change to ``rtl/`` needs a
+``rtl/``. Runs S4 to S6 and T3 to T8 were made on it. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and is listed here with it.
 No such change has been made.

@@ -15,33 +15,41 @@ a 4-way metadata cache, and returns one descriptor per tap in tap order,
 answering cleared blocks from its clear table and fetching all others through
 the texture L1.
 
-![Routed slice of run S5 (left) and the routed block of run T7 (right)](runs/layout.png)
+![Routed slice of run S6 (left) and the routed block of run T8 (right)](runs/layout.png)
 
 ## Status
 
 The full-size RTL, its testbench and protocol models, and the flow to GDS at
-both levels exist. **The slice is signed off**: run S5 routed it with no
-violation, and its whole sign-off run ends in **SIGNOFF PASS** (27 checks
-passed, seven not applicable; `runs/signoff_dcr_slice.txt`). The top level
-(run T7) is routed with no violation, trimmed by a timing-guarded ECO of
-threshold-flavour swaps, filled and streamed with the slices merged in. Its
-whole sign-off run ends in **SIGNOFF OPEN**: every check passes except two
-that stand open only on `tool:` rows, lvs (n-wells inside the slices) and
-drc (M4.W.3 on the kit macros' rails inside the slices), so the top is
-**not signed off** (`runs/signoff_dcr_top.txt`, `runs/t7_top.rst`). Timing
-on the slice views is met with setup +6.7 ps and hold +9.0 ps, the drop is
-2.08% on VDD and 2.22% on VSS.
+both levels exist. Neither level is signed off.
 
-Not met against the design specification: the clock balance (the `axi_clk`
-registers stand 40 to 47 ps after the slice registers, against 20 ps), and
-flat timing across the hierarchy (below). Both are the project's own
-checks; they stay open and are listed below.
+The slice (run S6) was closed again with its block-facing port budgets
+carrying the top's share of those paths. It is routed with no violation,
+and its whole sign-off run ends in **SIGNOFF OPEN** (`runs/signoff_dcr_slice.txt`):
+every check passes but ir, whose static drop on VSS is 0.543% against 0.5%,
+at two macro clock buffers that the clock tree placed where a row's rail is
+fed from one side only (`runs/s6_slice.rst`). The slice of run S5, which
+passed every check, was not kept: its port budgets left flat timing failing.
 
-The slice figures below come from commit `27a3fff` and run S5, the top's
-from commit `a181c29` and run T7. Run T6 found that the slice's timing
-views had been written without the slice's parasitics (its insertion was
-53 ps short at SS), so the top figures of runs T3 to T5 were timed on wrong
-views; the views now read the extracted parasitics back.
+The top level (run T8) is routed with no violation, balanced by a
+timing-guarded ECO of threshold-flavour swaps, filled and streamed with the
+slices merged in. Timing on the slice views is met with setup +28.8 ps at SS
+and hold +6.4 ps at FF (flow figures), the drop is 2.09% on VDD and 2.22% on
+VSS against 2.5%, and the project's own checks of clock balance and flat
+timing now pass (`runs/t8_top.rst`). Its whole sign-off run ends in
+**SIGNOFF FAIL** (`runs/signoff_dcr_top.txt`): 26 checks pass, lvs
+(n-wells inside the slices) and drc (M4.W.3 on the kit macros' rails inside
+the slices) stand open only on `tool:` rows, and two checks fail for reasons
+outside the layout. levels read the slice's first report, which had failed;
+alone, once the slice's run ended in SIGNOFF OPEN, it stands open. record
+compared the new figures with run T7's because the run was made without
+`--record` (setup +29.6 ps against +6.7 ps); the top's whole run must be
+made again with `--record`, which has not been done. `runs/signoff.csv`
+holds the slice's figures of run S6 and the top's of run T7.
+
+The figures below come from runs S6 and T8, made at commit `9374e39` in an
+empty build folder. Run T6 found that the slice's timing views had been
+written without the slice's parasitics, so the top figures of runs T3 to T5
+were timed on wrong views; the views now read the extracted parasitics back.
 
 RTL freeze is declared at commit `f266eb6`, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a failing
@@ -51,37 +59,42 @@ The targets and the figures measured so far are listed below.
 
 | Target | Value | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | slice setup +0.027 ps at SS, hold +6.9 ps at FF (passes); top on the slice views setup +6.7 ps at SS, hold +9.0 ps at FF (passes); flat setup -21.0 ps at SS, hold -2.5 ps at FF (open) | runs S5, T7, `signoff`, `make flat-timing` |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | slice setup +13.4 ps at SS, hold +6.0 ps at FF (passes); top on the slice views setup +28.8 ps at SS, hold +6.4 ps at FF (flow; passes in `signoff`); flat setup +27.2 ps at SS, hold +1.4 ps at FF (passes) | runs S6, T8, `signoff`, `make flat-timing` |
 | Throughput, all hits | 8 taps per clock | 8.000 | bench `tap_rate` |
 | Throughput, fetched, R = 23 | 8 taps per clock | 8.000 (7.760 at R = 24) | bench `tap_rate_fetch` |
 | Hit latency, cleared or constant | 12 cycles at most | 9 | bench `hit_latency` |
 | Rebank | no file names the withdrawn shape; bench latency equals the model's | none found; equal on 40 taps | `make rebank-check`, bench |
-| Cells | about 24,000 a slice, 205,000 placed in all | 24,053 synthesized and 28,475 routed a slice; 17,368 routed at the top; 245,168 in all | runs S5, T7 |
-| SLVT | 25% of cells at most | 0.00% slice, 0.02% top | `make slvt-check-final`, runs S5, T7 |
-| Utilization | 53% at the partition floorplan | 52.8% at the floorplan, 63.1% routed | `make floorplan-check`, run S5 |
-| Channels | 12 um at most | 11.88 um | channel check on the floorplan of runs T5 to T7 |
-| Outline | about 1:6 | 134.784 x 886.68 um, 1:6.58 | run T7 |
-| IR drop | 0.5% slice, 2.5% top | slice 0.33%; top 2.08% on VDD, 2.22% on VSS (both pass) | runs S5, T7, `signoff` |
-| Power | | 59.5 mW a slice and 482.4 mW for the block on the workload | runs S5, T7, `signoff` |
-| Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | slice clock pins 19.1 ps apart at SS and 11.9 ps at FF (pass); `axi_clk` registers 39.8 ps at SS and 47.0 ps at FF after the slice registers, column and top registers spread 53.5 and 52.1 ps (open); port registers within 5.9 ps at the top and 12.8 ps in the slice | run T7, `make clock-check-top`, `make clock-check-slice` |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, top on M2-M7 | runs S5, T7 |
-| Scan | nine block chains, each flushed | 9 chains, 65,900 scan flip-flops, no mismatch | `make scan-flush-top`, run T7 |
+| Cells | about 24,000 a slice, 205,000 placed in all | 24,053 synthesized and 28,601 routed a slice; 17,378 routed at the top; 246,186 in all | runs S6, T8 |
+| SLVT | 25% of cells at most | 0.00% slice, 0.00% top (5 and 17 cells) | `make slvt-check-final`, runs S6, T8 |
+| Utilization | 53% at the partition floorplan | 52.8% at the floorplan, 63.2% routed | `make floorplan-check`, run S6 |
+| Channels | 12 um at most | 11.88 um | channel check on the floorplan of runs T5 to T8 |
+| Outline | about 1:6 | 134.784 x 886.68 um, 1:6.58 | run T8 |
+| IR drop | 0.5% slice, 2.5% top | slice 0.543% on VSS (open); top 2.09% on VDD, 2.22% on VSS (pass) | runs S6, T8, `signoff` |
+| Power | | 59.6 mW a slice and 482.6 mW for the block on the workload | runs S6, T8, `signoff` |
+| Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | slice clock pins 15.1 ps apart at SS and 17.0 ps at FF; `axi_clk` registers -0.3 ps at SS and 2.6 ps at FF from the slice registers; column and top registers spread 15.1 and 17.0 ps; port registers within 5.5 ps at the top and 16.7 ps in the slice (all pass) | runs S6, T8, `make clock-check-top`, `make clock-check-slice` |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, top on M2-M7 | runs S6, T8 |
+| Scan | nine block chains, each flushed | 9 chains, 65,900 scan flip-flops, no mismatch | `make scan-flush-top`, run T8 |
 
 The block misses its planned cell count at the smallest accepted ROB depth
-(32 entries): a slice routes at 28,475 cells against about 24,000, and the
-block holds 245,168 against 205,000. With 32 entries the rate of eight taps
+(32 entries): a slice routes at 28,601 cells against about 24,000, and the
+block holds 246,186 against 205,000. With 32 entries the rate of eight taps
 per clock holds while the L1 round trip is at most 23 cycles. See
 `runs/s1_s2_rob_depth.rst`.
 
-The open items are listed below. All of them are at the top level or
-across the hierarchy.
+The open items are listed below.
 
 | Level | Check | Figure | Cause |
 |---|---|---|---|
+| slice | ir | static drop 0.543% on VSS (3.80 mV), against 0.5% | two BUFx12 that clock the clear-table macros sit together at a row end beside the macros, 1.7 um from the first M5 strap, where the rail is fed from one side; moved onto the strap in a scratch analysis they gave 0.29%; a supply ECO on the routed slice did not route clean, and the fix belongs before the route (`runs/s6_slice.rst`) |
 | top | lvs | 3,720 n-wells reach no tap, all listed ones inside the slices | `tool:` row: the check traces the slice only to its pins, and the slice's own run passes wells on the same GDS |
 | top | drc | 5,722 markers of M4.W.3 inside the slices | `tool:` row: they are the 96 nm M4 supply rails of the kit's macros, which the check takes as black boxes in the slice's own run but judges once the slice is nested in the top |
-| top | clock balance | `axi_clk` registers 39.8 ps at SS and 47.0 ps at FF after the slice registers; column and top registers spread 53.5 and 52.1 ps, against 20 ps | the three nets of the `axi_clk` return took 36 um detours on M6 each once routed (+9 to +16 ps a hop); the ECO's swaps that would close the gap break setup and are refused |
-| both | flat timing | setup -21.0 ps at SS (the views give +7.5 ps), hold -2.5 ps at FF (views +8.5 ps) | the worst paths enter the slices' tap ports (`tap_valid[4]` into `u_slice4`'s tap queue, 488 ps inside the slice); flat, the input delay follows the mean arrival of every `clk` register, slices' registers included (723.9 ps late at SS), while the capturing register's early arrival is 628.5 ps, about 95 ps apart where the view's arc sees the slice as one point; closing it needs margin on the slice's tap-port paths or the port budget |
+
+Run T8 closed the two project checks that run T7 left open: the `axi_clk`
+registers now stand within 2.6 ps of the slice registers (40 to 47 ps in
+run T7), since the column nets are globally routed without their spacing
+rule, and flat timing across the hierarchy passes (setup +27.2 ps at SS,
+hold +1.4 ps at FF; run T7 -21.0 and -2.5 ps), since the slice's port
+budgets now carry the top's share.
 
 ## Sign-off
 
@@ -97,12 +110,14 @@ Two items stay open for a reason in the command itself, in pending rows
 that start with `tool:`. Both lie inside the slices once the slice is nested
 in the top. The top's lvs reports 3,720 n-wells without a tap, all of those
 listed inside the slices, which the check traces only to their pins. The
-top's drc reports 5,722 markers of M4.W.3 on the M4 supply rails of the
-kit's memory macros, which the check takes as black boxes in the slice's own
-run. The slice's own run stands in for both: it passes wells on the same
-slice GDS, and its drc passes on two draws of 36 windows (the second with
-`--seed 2`). Both rows were tried again at signoff 1.6d, with the same
-result, and they are the only items open in the top's run T7.
+top's drc reports markers of M4.W.3 on the M4 supply rails of the kit's
+memory macros, which the check takes as black boxes in the slice's own run.
+The slice's own run stands in for both: it passes wells on the same slice
+GDS, and its drc passes on 36 windows (run S6; run S5 passed on two draws,
+the second with `--seed 2`). Both rows were tried again at signoff 1.6d on
+the GDS of run T8, with the same result; they are the only checks of the
+top's run T8 that the layout leaves open. The slice's drop is the one open item that is the
+project's own.
 
 `make signoff` builds both levels to GDS, runs `signoff` on the slice and then
 on the top, and then the project's own scripts for what the command does not
@@ -147,8 +162,9 @@ The main targets are listed below.
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the
 content of its inputs changes. A run repeats exactly at the same thread
-count: run S5 was made with `make slice-gds THREADS=8` and run T7 with
-`make top-gds THREADS=10`.
+count: run S6 was made with `make slice-gds slice-views THREADS=10`, and run
+T8 with `make top-gds THREADS=10` to the detailed route and
+`make top-gds THREADS=5` for its ECO, final and GDS stages.
 
 ## Documents
 
