@@ -120,21 +120,18 @@ keeps 1.4 ps flat; the worst hold path was not read in this run.
 6 Sign-off
 ==========
 
-``signoff run signoff/dcr_top.toml -j 5`` on the GDS of this run (not
-recorded into ``runs/signoff.csv``, which keeps the top's figures of run T7)
-ended in **SIGNOFF FAIL** (``runs/signoff_dcr_top.txt``), with 26 checks
-passed. Two checks failed for reasons outside the layout:
+A first whole run, ``signoff run signoff/dcr_top.toml -j 5`` without
+``--record``, ended in SIGNOFF FAIL with 26 checks passed: levels read the
+slice's report while it still held the slice's first run, which had failed
+(section 6 of ``s6_slice.rst``), and record compared the figures with those
+recorded for run T7 (setup slack +29.6 ps against +6.7 ps, beyond its 20 ps
+tolerance). Once the slice's second run had ended in SIGNOFF OPEN, the
+whole run was made again on the same GDS with ``-j 14 --record``. It ended
+in **SIGNOFF OPEN** with 26 checks passed, four not applicable and three
+open (``runs/signoff_dcr_top.txt``, ``runs/signoff.csv``); levels stands open
+on the slice's drop, listed at the slice's level.
 
-- levels read the slice's report while it still held the slice's first
-  run, which had failed (section 6 of ``s6_slice.rst``). Run again alone
-  (``--only levels``) once the slice's second run had ended in SIGNOFF OPEN,
-  it stands open on the slice's pending row.
-- record compared the run's figures with those recorded for run T7, since
-  the run was made without ``--record``: setup slack +29.6 ps against the
-  recorded +6.7 ps, beyond its 20 ps tolerance. The top's whole run has to
-  be made again with ``--record``; that has not been done.
-
-The two checks that stay open stand only on their 'tool:' rows of
+Besides levels, the two checks that stay open stand only on their 'tool:' rows of
 ``signoff/pending``, tried again here at signoff 1.6d:
 
 =========  ==============================================================

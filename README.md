@@ -36,15 +36,10 @@ slices merged in. Timing on the slice views is met with setup +28.8 ps at SS
 and hold +6.4 ps at FF (flow figures), the drop is 2.09% on VDD and 2.22% on
 VSS against 2.5%, and the project's own checks of clock balance and flat
 timing now pass (`runs/t8_top.rst`). Its whole sign-off run ends in
-**SIGNOFF FAIL** (`runs/signoff_dcr_top.txt`): 26 checks pass, lvs
-(n-wells inside the slices) and drc (M4.W.3 on the kit macros' rails inside
-the slices) stand open only on `tool:` rows, and two checks fail for reasons
-outside the layout. levels read the slice's first report, which had failed;
-alone, once the slice's run ended in SIGNOFF OPEN, it stands open. record
-compared the new figures with run T7's because the run was made without
-`--record` (setup +29.6 ps against +6.7 ps); the top's whole run must be
-made again with `--record`, which has not been done. `runs/signoff.csv`
-holds the slice's figures of run S6 and the top's of run T7.
+**SIGNOFF OPEN** (`runs/signoff_dcr_top.txt`): 26 checks pass, lvs (n-wells
+inside the slices) and drc (M4.W.3 on the kit macros' rails inside the
+slices) stand open only on `tool:` rows, and levels stands open on the
+slice's open drop.
 
 The figures below come from runs S6 and T8, made at commit `9374e39` in an
 empty build folder. Run T6 found that the slice's timing views had been
