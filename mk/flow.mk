@@ -211,7 +211,7 @@ slice-early: $(SLICE_DIR)/3_place.odb
 # Slice scan chains, clock tree, routing and GDS
 # ============================================================================
 
-.PHONY: slice-stitch slice-cts slice-grt slice-route slice-final slice-gds slice-signoff
+.PHONY: slice-port-slack slice-stitch slice-cts slice-grt slice-route slice-final slice-gds slice-signoff
 
 STAGE_FILES    := flow/common/libraries.tcl flow/slice/stage_report.tcl $(SLICE_SDC) /opt/signoff/sdc.tcl
 FILL_CELLS     := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -233,26 +233,26 @@ $(SLICE_DIR)/4_1_stitch.odb: $(SLICE_DIR)/4_1_stitch.stamp
 
 # Clock tree and timing repair
 $(SLICE_DIR)/4_cts.stamp: $(SLICE_DIR)/4_1_stitch.odb FORCE
-	@$(STAMP) $@ --files $< flow/slice/cts.tcl flow/slice/scan_reorder.tcl $(STAGE_FILES)
+	@$(STAMP) $@ --files $< flow/slice/cts.tcl flow/slice/scan_reorder.tcl flow/slice/supply_pockets.tcl $(STAGE_FILES)
 
 $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/4_cts.stamp
 	$(call run_logged, env $(SLICE_ENV) IN=$(SLICE_DIR)/4_1_stitch.odb OUT=$@.tmp SDC=$(SLICE_SDC) \
 	  REPORT=$(SLICE_DIR)/reports/4_cts.rpt $(FLOW_OPENROAD) flow/slice/cts.tcl, \
 	  $(SLICE_DIR)/logs/4_cts.log)
 	flow/common/no_unmatched.sh $(SLICE_DIR)/logs/4_cts.log
-	@grep -E "^(setup|hold|clock)_" $(SLICE_DIR)/reports/4_cts.rpt
+	@grep -E "^(setup|hold|clock|pocket)_" $(SLICE_DIR)/reports/4_cts.rpt
 	@mv $@.tmp $@
 
 # Global route, repair and antennas
 $(SLICE_DIR)/5_1_grt.stamp: $(SLICE_DIR)/4_cts.odb FORCE
-	@$(STAMP) $@ --files $< flow/slice/global_route.tcl $(STAGE_FILES)
+	@$(STAMP) $@ --files $< flow/slice/global_route.tcl flow/slice/supply_pockets.tcl $(STAGE_FILES)
 
 $(SLICE_DIR)/5_1_grt.odb: $(SLICE_DIR)/5_1_grt.stamp
 	$(call run_logged, env $(SLICE_ENV) IN=$(SLICE_DIR)/4_cts.odb OUT=$@.tmp SDC=$(SLICE_SDC) \
 	  REPORT=$(SLICE_DIR)/reports/5_1_grt.rpt CONGESTION=$(SLICE_DIR)/reports/5_1_grt_congestion.rpt \
 	  $(FLOW_OPENROAD) flow/slice/global_route.tcl, $(SLICE_DIR)/logs/5_1_grt.log)
 	flow/common/no_unmatched.sh $(SLICE_DIR)/logs/5_1_grt.log
-	@grep -E "^(setup|hold|route)_" $(SLICE_DIR)/reports/5_1_grt.rpt
+	@grep -E "^(setup|hold|route|pocket)_" $(SLICE_DIR)/reports/5_1_grt.rpt
 	@mv $@.tmp $@
 
 # Detailed route
@@ -291,6 +291,18 @@ $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py, $(SLICE_DIR)/logs/6_gds.log)
 	@! grep -E "^\[ERROR\]|LEF Cell .* has no matching|[Ww]arning.*(via|VIA|Macro not found)" $(SLICE_DIR)/logs/6_gds.log
 	@mv $(SLICE_DIR)/6_final.tmp.gds $@
+
+# Worst slack at the slice's port groups (design specification, section 10.7)
+$(SLICE_DIR)/port_slack.stamp: $(SLICE_DIR)/6_final.odb FORCE
+	@$(STAMP) $@ --files $< $(SLICE_DIR)/6_final.spef flow/slice/port_slack.tcl $(STAGE_FILES)
+
+$(SLICE_DIR)/reports/port_slack.rpt: $(SLICE_DIR)/port_slack.stamp
+	$(call run_logged, env $(SLICE_ENV) IN=$(SLICE_DIR)/6_final.odb SPEF=$(SLICE_DIR)/6_final.spef \
+	  SDC=$(SLICE_SDC) REPORT=$@.tmp $(FLOW_OPENROAD) flow/slice/port_slack.tcl, \
+	  $(SLICE_DIR)/logs/port_slack.log)
+	@mv $@.tmp $@
+
+slice-port-slack: $(SLICE_DIR)/reports/port_slack.rpt
 
 slice-stitch: $(SLICE_DIR)/4_1_stitch.odb
 slice-cts: $(SLICE_DIR)/4_cts.odb

@@ -151,6 +151,20 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Supply pockets
+# ----------------------------------------------------------------------------
+
+# Clock buffers of BUFx12 and more that sit between a row's end and its
+# first M5 strap, more than 1 um from it, move onto the nearest strap pair
+# (supply_pockets.tcl). The macro clock buffers above stand in such pockets.
+source flow/slice/supply_pockets.tcl
+set pocket_straps [pocket_straps]
+set pocket_candidates [pocket_buffers $pocket_straps 1.0 12]
+set pocket_moved [move_pocket_buffers $pocket_straps $pocket_candidates 1.0]
+figure pocket_clock_buffers [llength $pocket_candidates]
+figure pocket_clock_buffers_moved [llength $pocket_moved]
 estimate_parasitics -placement
 
 write_db $::env(OUT)

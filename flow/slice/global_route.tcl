@@ -55,6 +55,11 @@ tee -variable route_log [list global_route -end_incremental -verbose -congestion
 lassign [route_overflow $route_log] usage overflow
 check_placement -verbose
 
+# Clock buffers that repair and legalization left in a supply pocket
+# (supply_pockets.tcl); the tree stage moved them out
+source flow/slice/supply_pockets.tcl
+figure pocket_clock_buffers [llength [pocket_buffers [pocket_straps] 1.0 12]]
+
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
