@@ -10,7 +10,7 @@ Each run that decided something is listed below with the stage that it
 reached. Slack is setup at SS and hold at FF, in ps, from the flow's own timing
 with ideal clocks before the clock tree. Overflow is from global routing where
 it was run. Run S3 has a clock tree and repaired hold, and its figures are
-after the global route. Runs S4 to S6 and T3 to T8 are routed, and their slack
+after the global route. Runs S4 to S7 and T3 to T9 are routed, and their slack
 is from the extracted layout after fill. Their DRC count is that of the
 router. The top's slack is timed on the slice views; from run T4 on, it is
 taken after the ECO stage.
@@ -32,6 +32,8 @@ T6   dcr_top    32   final      -49.7   -56  +4.3   0         0    17,710  --   
 T7   dcr_top    32   final      +6.1    0    +8.6   0         0    17,368  --         t7_top.rst
 S6   dcr_slice  32   final      +12.6   0    +6.0   0         0    28,601  63.2       s6_slice.rst
 T8   dcr_top    32   final      +28.8   0    +6.4   0         0    17,378  --         t8_top.rst
+S7   dcr_slice  32   final      +11.0   0    +5.5   0         0    28,601  63.2       s7_slice.rst
+T9   dcr_top    32   final      +30.7   0    +7.5   0         0    17,387  --         runs.rst (below)
 ===  =========  ===  =========  ======  ===  =====  ========  ===  ======  =========  ===================
 
 The hold figures of the top are at FF (SS: -18.0 ps in run T3, +5.1 ps in
@@ -45,7 +47,17 @@ The layout picture ``layout.png`` (the slice of run S6 beside the block of
 run T8) is made by ``make pictures``.
 
 Run S6 passes every check of the slice's sign-off but ir (0.543% on VSS
-against 0.5%, ``s6_slice.rst``), which stands open. Runs S6 and T8 were made
+against 0.5%, ``s6_slice.rst``). Run S7 moves the large clock buffers out of
+the rows' supply pockets in the tree stage; its drop is 0.27% on VSS and
+0.29% on VDD, and its first whole sign-off run failed only on the pending
+row that this left empty (``s7_slice.rst``). Run T9 is the top rebuilt on
+the slice of run S7 at commit ``6b8e08f`` (10 threads): global route 8.44%
+used, no overflow, balance 23.2 ps at SS and 17.0 ps at FF before the ECO;
+detailed route 1 h 33 min, no violation; three threshold-flavour swaps in
+the ECO; final setup +30.7 ps at SS, hold +7.5 ps at FF, balance 8.7 and
+11.5 ps, slice pin skew 14.2 and 16.2 ps (``build/dcr_top/reports``). Its
+sign-off run and the project's scripts on it were started, and their
+results are not yet recorded here. Runs S6 and T8 were made
 in an empty build folder on a new machine of the project's kind.
 
 Utilization is that of the placed design (cells, taps and macros over the

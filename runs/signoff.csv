@@ -7,19 +7,19 @@ dcr_slice,bench_tap_rate_fetch,8
 dcr_slice,bench_tap_rate_fetch_beyond,7.76
 dcr_slice,bench_window_end_ns,3140.6
 dcr_slice,bench_window_start_ns,2140.6
-dcr_slice,cell_area_um2,5041.69
+dcr_slice,cell_area_um2,5040.45
 dcr_slice,core_area_um2,11608.9
 dcr_slice,die_area_um2,12083.4
 dcr_slice,excepted_endpoints,16
 dcr_slice,exceptions,7
-dcr_slice,hold_slack_ns,0.006042
+dcr_slice,hold_slack_ns,0.005495
 dcr_slice,max_delays_ns,1
 dcr_slice,period_ns,1
-dcr_slice,power_mw,59.5692
-dcr_slice,setup_slack_ns,0.013362
+dcr_slice,power_mw,59.5668
+dcr_slice,setup_slack_ns,0.010644
 dcr_slice,synth_cells,24044
 dcr_slice,timed_endpoints,34078
-dcr_slice,wire_length_um,293667
+dcr_slice,wire_length_um,293996
 dcr_top,bench_cycles,4255
 dcr_top,bench_hit_latency,9
 dcr_top,bench_latency_checks,40
