@@ -117,5 +117,7 @@ anything under it ("nothing fails under the pending row
 dcr_slice:ir:drop/VSS: remove the row"). The static drop is now 0.27%
 (1.89 mV) on VSS and 0.29% (2.03 mV) on VDD, against 0.5%. Setup slack
 +10.6 ps at SS, hold slack +5.5 ps at FF, power 59.6 mW. The row was
-removed from ``signoff/pending``, and a second whole run on the same
-layout was started; its result is not in this record.
+removed from ``signoff/pending``, and the second whole run on the same
+layout, ``-j 4 --record``, ended in **SIGNOFF PASS** with 27 checks passed
+and seven not applicable (``runs/signoff_dcr_slice.txt``,
+``runs/signoff.csv``).

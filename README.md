@@ -20,18 +20,16 @@ the texture L1.
 ## Status
 
 The full-size RTL, its testbench and protocol models, and the flow to GDS at
-both levels exist. Neither level is signed off.
+both levels exist. The slice is signed off (run S7); the top is not.
 
 The slice (run S7) moves its largest clock buffers out of the rows'
 supply pockets in the tree stage, before the route (`runs/s7_slice.rst`).
 It is routed with no violation, setup +11.0 ps at SS and hold +5.5 ps at FF,
 and its static drop is 0.27% on VSS and 0.29% on VDD against 0.5% (run S6:
-0.543% on VSS, open). Its first whole sign-off run passed 26 checks and
-failed ir only because the pending row of run S6's drop had nothing left
-under it; the row is removed, and the second run's result is not yet
-recorded. The report `runs/signoff_dcr_slice.txt` is still that of run S6,
-which ended in **SIGNOFF OPEN** with ir open; the slice's rows of
-`runs/signoff.csv` were written by the first run of S7.
+0.543% on VSS, open). Its first whole sign-off run failed ir only because the
+pending row of run S6's drop had nothing left under it; with the row
+removed, its second whole run ends in **SIGNOFF PASS** with 27 checks
+passed (`runs/signoff_dcr_slice.txt`). The slice is signed off.
 
 The top level has been rebuilt on the slice of run S7 (run T9: setup
 +30.7 ps at SS, hold +7.5 ps at FF, routed with no violation; `runs/runs.rst`);
@@ -72,7 +70,7 @@ The targets and the figures measured so far are listed below.
 | Utilization | 53% at the partition floorplan | 52.8% at the floorplan, 63.2% routed | `make floorplan-check`, run S6 |
 | Channels | 12 um at most | 11.88 um | channel check on the floorplan of runs T5 to T8 |
 | Outline | about 1:6 | 134.784 x 886.68 um, 1:6.58 | run T8 |
-| IR drop | 0.5% slice, 2.5% top | slice 0.27% on VSS, 0.29% on VDD (run S7, pass; run S6 0.543%, open); top 2.09% on VDD, 2.22% on VSS (pass) | runs S7, T8, `signoff` |
+| IR drop | 0.5% slice, 2.5% top | slice 0.27% on VSS, 0.29% on VDD (run S7, pass); top 2.09% on VDD, 2.22% on VSS (pass) | runs S7, T8, `signoff` |
 | Power | | 59.6 mW a slice and 482.6 mW for the block on the workload | runs S6, T8, `signoff` |
 | Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | slice clock pins 15.1 ps apart at SS and 17.0 ps at FF; `axi_clk` registers -0.3 ps at SS and 2.6 ps at FF from the slice registers; column and top registers spread 15.1 and 17.0 ps; port registers within 5.5 ps at the top and 16.7 ps in the slice (all pass) | runs S6, T8, `make clock-check-top`, `make clock-check-slice` |
 | Layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, top on M2-M7 | runs S6, T8 |
@@ -88,7 +86,6 @@ The open items are listed below.
 
 | Level | Check | Figure | Cause |
 |---|---|---|---|
-| slice | ir | run S6: 0.543% on VSS against 0.5%; run S7: 0.27% on VSS, 0.29% on VDD (pass) | run S7's second whole sign-off run, with the emptied pending row removed, is not yet recorded (`runs/s7_slice.rst`) |
 | top | lvs | 3,720 n-wells reach no tap, all listed ones inside the slices | `tool:` row: the check traces the slice only to its pins, and the slice's own run passes wells on the same GDS |
 | top | drc | 5,722 markers of M4.W.3 inside the slices | `tool:` row: they are the 96 nm M4 supply rails of the kit's macros, which the check takes as black boxes in the slice's own run but judges once the slice is nested in the top |
 
