@@ -44,8 +44,8 @@ VSS against 2.5%, and the project's own checks of clock balance and flat
 timing now pass (`runs/t8_top.rst`). Its whole sign-off run ends in
 **SIGNOFF OPEN** (`runs/signoff_dcr_top.txt`): 26 checks pass, lvs (n-wells
 inside the slices) and drc (M4.W.3 on the kit macros' rails inside the
-slices) stand open only on `tool:` rows, and levels stands open on the
-slice's open drop.
+slices) stand open only on `tool:` rows, and levels stood open on run S6's
+drop, which run S7 closes.
 
 The figures below come from runs S6 and T8, made at commit `9374e39` in an
 empty build folder. Run T6 found that the slice's timing views had been
@@ -116,8 +116,8 @@ The slice's own run stands in for both: it passes wells on the same slice
 GDS, and its drc passes on 36 windows (run S6; run S5 passed on two draws,
 the second with `--seed 2`). Both rows were tried again at signoff 1.6d on
 the GDS of run T8, with the same result; they are the only checks of the
-top's run T8 that the layout leaves open. The slice's drop is the one open item that is the
-project's own.
+top's run T8 that the layout leaves open. Run S6's drop, the one open item
+that was the project's own, is closed by run S7.
 
 `make signoff` builds both levels to GDS, runs `signoff` on the slice and then
 on the top, and then the project's own scripts for what the command does not
