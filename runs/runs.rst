@@ -55,9 +55,9 @@ the slice of run S7 at commit ``6b8e08f`` (10 threads): global route 8.44%
 used, no overflow, balance 23.2 ps at SS and 17.0 ps at FF before the ECO;
 detailed route 1 h 33 min, no violation; three threshold-flavour swaps in
 the ECO; final setup +30.7 ps at SS, hold +7.5 ps at FF, balance 8.7 and
-11.5 ps, slice pin skew 14.2 and 16.2 ps (``build/dcr_top/reports``). Its
-sign-off run and the project's scripts on it were started, and their
-results are not yet recorded here. Runs S6 and T8 were made
+11.5 ps, slice pin skew 14.2 and 16.2 ps (``build/dcr_top/reports``). ``make signoff-scripts`` on runs S7 and T9 passed all 9 scripts (slice pins
+spread 14.2 ps at SS, 16.2 ps at FF). Its sign-off run was started and its
+result is not yet recorded here. Runs S6 and T8 were made
 in an empty build folder on a new machine of the project's kind.
 
 Utilization is that of the placed design (cells, taps and macros over the
