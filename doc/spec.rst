@@ -732,23 +732,23 @@ the slice's registers (about 65 ps at SS). Flat timing of run T7, with the
 slice closed to the block's budgets, lost 108 ps of setup and 11 ps of hold
 on these paths against the slice alone. The neighbour ports and ``rst_n``
 keep the block's budgets, because both ends of their paths are slice
-registers on trees balanced alike. The slack column is that of the routed
-slice of run S6, with its extracted parasitics, under the slice's own
-budgets (setup at SS, hold at FF).
+registers on trees balanced alike. The slack columns are those of the routed
+slice of run S7, with its extracted parasitics, under the slice's own
+budgets (setup at SS, hold at FF), as ``make slice-port-slack`` writes them.
 
 ================================  =========  =========  =========  ==========  =========
 Port                              Outside    Inside     Slice      Setup       Hold
-                                                        outside    slack, S6   slack, S6
+                                                        outside    slack, S7   slack, S7
 ================================  =========  =========  =========  ==========  =========
-``tap_valid``, ``tap_data``       350 ps     620 ps     480 ps     +21.6       +11.1
-``tap_ready``                     350 ps     620 ps     480 ps     +280.7      +65.9
-``desc_valid``, ``desc_data``     400 ps     570 ps     530 ps     +193.3      +26.3
-``desc_ready``                    400 ps     570 ps     530 ps     +12.6       +14.6
-``l1req_valid``, ``l1req_data``   450 ps     520 ps     580 ps     +146.1      +38.8
-``l1req_ready``                   450 ps     520 ps     580 ps     +16.0       +20.5
-``l1cmp_*``                       450 ps     520 ps     580 ps     +146.2      +10.1
-Broadcast and lanes in            500 ps     470 ps     500 ps     +209.7      +10.3
-Broadcast and lanes out           500 ps     470 ps     500 ps     +128.6      +40.7
+``tap_valid``, ``tap_data``       350 ps     620 ps     480 ps     +18.9       +11.6
+``tap_ready``                     350 ps     620 ps     480 ps     +276.9      +67.6
+``desc_valid``, ``desc_data``     400 ps     570 ps     530 ps     +202.7      +27.1
+``desc_ready``                    400 ps     570 ps     530 ps     +11.0       +14.7
+``l1req_valid``, ``l1req_data``   450 ps     520 ps     580 ps     +140.4      +40.3
+``l1req_ready``                   450 ps     520 ps     580 ps     +13.4       +21.4
+``l1cmp_*``                       450 ps     520 ps     580 ps     +147.7      +13.4
+Broadcast and lanes in            500 ps     470 ps     500 ps     +210.0      +13.5
+Broadcast and lanes out           500 ps     470 ps     500 ps     +125.7      +41.4
 ``l2req_*``, ``l2fill_*``         550 ps     420 ps     Top only   --          --
 ``s_axi_*``                       1000 ps    970 ps     Top only   --          --
 ``scan_*`` in ``scan_shift``      2000 ps    7970 ps    --         Not run     Not run
