@@ -25,16 +25,16 @@ which views the flow builds today.
 =======================  =================================  ====================================
 View                     Form                               Status
 =======================  =================================  ====================================
-Layout                   GDS of ``dcr_slice`` and of        Both built (runs S6 and T8), the
+Layout                   GDS of ``dcr_slice`` and of        Both built (runs S7 and T9), the
                          ``dcr_top`` with the slices        top's with the slice's merged in.
-                         merged in                          Neither is signed off: the
-                                                            slice's drop and two 'tool:'
-                                                            rows of the top stand open.
+                         merged in                          The slice is signed off; the
+                                                            top's lvs and drc stand open on
+                                                            two 'tool:' rows.
 Abstracts                LEF of ``dcr_slice`` and of        Both built from the routed
-                         ``dcr_top``                        levels (runs S6 and T8), the
+                         ``dcr_top``                        levels (runs S7 and T9), the
                                                             block's by ``make top-views``.
 Timing views             Liberty at SS, TT and FF of        Both built, one session a corner,
-                         ``dcr_slice`` and ``dcr_top``      the block's from run T8 on the
+                         ``dcr_slice`` and ``dcr_top``      the block's from run T9 on the
                                                             slice's views, each with the
                                                             level's extracted parasitics.
 Netlists                 Verilog of both levels             Final netlists with scan chains
@@ -96,10 +96,10 @@ The top's clock tree is balanced to the arrival at the slices' registers, and
 not to the slices' clock pins, so the block's insertion delay includes the
 slices' own trees. The trees are balanced on estimated parasitics and
 trimmed again on the routed layout by threshold-flavour swaps (the ECO
-stage), each kept only while the block's timing holds. In run T8 the slice
-clock pins arrive at 446 to 461 ps at SS and 281 to 298 ps at FF, the
-slices' registers at about 678 and 432 ps, the block's ``clk`` registers at
-682 and 440 ps on average, and its ``axi_clk`` registers at 678 and 435 ps,
+stage), each kept only while the block's timing holds. In run T9 the slice
+clock pins arrive at 445 to 460 ps at SS and 281 to 298 ps at FF, the
+slices' registers at about 677 and 431 ps, the block's ``clk`` registers at
+676 and 438 ps on average, and its ``axi_clk`` registers at 674 and 433 ps,
 within the 20 ps that the design specification asks.
 The block's timing views (``make top-views``) state the insertion delay of
 each clock as the clock-tree paths of its pin.
@@ -138,10 +138,9 @@ inside the block, shared between the top and the slices as section 9.3 of
 the design specification states, together with the macro powers used for IR
 analysis. The chip's own drop to the bumps is outside this limit. The
 sign-off run of each level analyses the static drop on the workload's power.
-A slice takes 59.6 mW and drops 0.543% on VSS against its share of 0.5%
-(run S6), which stands open (0.33% in run S5). The block takes 482.6 mW
-on the workload and drops 2.09% on VDD and 2.22% on VSS against the top's
-share of 2.5% (run T8).
+A slice takes 59.6 mW and drops 0.27% on VSS and 0.29% on VDD against its
+share of 0.5% (run S7). The block takes 482.6 mW on the workload and drops
+2.09% on VDD and 2.22% on VSS against the top's share of 2.5% (run T9).
 
 7 Scan
 ======

@@ -494,7 +494,7 @@ its pad (``make top-bumps`` writes them for the sign-off configuration). The
 sign-off's analysis lists each slice as one node at its centre, where the
 block's worst drop lies; a pair of M7 straps ends just west of the slice
 clock pins, 1.5 um from the centres, which gives 2.08% on VDD and 2.22% on
-VSS in run T7, and 2.09% and 2.22% in run T8.
+VSS in run T7, and 2.09% and 2.22% in runs T8 and T9.
 
 10 Sizes and margins
 ====================

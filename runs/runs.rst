@@ -33,31 +33,32 @@ T7   dcr_top    32   final      +6.1    0    +8.6   0         0    17,368  --   
 S6   dcr_slice  32   final      +12.6   0    +6.0   0         0    28,601  63.2       s6_slice.rst
 T8   dcr_top    32   final      +28.8   0    +6.4   0         0    17,378  --         t8_top.rst
 S7   dcr_slice  32   final      +11.0   0    +5.5   0         0    28,601  63.2       s7_slice.rst
-T9   dcr_top    32   final      +30.7   0    +7.5   0         0    17,387  --         runs.rst (below)
+T9   dcr_top    32   final      +30.7   0    +7.5   0         0    17,387  --         t9_top.rst
 ===  =========  ===  =========  ======  ===  =====  ========  ===  ======  =========  ===================
 
 The hold figures of the top are at FF (SS: -18.0 ps in run T3, +5.1 ps in
-run T4, -10.9 ps in run T5, +30.6 ps in run T6, +28.6 ps in run T7 and +30.5 ps in run T8). Runs T3 to T5 were timed
+run T4, -10.9 ps in run T5, +30.6 ps in run T6, +28.6 ps in run T7, +30.5 ps in run T8 and +30.5 ps in run T9). Runs T3 to T5 were timed
 on slice views written without the slice's parasitics (found in run T6). Run S5 was made twice from the same files,
 with the same figures (``s5_slice.rst``); its slice is signed off. The top's
 utilization is not reported, because its core is mostly the slice
 instances.
 
-The layout picture ``layout.png`` (the slice of run S6 beside the block of
-run T8) is made by ``make pictures``.
+The layout picture ``layout.png`` (the slice of run S7 beside the block of
+run T9) is made by ``make pictures``.
 
 Run S6 passes every check of the slice's sign-off but ir (0.543% on VSS
 against 0.5%, ``s6_slice.rst``). Run S7 moves the large clock buffers out of
 the rows' supply pockets in the tree stage; its drop is 0.27% on VSS and
 0.29% on VDD, and its first whole sign-off run failed only on the pending
-row that this left empty (``s7_slice.rst``). Run T9 is the top rebuilt on
-the slice of run S7 at commit ``6b8e08f`` (10 threads): global route 8.44%
-used, no overflow, balance 23.2 ps at SS and 17.0 ps at FF before the ECO;
-detailed route 1 h 33 min, no violation; three threshold-flavour swaps in
-the ECO; final setup +30.7 ps at SS, hold +7.5 ps at FF, balance 8.7 and
-11.5 ps, slice pin skew 14.2 and 16.2 ps (``build/dcr_top/reports``). ``make signoff-scripts`` on runs S7 and T9 passed all 9 scripts (slice pins
-spread 14.2 ps at SS, 16.2 ps at FF). Its sign-off run was started and its
-result is not yet recorded here. Runs S6 and T8 were made
+row that this left empty (``s7_slice.rst``); its second run ends in
+SIGNOFF PASS. Run T9 is the top on the slice of run S7 (``t9_top.rst``):
+final setup +30.7 ps at SS, hold +7.5 ps at FF, balance 8.7 and 11.5 ps
+after three ECO swaps, and all nine of the project's scripts pass. Runs S7
+and T9 were then made again from synthesis in an empty build folder on a
+new machine of the project's kind, at commit ``1bb3197``, with the same
+stage figures; the slice's whole sign-off run again ends in SIGNOFF PASS,
+and the top's ends in SIGNOFF OPEN with only its lvs and drc on their
+'tool:' rows. Runs S6 and T8 were made
 in an empty build folder on a new machine of the project's kind.
 
 Utilization is that of the placed design (cells, taps and macros over the

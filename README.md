@@ -15,40 +15,39 @@ a 4-way metadata cache, and returns one descriptor per tap in tap order,
 answering cleared blocks from its clear table and fetching all others through
 the texture L1.
 
-![Routed slice of run S6 (left) and the routed block of run T8 (right)](runs/layout.png)
+![Routed slice of run S7 (left) and the routed block of run T9 (right)](runs/layout.png)
 
 ## Status
 
 The full-size RTL, its testbench and protocol models, and the flow to GDS at
-both levels exist. The slice is signed off (run S7); the top is not.
+both levels exist. The slice is signed off (run S7). The top is not: its
+whole sign-off run ends in SIGNOFF OPEN with every check passed but lvs and
+drc, which stand open only on rows whose cause lies in the command itself
+(below).
 
 The slice (run S7) moves its largest clock buffers out of the rows'
 supply pockets in the tree stage, before the route (`runs/s7_slice.rst`).
 It is routed with no violation, setup +11.0 ps at SS and hold +5.5 ps at FF,
 and its static drop is 0.27% on VSS and 0.29% on VDD against 0.5% (run S6:
-0.543% on VSS, open). Its first whole sign-off run failed ir only because the
-pending row of run S6's drop had nothing left under it; with the row
-removed, its second whole run ends in **SIGNOFF PASS** with 27 checks
-passed (`runs/signoff_dcr_slice.txt`). The slice is signed off.
+0.543% on VSS). Its whole sign-off run ends in **SIGNOFF PASS** with 27
+checks passed (`runs/signoff_dcr_slice.txt`).
 
-The top level has been rebuilt on the slice of run S7 (run T9: setup
-+30.7 ps at SS, hold +7.5 ps at FF, routed with no violation; `runs/runs.rst`);
-its sign-off run is not yet recorded. The figures below are those of
-runs S6 and T8 unless a line names run S7 or T9.
+The top (run T9, `runs/t9_top.rst`) places the slice of run S7. It is
+routed with no violation, balanced by a timing-guarded ECO of three
+threshold-flavour swaps, filled and streamed with the slices merged in.
+Timing on the slice views is met with setup +30.7 ps at SS and hold +7.5 ps
+at FF (flow figures), flat timing across the hierarchy with +25.7 ps and
++3.3 ps, and the drop is 2.09% on VDD and 2.22% on VSS against 2.5%. Its
+whole sign-off run ends in **SIGNOFF OPEN** (`runs/signoff_dcr_top.txt`):
+27 checks pass, levels among them now that the slice passes, and lvs
+(n-wells inside the slices) and drc (M4.W.3 on the kit macros' rails inside
+the slices) stand open only on `tool:` rows.
 
-The top level (run T8) is routed with no violation, balanced by a
-timing-guarded ECO of threshold-flavour swaps, filled and streamed with the
-slices merged in. Timing on the slice views is met with setup +28.8 ps at SS
-and hold +6.4 ps at FF (flow figures), the drop is 2.09% on VDD and 2.22% on
-VSS against 2.5%, and the project's own checks of clock balance and flat
-timing now pass (`runs/t8_top.rst`). Its whole sign-off run ends in
-**SIGNOFF OPEN** (`runs/signoff_dcr_top.txt`): 26 checks pass, lvs (n-wells
-inside the slices) and drc (M4.W.3 on the kit macros' rails inside the
-slices) stand open only on `tool:` rows, and levels stood open on run S6's
-drop, which run S7 closes.
-
-The figures below come from runs S6 and T8, made at commit `9374e39` in an
-empty build folder. Run T6 found that the slice's timing views had been
+The figures below come from runs S7 and T9, remade from synthesis at commit
+`1bb3197` (flow inputs of commit `6b8e08f`) in an empty build folder on a
+new machine of the project's kind, with the same stage figures as their
+first making; the port slacks of the design specification, section 10.7,
+come from run S7 too. Run T6 found that the slice's timing views had been
 written without the slice's parasitics, so the top figures of runs T3 to T5
 were timed on wrong views; the views now read the extracted parasitics back.
 
@@ -60,25 +59,25 @@ The targets and the figures measured so far are listed below.
 
 | Target | Value | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | slice setup +13.4 ps at SS, hold +6.0 ps at FF (passes); top on the slice views setup +28.8 ps at SS, hold +6.4 ps at FF (flow; passes in `signoff`); flat setup +27.2 ps at SS, hold +1.4 ps at FF (passes) | runs S6, T8, `signoff`, `make flat-timing` |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | slice setup +11.0 ps at SS, hold +5.5 ps at FF (flow; +10.6 and +5.5 ps in `signoff`, passes); top on the slice views setup +30.7 ps at SS, hold +7.5 ps at FF (flow; +31.0 and +7.5 ps in `signoff`, passes); flat setup +25.7 ps at SS, hold +3.3 ps at FF (passes) | runs S7, T9, `signoff`, `make flat-timing` |
 | Throughput, all hits | 8 taps per clock | 8.000 | bench `tap_rate` |
 | Throughput, fetched, R = 23 | 8 taps per clock | 8.000 (7.760 at R = 24) | bench `tap_rate_fetch` |
 | Hit latency, cleared or constant | 12 cycles at most | 9 | bench `hit_latency` |
 | Rebank | no file names the withdrawn shape; bench latency equals the model's | none found; equal on 40 taps | `make rebank-check`, bench |
-| Cells | about 24,000 a slice, 205,000 placed in all | 24,053 synthesized and 28,601 routed a slice; 17,378 routed at the top; 246,186 in all | runs S6, T8 |
-| SLVT | 25% of cells at most | 0.00% slice, 0.00% top (5 and 17 cells) | `make slvt-check-final`, runs S6, T8 |
-| Utilization | 53% at the partition floorplan | 52.8% at the floorplan, 63.2% routed | `make floorplan-check`, run S6 |
-| Channels | 12 um at most | 11.88 um | channel check on the floorplan of runs T5 to T8 |
-| Outline | about 1:6 | 134.784 x 886.68 um, 1:6.58 | run T8 |
-| IR drop | 0.5% slice, 2.5% top | slice 0.27% on VSS, 0.29% on VDD (run S7, pass); top 2.09% on VDD, 2.22% on VSS (pass) | runs S7, T8, `signoff` |
-| Power | | 59.6 mW a slice and 482.6 mW for the block on the workload | runs S6, T8, `signoff` |
-| Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | slice clock pins 15.1 ps apart at SS and 17.0 ps at FF; `axi_clk` registers -0.3 ps at SS and 2.6 ps at FF from the slice registers; column and top registers spread 15.1 and 17.0 ps; port registers within 5.5 ps at the top and 16.7 ps in the slice (all pass) | runs S6, T8, `make clock-check-top`, `make clock-check-slice` |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, top on M2-M7 | runs S6, T8 |
-| Scan | nine block chains, each flushed | 9 chains, 65,900 scan flip-flops, no mismatch | `make scan-flush-top`, run T8 |
+| Cells | about 24,000 a slice, 205,000 placed in all | 24,053 synthesized and 28,601 routed a slice; 17,387 routed at the top; 246,195 in all | runs S7, T9 |
+| SLVT | 25% of cells at most | 0.00% slice, 0.00% top (5 and 19 cells) | `make slvt-check-final`, runs S7, T9 |
+| Utilization | 53% at the partition floorplan | 52.8% at the floorplan, 63.2% routed | `make floorplan-check`, run S7 |
+| Channels | 12 um at most | 11.88 um | channel check on the floorplan of runs T5 to T9 |
+| Outline | about 1:6 | 134.784 x 886.68 um, 1:6.58 | run T9 |
+| IR drop | 0.5% slice, 2.5% top | slice 0.27% on VSS, 0.29% on VDD; top 2.09% on VDD, 2.22% on VSS (both pass) | runs S7, T9, `signoff` |
+| Power | | 59.6 mW a slice and 482.6 mW for the block on the workload | runs S7, T9, `signoff` |
+| Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | slice clock pins 14.2 ps apart at SS and 16.2 ps at FF; `axi_clk` registers -3.7 ps at SS and 1.9 ps at FF from the slice registers; column and top registers spread 14.2 and 16.2 ps; port registers within 5.6 ps at the top and 15.0 ps in the slice (all pass) | runs S7, T9, `make clock-check-top`, `make clock-check-slice` |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, top on M2-M7 | runs S7, T9 |
+| Scan | nine block chains, each flushed | 9 chains, 65,900 scan flip-flops, no mismatch | `make scan-flush-top`, run T9 |
 
 The block misses its planned cell count at the smallest accepted ROB depth
 (32 entries): a slice routes at 28,601 cells against about 24,000, and the
-block holds 246,186 against 205,000. With 32 entries the rate of eight taps
+block holds 246,195 against 205,000. With 32 entries the rate of eight taps
 per clock holds while the L1 round trip is at most 23 cycles. See
 `runs/s1_s2_rob_depth.rst`.
 
@@ -89,12 +88,10 @@ The open items are listed below.
 | top | lvs | 3,720 n-wells reach no tap, all listed ones inside the slices | `tool:` row: the check traces the slice only to its pins, and the slice's own run passes wells on the same GDS |
 | top | drc | 5,722 markers of M4.W.3 inside the slices | `tool:` row: they are the 96 nm M4 supply rails of the kit's macros, which the check takes as black boxes in the slice's own run but judges once the slice is nested in the top |
 
-Run T8 closed the two project checks that run T7 left open: the `axi_clk`
-registers now stand within 2.6 ps of the slice registers (40 to 47 ps in
-run T7), since the column nets are globally routed without their spacing
-rule, and flat timing across the hierarchy passes (setup +27.2 ps at SS,
-hold +1.4 ps at FF; run T7 -21.0 and -2.5 ps), since the slice's port
-budgets now carry the top's share.
+Nothing that the project itself leaves open remains: run S7 closed the
+slice's drop (run S6: 0.543% on VSS), and run T8 closed the clock balance
+of the `axi_clk` registers and the flat timing that run T7 left open
+(`runs/t8_top.rst`). Run T9 keeps both closed (`runs/t9_top.rst`).
 
 ## Sign-off
 
@@ -113,11 +110,10 @@ listed inside the slices, which the check traces only to their pins. The
 top's drc reports markers of M4.W.3 on the M4 supply rails of the kit's
 memory macros, which the check takes as black boxes in the slice's own run.
 The slice's own run stands in for both: it passes wells on the same slice
-GDS, and its drc passes on 36 windows (run S6; run S5 passed on two draws,
-the second with `--seed 2`). Both rows were tried again at signoff 1.6d on
-the GDS of run T8, with the same result; they are the only checks of the
-top's run T8 that the layout leaves open. Run S6's drop, the one open item
-that was the project's own, is closed by run S7.
+GDS, and its drc passes on 36 windows (runs S6 and S7; run S5 passed on two
+draws, the second with `--seed 2`). Both rows were tried again at signoff
+1.6d on the GDS of run T9, with the same figures as on run T8's; they are
+the only checks of the top's sign-off that stand open.
 
 `make signoff` builds both levels to GDS, runs `signoff` on the slice and then
 on the top, and then the project's own scripts for what the command does not
@@ -162,9 +158,10 @@ The main targets are listed below.
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the
 content of its inputs changes. A run repeats exactly at the same thread
-count: run S6 was made with `make slice-gds slice-views THREADS=10`, and run
-T8 with `make top-gds THREADS=10` to the detailed route and
-`make top-gds THREADS=5` for its ECO, final and GDS stages.
+count: runs S7 and T9 were made from an empty build folder with
+`make slice-gds slice-views THREADS=10` and then `make top-gds THREADS=10`,
+and signed off with `signoff run signoff/dcr_slice.toml -j 4 --record` and
+`signoff run signoff/dcr_top.toml -j 10 --record`.
 
 ## Documents
 
