@@ -144,5 +144,23 @@ expect missing_spef "missing slice SPEF $work/no_such.spef" \
   --view SS="$cases/flat_timing/dcr_slice_view.lib" --view FF="$cases/flat_timing/dcr_slice_view.lib" \
   --sdc constraints/dcr_top_func.sdc --platform-dir "$PLATFORM_DIR" --work "$work/missing_spef"
 
+# Nested slice GDS, on small generated layouts: the good case passes, and a
+# moved shape, a missing placement, a renamed subcell or text and a missing
+# file fail
+nested_cases=$work/nested_gds
+mkdir -p "$nested_cases"
+python3 "$cases/nested_gds/make_cases.py" "$nested_cases" > "$work/nested_gds.make.log" 2>&1 \
+  || { echo "case generator nested_gds failed, see $work/nested_gds.make.log"; exit 1; }
+nested_gds() {
+  python3 checks/nested_gds_check.py --top-gds "$nested_cases/$1.gds" --block-gds "$nested_cases/block.gds" \
+    --cell dcr_slice --instances 2
+}
+expect_pass nested_good "PASS nested_gds" nested_gds top_good
+expect nested_moved "FAIL nested_gds: .* differs .* on 1 items" nested_gds top_moved
+expect nested_count "FAIL nested_gds: dcr_top places dcr_slice 1 times, expected 2" nested_gds top_count
+expect nested_subcell "FAIL nested_gds: subcells differ" nested_gds top_subcell
+expect nested_text "layer 40/0: 2 texts differ" nested_gds top_text
+expect nested_missing "FAIL nested_gds: .* could not be read" nested_gds no_such_file
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

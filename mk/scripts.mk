@@ -105,3 +105,19 @@ flat-timing-trial: | $(BUILD)/platform/asap7.ready
 	$(call reported,flat_timing_trial, $(FLAT_TIMING) --ideal-clocks --top-netlist $(FLAT_TRIAL_DIR)/dcr_top.v \
 	  --slice-netlist $(FLAT_TRIAL_DIR)/dcr_slice.v --top-spef $(FLAT_TRIAL_DIR)/dcr_top.spef \
 	  --slice-spef $(FLAT_TRIAL_DIR)/dcr_slice.spef --work $(FLAT_TRIAL_DIR)/work)
+
+# ============================================================================
+# Nested slice GDS
+# ============================================================================
+
+# The block's sign-off traces each slice only to its pins for wells, and
+# judges shapes inside the kit's macros of a nested slice that the slice's
+# own run leaves out. The slice's own run stands in for those items only if
+# the block's GDS holds the slice's GDS unchanged, which this compares.
+NESTED_TOP_GDS   ?= $(TOP_DIR)/6_final.gds
+NESTED_SLICE_GDS ?= $(SLICE_DIR)/6_final.gds
+
+.PHONY: nested-gds-check
+nested-gds-check:
+	$(call reported,nested_gds, $(PYTHON) checks/nested_gds_check.py --top-gds $(NESTED_TOP_GDS) \
+	  --block-gds $(NESTED_SLICE_GDS) --cell dcr_slice --instances 8)
