@@ -53,7 +53,8 @@ the rows' supply pockets in the tree stage; its drop is 0.27% on VSS and
 row that this left empty (``s7_slice.rst``); its second run ends in
 SIGNOFF PASS. Run T9 is the top on the slice of run S7 (``t9_top.rst``):
 final setup +30.7 ps at SS, hold +7.5 ps at FF, balance 8.7 and 11.5 ps
-after three ECO swaps, and all nine of the project's scripts pass. Runs S7
+after three ECO swaps, and all ten of the project's scripts pass
+(the tenth, the nested slice GDS check, added with this run). Runs S7
 and T9 were then made again from synthesis in an empty build folder on a
 new machine of the project's kind, at commit ``1bb3197``, with the same
 stage figures; the slice's whole sign-off run again ends in SIGNOFF PASS,

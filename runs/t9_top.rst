@@ -75,7 +75,8 @@ besides the eight slices.
 
 ``make signoff-scripts`` (3 threads) passed all nine scripts on the final
 databases of runs S7 and T9, in the second making
-(``build/scripts/reports``).
+(``build/scripts/reports``). Once ``make nested-gds-check`` had been added
+(section 5), a second run of it passed all ten, with the same figures.
 
 ==========================  ================================================
 Script                      Result
@@ -98,6 +99,8 @@ Script                      Result
                             21.5 ps (FF)
 ``make slvt-check-final``   Pass: 5 SLVT cells in the slice, 19 at the top
                             (0.00%)
+``make nested-gds-check``   Pass: the top's GDS places ``dcr_slice`` eight
+                            times and holds the slice's GDS unchanged
 ``make floorplan-check``,   Pass
 ``make rebank-check``,
 ``make top-floorplan``
@@ -116,9 +119,11 @@ recorded. The whole run of the second making,
 report of the same making, which ends in SIGNOFF PASS
 (``runs/signoff_dcr_slice.txt``), and ended in **SIGNOFF OPEN** with 27
 checks passed, five not applicable and two open
-(``runs/signoff_dcr_top.txt``, ``runs/signoff.csv``). It took 25 min on 10
-cores, most of it in drc. Levels, which stood open in run T8 on run S6's
-drop, now passes.
+(``runs/signoff.csv``). It took 25 min on 10 cores, most of it in drc.
+Levels, which stood open in run T8 on run S6's drop, now passes. Once the
+drc row's text had been corrected (below), the whole run was made again
+with ``-j 12 --record`` on the same GDS, with the same result and the same
+recorded figures; that run is kept in ``runs/signoff_dcr_top.txt``.
 
 The two checks that stay open stand only on their 'tool:' rows of
 ``signoff/pending``, tried again here at signoff 1.6d on the GDS of run T9,
@@ -130,9 +135,36 @@ Check      Open item
 lvs        3,720 n-wells reach no tap, all listed ones inside the slices,
            which the check traces only to their pins; the slice's own
            run passes wells on the same slice GDS
-drc        5,722 markers of M4.W.3 on the 96 nm M4 supply rails of the
-           kit's macros inside the slices (250 of 1,246 windows)
+drc        5,722 markers of M4.W.3 on the 96 nm M4 enclosures of the
+           slice grid's V4 vias inside the kit's macros in the slices
+           (250 of 1,246 windows)
 =========  ==============================================================
+
+The drc row's cause was read again on run T9's GDS. Every one of the
+5,722 markers lies on a vertical edge of an M4 shape of the via cell
+``VIA_via4_5_216_96_2_1_250_58``, the 216 x 96 nm M4 enclosure of a V4 via
+array of the slice's grid, and every one lies inside the outline of a kit
+macro in a slice (3,698 in ``fakeram7_64x28``, 1,324 in
+``fakeregfile_64x64``, 700 in ``fakeram_32x46``). The grid generator sizes
+those enclosures to the macros' M4 supply pins, which are 96 nm tall in the
+kit's LEF; the macros themselves have no layout in the GDS. The row of
+``signoff/pending``, which named the macros' rails as the shapes, now
+names the via enclosures. The tally came from a scratch script over
+``drc/violations.txt`` of the run and the slice's placement, which is not
+kept.
+
+The lvs row was read as well: the slice's GDS holds 465 merged n-wells
+(NWELL, merged by a scratch KLayout script), the number that the top's
+check reports for each slice (8 x 465 = 3,720), so it finds none of the
+slice's taps, which are ``TAPCELL_ASAP7_75t_L`` cells inside ``dcr_slice``.
+
+The project's stand-in for both rows is the slice's own sign-off on the
+same slice GDS. ``make nested-gds-check`` (``checks/nested_gds_check.py``)
+now shows that the top's GDS holds that slice GDS unchanged: on run T9 it
+found eight placements of ``dcr_slice``, 152 subcells and an empty XOR on
+every one of 48 layers, in 3 minutes. ``make check-tests`` sees it fail on
+a moved shape, a missing placement, a renamed subcell or text and a missing
+file (generated cases, ``tests/cases/nested_gds/make_cases.py``).
 
 Among the checks that passed are levels, slack (setup +31.0 ps, hold
 +7.5 ps), ir (2.09% on VDD, 2.22% on VSS against 2.5%), power (482.6 mW on

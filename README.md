@@ -86,7 +86,7 @@ The open items are listed below.
 | Level | Check | Figure | Cause |
 |---|---|---|---|
 | top | lvs | 3,720 n-wells reach no tap, all listed ones inside the slices | `tool:` row: the check traces the slice only to its pins, and the slice's own run passes wells on the same GDS |
-| top | drc | 5,722 markers of M4.W.3 inside the slices | `tool:` row: they are the 96 nm M4 supply rails of the kit's macros, which the check takes as black boxes in the slice's own run but judges once the slice is nested in the top |
+| top | drc | 5,722 markers of M4.W.3 inside the slices | `tool:` row: every one is on a 216 x 96 nm M4 enclosure of the slice grid's V4 vias, sized to the kit macros' 96 nm M4 supply pins and lying inside the macros' outlines, which the check takes as black boxes in the slice's own run but judges once the slice is nested in the top |
 
 Nothing that the project itself leaves open remains: run S7 closed the
 slice's drop (run S6: 0.543% on VSS), and run T8 closed the clock balance
@@ -107,11 +107,17 @@ Two items stay open for a reason in the command itself, in pending rows
 that start with `tool:`. Both lie inside the slices once the slice is nested
 in the top. The top's lvs reports 3,720 n-wells without a tap, all of those
 listed inside the slices, which the check traces only to their pins. The
-top's drc reports markers of M4.W.3 on the M4 supply rails of the kit's
-memory macros, which the check takes as black boxes in the slice's own run.
-The slice's own run stands in for both: it passes wells on the same slice
-GDS, and its drc passes on 36 windows (runs S6 and S7; run S5 passed on two
-draws, the second with `--seed 2`). Both rows were tried again at signoff
+top's drc reports 5,722 markers of M4.W.3, every one on the 96 nm tall M4
+enclosure of a V4 via array of the slice's grid, inside the outline of one
+of the kit's memory macros, where the via lands on the macro's 96 nm M4
+supply pin; the check takes those macros as black boxes in the slice's own
+run and leaves shapes inside them out there. The slice's own run stands in
+for both: it passes wells on the slice GDS, and its drc passes on 36
+windows (runs S6 and S7; run S5 passed on two draws, the second with
+`--seed 2`). The project's own check `make nested-gds-check` makes that
+stand-in hold: it fails unless the top's GDS places the slice eight times
+and holds the slice's GDS unchanged (an empty XOR on every layer, the same
+texts and subcells; run T9 passes). Both rows were tried again at signoff
 1.6d on the GDS of run T9, with the same figures as on run T8's; they are
 the only checks of the top's sign-off that stand open.
 
@@ -119,8 +125,8 @@ the only checks of the top's sign-off that stand open.
 on the top, and then the project's own scripts for what the command does not
 measure: the scan flush of every chain, clock skew and insertion at both
 levels, flat timing across the hierarchy, the SLVT share, the floorplan's
-utilization and channels, and the rebank check. Each script fails on a bad
-input in `make check-tests`.
+utilization and channels, the rebank check, and the nested slice GDS. Each
+script fails on a bad input in `make check-tests`.
 
 ## Building
 
