@@ -40,8 +40,9 @@ at FF (flow figures), flat timing across the hierarchy with +25.7 ps and
 +3.3 ps, and the drop is 2.09% on VDD and 2.22% on VSS against 2.5%. Its
 whole sign-off run ends in **SIGNOFF OPEN** (`runs/signoff_dcr_top.txt`):
 27 checks pass, levels among them now that the slice passes, and lvs
-(n-wells inside the slices) and drc (M4.W.3 on the kit macros' rails inside
-the slices) stand open only on `tool:` rows.
+(n-wells inside the slices) and drc (M4.W.3 on the grid's via enclosures
+inside the kit macros of the slices) stand open only on `tool:` rows, for
+which the project's `make nested-gds-check` stands in.
 
 The figures below come from runs S7 and T9, remade from synthesis at commit
 `1bb3197` (flow inputs of commit `6b8e08f`) in an empty build folder on a
