@@ -352,6 +352,14 @@ fetch port fill the east 49% of the core over its full height. Rows are cut
 1 um around every macro, which is the macro keep-out, and tap cells are
 placed every 25 um.
 
+Both levels place one tap master, ``TAPCELL_ASAP7_75t_R``, the platform's
+tap. A tap contains no transistor, so its threshold flavour has no
+electrical role. With one master at both levels, a check of the nested block
+finds the slice's taps among the masters that the top places. Up to run S7
+the slice placed ``TAPCELL_ASAP7_75t_L``, and the top's well check of run T9
+then counted every n-well of the eight slices as untied (3,720, which is
+8 x 465, the merged n-wells of one slice).
+
 The macro columns are 63.5 um wide at any depth, while the core width follows
 from the cell area. The ROB's share of the width therefore falls with
 ``ROB_DEPTH``, and at 32 entries it is 49% rather than the 60% first planned
@@ -391,7 +399,8 @@ to the channel in the gap beside the slice, on the vertical layers up to M7,
 so each gap is as wide as its slice's edge pins take at half of those
 tracks, and never under 20 sites. The slice pitch is the slice height plus
 10 um, rounded up to the common grid. The channels hold rows and tap cells
-for the top's port buffers and clock buffers. A strip of at least 13 rows
+for the top's port buffers and clock buffers, and the same tap master as the
+slice (section 8.1) every 25 um. A strip of at least 13 rows
 along the south edge holds the scan output buffers. The logic strip is sized for
 the top's cells at 40% and is never lower than a channel. Rows remain only
 in the strips and channels, because the row cut keeps two rows clear above
@@ -449,7 +458,9 @@ Level      Layer    Use                Width    Spacing  Pitch    Offset
 =========  =======  =================  =======  =======  =======  ======
 Slice      M1, M2   Rails              0.018    --       rows     --
 Slice      M5       Straps             0.120    0.072    5.40     0.300
-Slice      M5       Over each macro    0.120    0.072    2.70     0.600
+Slice      M5       Line arrays        0.120    0.072    2.70     0.600
+Slice      M5       Other macros       0.216    0.072    0.90     0.300
+Slice      M5       Tags               0.216    0.072    0.60     0.300
 Slice      M6       Straps             0.288    0.096    5.40     0.513
 Top        M1, M2   Rails              0.018    --       rows     --
 Top        M7       Straps             0.544    0.096    10.80    8.900
@@ -458,7 +469,21 @@ Top        M9       Straps             1.600    1.100    5.40     1.000
 =========  =======  =================  =======  =======  =======  ======
 
 The macro supply pins are M4 rails across the whole macro, which the M5
-straps over each macro pick up and join to M6. The slice's north and south
+straps over each macro pick up and join to M6. A macro's current climbs its
+M5 straps to the nearest M6 strap, so the straps over the macros that draw
+most for their area are wider and denser. The other macros are the surface
+table and the clear tables.
+
+The supply pins are 96 nm tall, and the generated V4 arrays over them take
+an M4 enclosure of the same height. The M4 width table of the technology LEF
+allows 24, 120, 216, 312 and 408 nm only, so the grid script widens each such
+enclosure to 120 nm about its centre, 12 nm beyond the pin on each side. The
+cuts are unchanged, so the grid's resistance is unchanged. Opposite supply
+pins stand 288 nm apart and keep 264 nm, and the tags, stacked 96 nm apart,
+keep 84 nm against the 72 nm that wide M4 needs. Up to run S7 the enclosures
+were 96 nm tall. The slice's own DRC sets them aside, since they lie on the
+macros' pins, but in the top's DRC of run T9 they gave 5,722 M4.W.3
+markers. The slice's north and south
 pins step over the tracks of the M5 straps. The default via arrays through
 V6 and V8 break the cut spacing rules, so every connection through V6 takes a
 cut pitch of 0.078 um and the connection from M8 to M9 a cut pitch of

@@ -28,3 +28,9 @@ name           = "clk"
 modes          = ["scan_shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at the partition's starting utilization of 53%
+
+[[goal]]
+figure = "die_area_um2"
+max    = 12150

@@ -102,3 +102,9 @@ min    = 8.0
 [[goal]]
 figure = "bench_hit_latency"
 max    = 12
+
+# Outline of the column: eight slices at 53%, channels of 12 um at most, logic strip
+
+[[goal]]
+figure = "die_area_um2"
+max    = 120000

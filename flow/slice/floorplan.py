@@ -166,7 +166,11 @@ place(surface, west_band, surface_y, "R0")
 # ----------------------------------------------------------------------------
 
 # Rows are cut a halo away from every macro, which is the macro keep-out.
-tcl(f"tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L "
-    f"-endcap_master TAPCELL_ASAP7_75t_L -halo_width_x {halo} -halo_width_y {halo}")
+# Both levels place the one tap master TAPCELL_ASAP7_75t_R (the platform's
+# tap), so that a check of the nested block finds the slice's taps among the
+# masters that the top places. A tap has no transistor, and its flavour has
+# no electrical role.
+tcl(f"tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R "
+    f"-endcap_master TAPCELL_ASAP7_75t_R -halo_width_x {halo} -halo_width_y {halo}")
 
 design.writeDb(os.environ["OUT"])
