@@ -474,17 +474,19 @@ M5 straps to the nearest M6 strap, so the straps over the macros that draw
 most for their area are wider and denser. The other macros are the surface
 table and the clear tables.
 
-The supply pins are 96 nm tall, and the generated V4 arrays over them take
-an M4 enclosure of the same height. The M4 width table of the technology LEF
-allows 24, 120, 216, 312 and 408 nm only, so the grid script widens each such
-enclosure to 120 nm about its centre, 12 nm beyond the pin on each side. The
-cuts are unchanged, so the grid's resistance is unchanged. Opposite supply
-pins stand 288 nm apart and keep 264 nm, and the tags, stacked 96 nm apart,
-keep 84 nm against the 72 nm that wide M4 needs. Up to run S7 the enclosures
-were 96 nm tall. The slice's own DRC sets them aside, since they lie on the
-macros' pins, but in the top's DRC of run T9 they gave 5,722 M4.W.3
-markers. The slice's north and south
-pins step over the tracks of the M5 straps. The default via arrays through
+The supply pins are 96 nm tall. The M4 width table of the technology LEF
+allows 24, 120, 216, 312 and 408 nm only, and an enclosure wider than the
+pin bends the merged pin shape, which M4.AUX.3 forbids. The V4 arrays over
+the 216 nm straps therefore take one row of the 216 x 24 nm bar cut, and the
+grid script cuts each such via's M4 enclosure to 24 nm, which the bar cut
+allows. The V4 vias over the 120 nm straps of the line arrays are the
+technology's own, with an M4 enclosure of 24 nm. With one bar cut in place of
+two, the slice's static drop rises from 0.29% to 0.31% (run S9). Up to run
+S7 the enclosures were 96 nm tall, and the top's DRC of run T9 gave 5,722
+M4.W.3 markers on them. Run S8 widened them to 120 nm, which the slice's own
+DRC read as 21 M4.AUX.3 markers on 36 windows.
+
+The slice's north and south pins step over the tracks of the M5 straps. The default via arrays through
 V6 and V8 break the cut spacing rules, so every connection through V6 takes a
 cut pitch of 0.078 um and the connection from M8 to M9 a cut pitch of
 0.114 um.

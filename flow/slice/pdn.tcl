@@ -49,13 +49,13 @@ add_pdn_connect -grid macros -layers {M5 M6}
 define_pdn_grid -name macros_medium -macro -voltage_domains CORE \
   -cells {fakeregfile_64x64 fakeram_32x46} -halo {0 0 0 0}
 add_pdn_stripe -grid macros_medium -layer M5 -width 0.216 -spacing 0.072 -pitch 0.9 -offset 0.3
-add_pdn_connect -grid macros_medium -layers {M4 M5}
+add_pdn_connect -grid macros_medium -layers {M4 M5} -max_rows 1
 add_pdn_connect -grid macros_medium -layers {M5 M6}
 
 define_pdn_grid -name macros_dense -macro -voltage_domains CORE \
   -cells {fakeram7_64x28} -halo {0 0 0 0}
 add_pdn_stripe -grid macros_dense -layer M5 -width 0.216 -spacing 0.072 -pitch 0.6 -offset 0.3
-add_pdn_connect -grid macros_dense -layers {M4 M5}
+add_pdn_connect -grid macros_dense -layers {M4 M5} -max_rows 1
 add_pdn_connect -grid macros_dense -layers {M5 M6}
 
 pdngen
@@ -66,63 +66,49 @@ pdngen
 
 # pdngen sizes the M4 enclosure of each V4 array of the macro grids to the
 # crossing of its M5 strap with the macro's M4 supply pin, which is 96 nm
-# tall. The M4 width table of the technology LEF allows 24, 120, 216, 312 and
-# 408 nm only. Each generated via whose M4 enclosure has an illegal width is
-# widened, about its centre, to the next legal width: 216 x 120 nm over the
-# 96 nm pins, 12 nm beyond the pin on each side. A via of a generate rule
-# takes a larger M4 enclosure in its parameters, which the DEF and the GDS
-# keep; a via of fixed boxes gets a second M4 box. The cuts stay as
-# generated, so the grid's resistance does not change. The supply pins of
-# opposite nets stand 288 nm apart and keep 264 nm, and the wide-metal
-# spacing of 72 nm to the next macro of the tag column (96 nm away) keeps
-# 84 nm.
+# tall. The M4 width table of the technology LEF allows 24, 120, 216, 312
+# and 408 nm only. A wider enclosure than the pin bends the merged pin
+# shape, which the slice's own DRC reads as M4.AUX.3, so the enclosure must
+# stay inside the pin at a legal width, which leaves 24 nm. The arrays over
+# the 216 nm straps therefore take one row of the 216 x 24 nm bar cut
+# (-max_rows 1), and each generated via's M4 enclosure is cut to the largest
+# legal width between its cuts' span and its present width. The bar cut
+# needs no enclosure on M4.
 set m4_legal_um {0.024 0.120 0.216 0.312 0.408}
 set m4 [[ord::get_db_tech] findLayer M4]
-set widened 0
 foreach via [[ord::get_db_block] getVias] {
-  foreach box [$via getBoxes] {
-    if {[$box getTechLayer] ne $m4} { continue }
-    set w [expr {[$box xMax] - [$box xMin]}]
-    set h [expr {[$box yMax] - [$box yMin]}]
-    set narrow [expr {min($w, $h)}]
-    set legal ""
-    foreach width $m4_legal_um {
-      set dbu [ord::microns_to_dbu $width]
-      if {$dbu >= $narrow} { set legal $dbu; break }
-    }
-    if {$legal eq ""} {
-      error "pdn: via [$via getName] has an M4 enclosure of $w x $h dbu, wider than the width table"
-    }
-    if {$legal == $narrow} { continue }
-    set grow [expr {($legal - $narrow) / 2}]
-    if {[$via hasParams]} {
-      set params [$via getViaParams]
-      set side [expr {[$params getBottomLayer] eq $m4 ? "Bottom" : "Top"}]
-      set axis [expr {$h <= $w ? "Y" : "X"}]
-      $params set${axis}${side}Enclosure [expr {[$params get${axis}${side}Enclosure] + $grow}]
-      $via setViaParams $params
-    } elseif {$h <= $w} {
-      odb::dbBox_create $via $m4 [$box xMin] [expr {[$box yMin] - $grow}] [$box xMax] [expr {[$box yMax] + $grow}]
-    } else {
-      odb::dbBox_create $via $m4 [expr {[$box xMin] - $grow}] [$box yMin] [expr {[$box xMax] + $grow}] [$box yMax]
-    }
-    puts "pdn: [$via getName] M4 enclosure $w x $h dbu widened to [expr {$narrow + 2 * $grow}] dbu"
-    incr widened
-    break
+  if {![$via hasParams]} { continue }
+  set params [$via getViaParams]
+  if {[$params getBottomLayer] ne $m4} { continue }
+  set rows [$params getNumCutRows]
+  set span [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing]}]
+  set height [expr {$span + 2 * [$params getYBottomEnclosure]}]
+  set fit ""
+  foreach width $m4_legal_um {
+    set dbu [ord::microns_to_dbu $width]
+    if {$dbu >= $span && $dbu <= $height} { set fit $dbu }
   }
+  if {$fit eq ""} {
+    error "pdn: via [$via getName] spans $span dbu of M4, and no legal width lies between that and $height dbu"
+  }
+  if {$fit == $height} { continue }
+  $params setYBottomEnclosure [expr {($fit - $span) / 2}]
+  $via setViaParams $params
+  puts "pdn: [$via getName] M4 enclosure $height dbu tall cut to $fit dbu"
 }
 
-# Every M4 enclosure now has a width of the table
+# Every M4 box of a via now has a width of the table
 foreach via [[ord::get_db_block] getVias] {
   foreach box [$via getBoxes] {
     if {[$box getTechLayer] ne $m4} { continue }
     set narrow [expr {min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
-    set ok 0
-    foreach width $m4_legal_um { if {[ord::microns_to_dbu $width] == $narrow} { set ok 1 } }
-    if {!$ok} { error "pdn: via [$via getName] keeps an M4 enclosure $narrow dbu wide" }
+    set legal 0
+    foreach width $m4_legal_um {
+      if {[ord::microns_to_dbu $width] == $narrow} { set legal 1 }
+    }
+    if {!$legal} { error "pdn: via [$via getName] keeps an M4 box $narrow dbu wide" }
   }
 }
-puts "pdn: vias_widened $widened"
 
 check_power_grid -net VDD
 check_power_grid -net VSS
