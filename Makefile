@@ -16,6 +16,7 @@ include mk/model.mk
 include mk/flow.mk
 include mk/signoff.mk
 include mk/scripts.mk
+include mk/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*

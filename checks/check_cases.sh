@@ -162,5 +162,20 @@ expect nested_subcell "FAIL nested_gds: subcells differ" nested_gds top_subcell
 expect nested_text "layer 40/0: 2 texts differ" nested_gds top_text
 expect nested_missing "FAIL nested_gds: .* could not be read" nested_gds no_such_file
 
+# Liberty check, on a small generated block: its own Liberty passes, a copy
+# with the l2req clock-to-output 40 ps early fails, and a missing view fails
+liberty_cases=$work/liberty
+python3 "$cases/liberty/make_cases.py" "$liberty_cases" "$PLATFORM_DIR" > "$work/liberty.make.log" 2>&1 \
+  || { echo "case generator liberty failed, see $work/liberty.make.log"; exit 1; }
+liberty_check() {
+  python3 checks/liberty_check.py --top-netlist "$liberty_cases/dcr_top.v" --slice-netlist "$liberty_cases/dcr_slice.v" \
+    --top-spef "$liberty_cases/dcr_top.spef" --slice-spef "$liberty_cases/dcr_slice.spef" \
+    --sdc "$liberty_cases/func.sdc" --platform-dir "$PLATFORM_DIR" --group "tap=tap_*" --group "l2req=l2req_*" \
+    --free clk --work "$work/liberty_$1" --model SS="$liberty_cases/$2"
+}
+expect_pass liberty_good "PASS liberty_check: 2 port groups" liberty_check good dcr_top_SS.lib
+expect liberty_shifted "FAIL liberty_check: .*l2req out setup at SS off by -4[0-9]" liberty_check shifted dcr_top_bad_SS.lib
+expect liberty_missing "missing SS model" liberty_check missing no_such.lib
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -817,3 +817,162 @@ spare and misses hold at FF by up to 11.1 ps (138.2 ps in all), before hold
 repair and with an ideal clock. At 64 entries run S1 met setup with 94.5 ps
 to spare and missed hold by up to 11.4 ps. Both counts leave out the clock
 tree and the hold buffers, which are added after placement.
+
+10.9 Block timing views
+-----------------------
+
+The chip times the block with its Liberty views ``dcr_top_SS``,
+``dcr_top_TT`` and ``dcr_top_FF`` (``make top-views``). Each view is written
+in its own session from the routed top with its extracted parasitics and
+the slices read as their own views, with propagated clocks and without
+drive, load, derate or budget. Each input carries one setup and one hold
+check to its clock, each output one clock-to-output arc per transition
+indexed by its load, and each clock pin its insertion as clock-tree paths.
+The checks are scalar, so the views hold the timing at zero transition on
+every pin, as do the slice views inside them.
+
+``make liberty-check`` compares the SS and FF views with flat timing of the
+routed block, which reads both netlists and both SPEF files. Both analyses
+read the functional constraints with their drive, load, uncertainty and 5%
+derates. In both, the budgets count from the clock pins, because a view
+holds no register whose mean arrival the constraints could take, so the
+slacks are no sign-off figures. For every port group, direction and check,
+the worst slack of each analysis is taken. The difference, flat less view,
+is reduced by the derate share below, and the rest must stay within the
+limit of its row. The figures below come from run T9 on the slice of run
+S7.
+
+The port groups are listed below. ``clk`` and ``axi_clk`` are in no group,
+and neither is ``scan_en``, which functional mode holds low.
+
+=========  ==================================================  ===================
+Group      Ports                                               Untimed rows
+=========  ==================================================  ===================
+tap        ``tap_valid``, ``tap_data``, ``tap_ready``          --
+desc       ``desc_valid``, ``desc_data``, ``desc_ready``       --
+l1req      ``l1req_valid``, ``l1req_data``, ``l1req_ready``    --
+l1cmp      ``l1cmp_valid``, ``l1cmp_tag``                      --
+l2req      ``l2req_valid``, ``l2req_addr``, ``l2req_id``,      --
+           ``l2req_ready``
+l2fill     ``l2fill_*``                                        --
+s_axi      ``s_axi_*``                                         --
+scan       ``scan_in``, ``scan_out``                           Outputs
+reset      ``rst_n``, ``axi_rst_n``                            Hold
+=========  ==================================================  ===================
+
+The untimed rows follow from the false paths of the constraints. Such a row
+fails if either analysis finds a path, and any other row fails if either
+finds none.
+
+Derate share
+~~~~~~~~~~~~
+
+A view's setup or hold check folds the clock latency L inside the block and
+the data delay D from the pin into one constraint, which no delay derate
+reaches, while flat timing derates both. L is the capture clock's arrival at
+the register less its arrival at the view's clock pin, and D is the delay
+from the pin to the register, both as the flat analysis derates them. With
+the derate d of the constraints (0.05), the flat slack of an input row is
+lower by the share listed below. The clock-to-output arcs are delays and
+take the derate like any cell, so the output rows have no share.
+
+===========================================  ===============================
+Row                                          Share
+===========================================  ===============================
+Input, setup                                 L d / (1 - d) + D d / (1 + d)
+Input, hold                                  L d / (1 + d) + D d / (1 - d)
+Input bounded by a maximum delay (resets)    L / (1 - d) + D d / (1 + d)
+Output                                       0
+===========================================  ===============================
+
+The raw resets are bounded by a maximum delay that ignores clock latency.
+The view's check holds that latency and cannot leave it out, so the whole
+latency enters the share. At the other inputs the share is 39.8 to 54.2 ps
+at SS and 24.9 to 32.9 ps at FF. The views are optimistic by that much at
+every input under derated timing, and the chip's constraints must allow
+for it.
+
+Allowances
+~~~~~~~~~~
+
+What remains after the share comes from the sources below. The chip's
+drive, a BUFx4 in the constraints, gives the clock pins a transition that
+the views do not see. It delays the first stages of the tree by 0.30 ps per
+ps of transition at SS and 0.24 ps at FF, as measured on the routed top with
+the transition set and cleared. The flat clock therefore arrives later,
+which raises the setup slack of the inputs, lowers that of the outputs, and
+moves hold the other way. The transition at a data pin delays its path by
+0.37 ps per ps at SS and 0.33 ps at FF. The slice views inside the block's
+views hold the same error at the slice pins.
+
+The views also keep one clock-to-output arc per transition, the late one.
+The early analysis of the flat block reads the smaller of each cell pin's
+rise and fall capacitance, so its early arrival at an output lies below the
+late one. The spread reaches 47.4 ps at SS and 21.6 ps at FF (``tap_ready``,
+without derates), and a view's hold slack at an output can be optimistic by
+that much. Table interpolation at the 5 fF load and the difference between
+the parasitics extracted for the views and the final SPEF take less than
+1 ps.
+
+The allowances are listed below.
+
+=========================================  ============  ==========  ==========  ========  ========
+Source                                     Rows          Transition  Transition  SS (ps)   FF (ps)
+                                                         SS (ps)     FF (ps)
+=========================================  ============  ==========  ==========  ========  ========
+Clock pin transition                       All           26.9        13.3        8.0       3.1
+Slice clock pin transition                 All           20.0        13.2        6.0       3.1
+Data pin transition                        Inputs        24.6        11.8        9.0       3.9
+Slice data pin transition                  Inputs        54.0        32.0        19.8      10.5
+Early and late spread at an output         Output hold   --          --          47.4      21.6
+Interpolation and extraction               All           --          --          1.0       1.0
+=========================================  ============  ==========  ==========  ========  ========
+
+Limits
+~~~~~~
+
+The clock and data transitions move an input row in opposite directions,
+so the limit of an input row takes the larger of the two sums. An output
+row has no data transition. The limits are listed below.
+
+================  ==================================================  ========  ========
+Row               Rule                                                SS (ps)   FF (ps)
+================  ==================================================  ========  ========
+Input             Larger of the clock and the data allowances,        29.8      15.4
+                  each with its slice part, plus 1 ps
+Output, setup     Clock allowances plus 1 ps                          15.0      7.2
+Output, hold      Larger of the clock allowances and the spread,      48.4      22.6
+                  plus 1 ps
+================  ==================================================  ========  ========
+
+Results
+~~~~~~~
+
+Run T9 passes with the rests listed below. A negative rest means that the
+view is optimistic.
+
+=============  ==========  ==========  ==========  ==========
+Group and      SS setup    SS hold     FF setup    FF hold
+direction      (ps)        (ps)        (ps)        (ps)
+=============  ==========  ==========  ==========  ==========
+tap in         -1.7        +2.1        -2.0        +1.9
+tap out        -10.6       -20.6       -3.4        -14.4
+desc in        -4.8        +2.4        -3.5        +2.6
+desc out       -11.7       -12.4       -4.2        -9.8
+l1req in       -9.2        +4.4        -7.1        +3.0
+l1req out      -12.4       -9.9        -4.7        -8.3
+l1cmp in       -6.1        +8.0        -5.8        +4.1
+l2req in       +1.3        -2.6        -0.1        -0.4
+l2req out      -8.0        -14.9       -2.8        -9.5
+l2fill in      +0.6        -1.6        -0.3        +0.1
+l2fill out     -9.1        -13.5       -3.6        -8.7
+s_axi in       +0.5        -0.9        -0.4        -0.1
+s_axi out      -7.7        -13.5       -2.7        -8.6
+scan in        +1.3        +2.9        -0.1        +2.7
+reset in       -5.2        --          -4.6        --
+=============  ==========  ==========  ==========  ==========
+
+The largest rest, 20.6 ps of hold at ``tap_ready`` at SS, comes from the
+single clock-to-output arc. A copy of the SS view with the ``l2req``
+clock-to-output 40 ps early fails at the ``l2req`` output setup with a rest
+of -50.0 ps against the limit of 15.0 ps.

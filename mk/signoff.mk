@@ -88,7 +88,8 @@ pictures: $(PICTURE_SLICE_DB) $(PICTURE_TOP_DB)
 # ----------------------------------------------------------------------------
 
 SIGNOFF_SCRIPTS := scan-flush-slice scan-flush-top clock-check-slice clock-check-top flat-timing \
-                   slvt-check-final floorplan-check rebank-check top-floorplan nested-gds-check
+                   slvt-check-final floorplan-check rebank-check top-floorplan nested-gds-check \
+                   liberty-check
 
 # SLVT share of both final levels, at most 25% each
 slvt-check-final: $(SLICE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
