@@ -211,7 +211,7 @@ slice-early: $(SLICE_DIR)/3_place.odb
 # Slice scan chains, clock tree, routing and GDS
 # ============================================================================
 
-.PHONY: slice-port-slack slice-stitch slice-cts slice-grt slice-route slice-final slice-gds slice-signoff
+.PHONY: slice-port-slack slice-stitch slice-cts slice-grt slice-route slice-eco slice-final slice-gds slice-signoff
 
 STAGE_FILES    := flow/common/libraries.tcl flow/slice/stage_report.tcl $(SLICE_SDC) /opt/signoff/sdc.tcl
 FILL_CELLS     := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -266,12 +266,32 @@ $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_2_route.stamp
 	@grep "^detail_route:" $(SLICE_DIR)/logs/5_2_route.log
 	@mv $@.tmp $@
 
+# Hold margin at FF by threshold-flavour swaps on the routed slice. The
+# swaps are chosen on extracted parasitics and made on the routed database,
+# whose wires stand.
+HOLD_FLOOR_PS := 8
+
+$(SLICE_DIR)/5_3_eco.stamp: $(SLICE_DIR)/5_2_route.odb FORCE
+	@$(STAMP) $@ HOLD_FLOOR_PS=$(HOLD_FLOOR_PS) --files $< flow/slice/hold_eco.tcl flow/top/eco_apply.tcl \
+	  flow/common/stage_checks.tcl $(STAGE_FILES)
+
+$(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/5_3_eco.stamp
+	$(call run_logged, env $(SLICE_ENV) IN=$(SLICE_DIR)/5_2_route.odb SDC=$(SLICE_SDC) \
+	  HOLD_FLOOR_PS=$(HOLD_FLOOR_PS) SPEF=$(SLICE_DIR)/5_3_eco.spef SWAPS=$(SLICE_DIR)/reports/5_3_eco_swaps.txt \
+	  REPORT=$(SLICE_DIR)/reports/5_3_eco.rpt $(FLOW_OPENROAD) flow/slice/hold_eco.tcl, \
+	  $(SLICE_DIR)/logs/5_3_eco.log)
+	$(call run_logged, env INPUT=$(SLICE_DIR)/5_2_route.odb SWAPS=$(SLICE_DIR)/reports/5_3_eco_swaps.txt \
+	  OUTPUT=$@.tmp $(FLOW_OPENROAD) flow/top/eco_apply.tcl, $(SLICE_DIR)/logs/5_3_eco_apply.log)
+	@grep -E "^eco_" $(SLICE_DIR)/reports/5_3_eco.rpt
+	@grep "^eco_apply:" $(SLICE_DIR)/logs/5_3_eco_apply.log
+	@mv $@.tmp $@
+
 # Fill, final database, DEF, extracted timing and picture
-$(SLICE_DIR)/6_final.stamp: $(SLICE_DIR)/5_2_route.odb FORCE
+$(SLICE_DIR)/6_final.stamp: $(SLICE_DIR)/5_3_eco.odb FORCE
 	@$(STAMP) $@ FILL_CELLS="$(FILL_CELLS)" --files $< flow/slice/final.tcl $(STAGE_FILES)
 
 $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/6_final.stamp
-	$(call run_logged, env $(SLICE_ENV) IN=$(SLICE_DIR)/5_2_route.odb OUT=$@.tmp SDC=$(SLICE_SDC) \
+	$(call run_logged, env $(SLICE_ENV) IN=$(SLICE_DIR)/5_3_eco.odb OUT=$@.tmp SDC=$(SLICE_SDC) \
 	  FILL_CELLS="$(FILL_CELLS)" DEF=$(SLICE_DIR)/6_final.def REPORT=$(SLICE_DIR)/reports/6_final.rpt \
 	  SPEF=$(SLICE_DIR)/6_final.spef IMAGE=$(SLICE_DIR)/6_final.png QT_QPA_PLATFORM=offscreen \
 	  $(FLOW_OPENROAD) flow/slice/final.tcl, $(SLICE_DIR)/logs/6_final.log)
@@ -308,6 +328,7 @@ slice-stitch: $(SLICE_DIR)/4_1_stitch.odb
 slice-cts: $(SLICE_DIR)/4_cts.odb
 slice-grt: $(SLICE_DIR)/5_1_grt.odb
 slice-route: $(SLICE_DIR)/5_2_route.odb
+slice-eco: $(SLICE_DIR)/5_3_eco.odb
 slice-final: $(SLICE_DIR)/6_final.odb
 slice-gds: $(SLICE_DIR)/6_final.gds
 
