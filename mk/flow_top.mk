@@ -286,7 +286,7 @@ HOLD_SETUP_MARGIN_PS := 20
 TREE_SETUP_FLOOR_PS  := 5
 TREE_HOLD_FLOOR_PS   := 2
 
-$(TOP_DIR)/6_5_eco.stamp: $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) FORCE
+$(TOP_DIR)/6_5_eco.stamp: $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) $(SLICE_LIBS) FORCE
 	@$(STAMP) $@ HOLD_SETUP_MARGIN_PS=$(HOLD_SETUP_MARGIN_PS) TREE_SETUP_FLOOR_PS=$(TREE_SETUP_FLOOR_PS) \
 	  TREE_HOLD_FLOOR_PS=$(TREE_HOLD_FLOOR_PS) --files $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) flow/top/eco.tcl \
 	  flow/top/eco_apply.tcl flow/top/lef_same.py flow/top/clock_balance.tcl $(TOP_FINAL_FILES)
@@ -309,7 +309,7 @@ $(TOP_DIR)/6_5_eco.odb: $(TOP_DIR)/6_5_eco.stamp
 	@mv $@.tmp $@
 
 # Fill, final database, DEF, netlist, extracted timing and picture
-$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/6_5_eco.odb FORCE
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/6_5_eco.odb $(SLICE_LIBS) FORCE
 	@$(STAMP) $@ FILL_CELLS="$(FILL_CELLS)" --files $(TOP_DIR)/6_5_eco.odb flow/top/final.tcl \
 	  flow/top/clock_balance.tcl $(TOP_FINAL_FILES)
 
