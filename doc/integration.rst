@@ -19,40 +19,34 @@ provide and what it receives.
 2 Hand-off
 ==========
 
-The block is handed over as the views listed below. The status column says
-which views the flow builds today.
+``make handoff HANDOFF_RUN=NAME`` builds the final databases and views where
+they are missing and collects the views listed below under
+``build/handoff/``, one folder a level. Its ``MANIFEST`` names the commit,
+the run and the size and SHA-256 checksum of every file. Nothing in the
+folder is kept in the repository. On runs S9 and T11 it collected the 20
+files listed below. Release 1.0, from which the chip's views are to come, is
+not made yet.
 
-=======================  =================================  ====================================
-View                     Form                               Status
-=======================  =================================  ====================================
-Layout                   GDS of ``dcr_slice`` and of        Both built (runs S7 and T9), the
-                         ``dcr_top`` with the slices        top's with the slice's merged in.
-                         merged in                          The slice is signed off; the
-                                                            top's lvs and drc stand open on
-                                                            two 'tool:' rows.
-Abstracts                LEF of ``dcr_slice`` and of        Both built from the routed
-                         ``dcr_top``                        levels (runs S7 and T9), the
-                                                            block's by ``make top-views``.
-Timing views             Liberty at SS, TT and FF of        Both built, one session a corner,
-                         ``dcr_slice`` and ``dcr_top``      the block's from run T9 on the
-                                                            slice's views, each with the
-                                                            level's extracted parasitics.
-Netlists                 Verilog of both levels             Final netlists with scan chains
-                                                            and clock trees built.
-Parasitics               SPEF of both levels                One SPEF a level from the
-                                                            platform's extraction rules,
-                                                            which serve every corner.
-Constraints              SDC of both levels for ``func``    Written
-                         and ``scan_shift``
-Memory map               Section 9 below                    Written
-=======================  =================================  ====================================
+=================  ===================================  ==========================================
+View               Files of each level                  Form
+=================  ===================================  ==========================================
+Layout             ``LEVEL.gds``                        GDS, the block's with the slice's merged in
+Abstract           ``LEVEL.lef``                        LEF of the routed level
+Timing             ``LEVEL_SS.lib``, ``_TT``, ``_FF``   Liberty, one session a corner, each with
+                                                        the level's extracted parasitics
+Netlist            ``LEVEL.v``                          Verilog with scan chains and clock trees,
+                                                        fill and taps left out
+Power netlist      ``LEVEL_power.v``                    The same with the supply pins connected
+Parasitics         ``LEVEL.spef``                       SPEF from the kit's one set of extraction
+                                                        rules, which serves every corner
+Constraints        ``LEVEL_func.sdc``,                  SDC of both modes
+                   ``LEVEL_scan_shift.sdc``
+=================  ===================================  ==========================================
 
-The constraints are ``constraints/dcr_top_func.sdc`` and
-``constraints/dcr_top_scan_shift.sdc`` for the block, and the two
-``dcr_slice`` files for the slice. The macros inside the block have a
+The memory map is section 9 below. The macros inside the slices have a
 typical Liberty view only, which the slice's constraints use at every corner
 with a 10% derate. Timing figures of paths through the macros are therefore
-estimates.
+estimates (section 10).
 
 3 Outline and pins
 ==================
@@ -74,9 +68,20 @@ East   ``desc_*``, ``l1req_*``, ``l1cmp_*``             Slice k's in the band no
 South  ``scan_out``                                     Below slice 7's scan outputs
 =====  ===============================================  ==========================================
 
-The signal pins lie on M4, M5 and M6. The supply pins are the M9 straps,
-which cover the whole block. The block uses every metal layer up to M9, so
-the chip cannot route over it.
+The signal pins of each edge lie on the layers listed below, from the
+block's abstract.
+
+=====  ============================================  =====
+Edge   Layers                                        Pins
+=====  ============================================  =====
+North  M5                                            314
+West   M4 (300 pins) and M6 (228 pins)               528
+East   M4 (1,120 pins) and M6 (640 pins)             1,760
+South  M5                                            9
+=====  ============================================  =====
+
+The supply pins are the M9 straps, which cover the whole block. The block
+uses every metal layer up to M9, so the chip cannot route over it.
 
 The chip's paths to and from the pins must fit the budgets outside the block
 that the Rancagua-DCR design specification lists in section 10.7.
@@ -96,10 +101,10 @@ The top's clock tree is balanced to the arrival at the slices' registers, and
 not to the slices' clock pins, so the block's insertion delay includes the
 slices' own trees. The trees are balanced on estimated parasitics and
 trimmed again on the routed layout by threshold-flavour swaps (the ECO
-stage), each kept only while the block's timing holds. In run T9 the slice
-clock pins arrive at 445 to 460 ps at SS and 281 to 298 ps at FF, the
-slices' registers at about 677 and 431 ps, the block's ``clk`` registers at
-676 and 438 ps on average, and its ``axi_clk`` registers at 674 and 433 ps,
+stage), each kept only while the block's timing holds. In run T11 the slice
+clock pins arrive at 446 to 461 ps at SS and 281 to 298 ps at FF, the
+slices' registers at about 679 and 433 ps, the block's ``clk`` registers at
+682 and 440 ps on average, and its ``axi_clk`` registers at 679 and 435 ps,
 within the 20 ps that the design specification asks.
 The block's timing views (``make top-views``) state the insertion delay of
 each clock as the clock-tree paths of its pin.
@@ -138,9 +143,11 @@ inside the block, shared between the top and the slices as section 9.3 of
 the design specification states, together with the macro powers used for IR
 analysis. The chip's own drop to the bumps is outside this limit. The
 sign-off run of each level analyses the static drop on the workload's power.
-A slice takes 59.6 mW and drops 0.27% on VSS and 0.29% on VDD against its
-share of 0.5% (run S7). The block takes 482.6 mW on the workload and drops
-2.09% on VDD and 2.22% on VSS against the top's share of 2.5% (run T9).
+A slice takes 59.6 mW and drops 0.31% against its share of 0.5% (run S9).
+The block takes 482.6 mW on the workload and drops 2.22% on the worse rail
+against the top's share of 2.5% (run T11). The sign-off feeds the block at
+897 VDD and 834 VSS points, three on every strap of a rail under each 16 um
+bump pad of an assumed 25 um square array.
 
 7 Scan
 ======
@@ -260,3 +267,27 @@ hold no defined contents after power-up. This is safe for the tags, the lines
 and the surface words, because every line is invalid and every surface entry
 is not valid after a core reset. The clear table's colors are undefined until
 software writes them.
+
+10 Known limits
+===============
+
+The views and the sign-off figures carry the limits listed below.
+
+- The kit's memory macros have a typical Liberty view only. Every path that
+  starts or ends at a macro is timed on that view at every corner, with a
+  10% derate, so its slack is an estimate.
+- The block's timing views hold scalar arcs, made at zero transition on
+  every pin. Under the chip's 5% delay derates they are optimistic at every
+  input, because the derates reach no setup or hold check: by 39.9 to
+  54.2 ps at SS and 25.0 to 32.6 ps at FF in run T11. The chip's
+  constraints must allow for this.
+- Each output keeps one clock-to-output arc, the late one, so hold timing
+  at the outputs on the views is optimistic by up to 20.7 ps at SS
+  (``tap_ready``, run T11). ``make liberty-check`` compares the views
+  with flat timing of the routed block in functional mode, within the
+  tolerances that the design specification derives in section 10.9. Scan
+  shift is not compared.
+- The kit has no LVS deck. The sign-off traces the GDS's metal and vias to
+  the cells' pins and extracts no device.
+- The sign-off's DRC runs the kit's deck on a sample of windows (250 of the
+  block's 1,246 and 36 of a slice's 130).

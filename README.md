@@ -15,119 +15,103 @@ a 4-way metadata cache, and returns one descriptor per tap in tap order,
 answering cleared blocks from its clear table and fetching all others through
 the texture L1.
 
-![Routed slice of run S7 (left) and the routed block of run T9 (right)](runs/layout.png)
+![Routed slice of run S9 (left) and the routed block of run T11 (right)](runs/layout.png)
 
 ## Status
 
 The full-size RTL, its testbench and protocol models, and the flow to GDS at
-both levels exist. The slice is signed off (run S7). The top is not: its
-whole sign-off run ends in SIGNOFF OPEN with every check passed but lvs and
-drc, which stand open only on rows whose cause lies in the command itself
-(below).
+both levels exist. Both levels are signed
+off: the slice (run S9) and the top (run T11) each end in **SIGNOFF PASS**
+(`runs/signoff_dcr_slice.txt`, `runs/signoff_dcr_top.txt`), `signoff/pending`
+is empty, and the project's ten sign-off scripts and the Liberty check
+pass. Release 1.0 is not made yet (below).
 
-The slice (run S7) moves its largest clock buffers out of the rows'
-supply pockets in the tree stage, before the route (`runs/s7_slice.rst`).
-It is routed with no violation, setup +11.0 ps at SS and hold +5.5 ps at FF,
-and its static drop is 0.27% on VSS and 0.29% on VDD against 0.5% (run S6:
-0.543% on VSS). Its whole sign-off run ends in **SIGNOFF PASS** with 27
-checks passed (`runs/signoff_dcr_slice.txt`).
+The figures below come from one `make signoff` (`THREADS=10`,
+`SIGNOFF_CORES=10`) from a clean checkout of commit `4c1af12` with an empty
+build folder, which made slice run S9 and top run T11
+(`runs/s8_s9_slice.rst`, `runs/t10_t11_top.rst`). That run stopped once, at
+the top's ECO stage, on a missing make prerequisite (the final slice views);
+it was resumed in the same build folder at commit `06af3eb` on the branch `run-s9-t11` (`4c1af12` and
+that one fix), and the slice's sign-off was run again there. Later commits
+add the slice's hold ECO stage (commit `cd37f81`), which no sign-off run
+has read yet, the hand-off target and the Liberty check.
 
-The top (run T9, `runs/t9_top.rst`) places the slice of run S7. It is
-routed with no violation, balanced by a timing-guarded ECO of three
-threshold-flavour swaps, filled and streamed with the slices merged in.
-Timing on the slice views is met with setup +30.7 ps at SS and hold +7.5 ps
-at FF (flow figures), flat timing across the hierarchy with +25.7 ps and
-+3.3 ps, and the drop is 2.09% on VDD and 2.22% on VSS against 2.5%. Its
-whole sign-off run ends in **SIGNOFF OPEN** (`runs/signoff_dcr_top.txt`):
-27 checks pass, levels among them now that the slice passes, and lvs
-(n-wells inside the slices) and drc (M4.W.3 on the grid's via enclosures
-inside the kit macros of the slices) stand open only on `tool:` rows, for
-which the project's `make nested-gds-check` stands in.
-
-The figures below come from runs S7 and T9, remade from synthesis at commit
-`1bb3197` (flow inputs of commit `6b8e08f`) in an empty build folder on a
-new machine of the project's kind, with the same stage figures as their
-first making; the port slacks of the design specification, section 10.7,
-come from run S7 too. Run T6 found that the slice's timing views had been
-written without the slice's parasitics, so the top figures of runs T3 to T5
-were timed on wrong views; the views now read the extracted parasitics back.
+Run S9 places the one tap master `TAPCELL_ASAP7_75t_R` at both levels and
+joins the macros' M4 supply pins with one row of the V4 bar cut and a
+24 nm M4 enclosure, which fixed the two items that the top's sign-off of
+run T9 left open (n-wells inside the slices and M4.W.3 on the grid's via
+enclosures). Run S8, with 120 nm enclosures, failed the slice's own DRC on
+M4.AUX.3.
 
 RTL freeze is declared at commit `f266eb6`, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a failing
 test, and are listed in `runs/runs.rst`; none has been made.
 
-The targets and the figures measured so far are listed below.
+The targets and the figures measured are listed below.
 
 | Target | Value | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | slice setup +11.0 ps at SS, hold +5.5 ps at FF (flow; +10.6 and +5.5 ps in `signoff`, passes); top on the slice views setup +30.7 ps at SS, hold +7.5 ps at FF (flow; +31.0 and +7.5 ps in `signoff`, passes); flat setup +25.7 ps at SS, hold +3.3 ps at FF (passes) | runs S7, T9, `signoff`, `make flat-timing` |
-| Throughput, all hits | 8 taps per clock | 8.000 | bench `tap_rate` |
-| Throughput, fetched, R = 23 | 8 taps per clock | 8.000 (7.760 at R = 24) | bench `tap_rate_fetch` |
-| Hit latency, cleared or constant | 12 cycles at most | 9 | bench `hit_latency` |
-| Rebank | no file names the withdrawn shape; bench latency equals the model's | none found; equal on 40 taps | `make rebank-check`, bench |
-| Cells | about 24,000 a slice, 205,000 placed in all | 24,053 synthesized and 28,601 routed a slice; 17,387 routed at the top; 246,195 in all | runs S7, T9 |
-| SLVT | 25% of cells at most | 0.00% slice, 0.00% top (5 and 19 cells) | `make slvt-check-final`, runs S7, T9 |
-| Utilization | 53% at the partition floorplan | 52.8% at the floorplan, 63.2% routed | `make floorplan-check`, run S7 |
-| Channels | 12 um at most | 11.88 um | channel check on the floorplan of runs T5 to T9 |
-| Outline | about 1:6 | 134.784 x 886.68 um, 1:6.58 | run T9 |
-| IR drop | 0.5% slice, 2.5% top | slice 0.27% on VSS, 0.29% on VDD; top 2.09% on VDD, 2.22% on VSS (both pass) | runs S7, T9, `signoff` |
-| Power | | 59.6 mW a slice and 482.6 mW for the block on the workload | runs S7, T9, `signoff` |
-| Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | slice clock pins 14.2 ps apart at SS and 16.2 ps at FF; `axi_clk` registers -3.7 ps at SS and 1.9 ps at FF from the slice registers; column and top registers spread 14.2 and 16.2 ps; port registers within 5.6 ps at the top and 15.0 ps in the slice (all pass) | runs S7, T9, `make clock-check-top`, `make clock-check-slice` |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, top on M2-M7 | runs S7, T9 |
-| Scan | nine block chains, each flushed | 9 chains, 65,900 scan flip-flops, no mismatch | `make scan-flush-top`, run T9 |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | slice setup +16.8 ps at SS, hold +4.7 ps at FF (flow; +16.9 and +4.7 ps in `signoff`, passes); top on the slice views setup +29.0 ps at SS, hold +7.3 ps at FF (flow; +29.7 and +7.3 ps in `signoff`, passes); flat setup +28.0 ps at SS, hold +0.9 ps at FF (passes) | runs S9, T11, `signoff`, `make flat-timing` |
+| Throughput, all hits | 8 taps per clock | 8.000 | bench `tap_rate`, run S9 |
+| Throughput, fetched, R = 23 | 8 taps per clock | 8.000 (7.760 at R = 24) | bench `tap_rate_fetch`, run S9 |
+| Hit latency, cleared or constant | 12 cycles at most | 9 | bench `hit_latency`, run S9 |
+| Rebank | no file names the withdrawn shape; bench latency equals the model's | none found; equal on 40 taps | `make rebank-check`, bench, runs S9, T11 |
+| Cells | about 24,000 a slice, 205,000 placed in all | 24,044 synthesized and 28,617 routed a slice; 17,380 routed at the top; 246,316 in all | runs S9, T11 |
+| SLVT | 25% of cells at most | 0.00% slice, 0.00% top (6 and 17 cells) | `make slvt-check-final`, runs S9, T11 |
+| Die area | 12,150 um2 a slice, 120,000 um2 the block | 12,083.4 and 119,510.3 um2 (both pass) | `signoff` goals, runs S9, T11 |
+| Utilization | 53% at the partition floorplan | 52.8% at the floorplan, 63.2% routed | `make floorplan-check`, run S9 |
+| Channels | 12 um at most | 11.88 um | channel check, run T11 |
+| Outline | about 1:6 | 134.784 x 886.68 um, 1:6.58 | run T11 |
+| IR drop | 0.5% slice, 2.5% top | slice 0.31%; top 2.22% on the worst rail (both pass) | runs S9, T11, `signoff` |
+| Power | | 59.6 mW a slice and 482.6 mW for the block on the workload | runs S9, T11, `signoff` |
+| Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | slice clock pins 15.0 ps apart at SS and 17.0 ps at FF; `axi_clk` registers 0.0 ps at SS and 2.3 ps at FF from the slice registers; port registers within 5.2 ps at the top and 16.3 ps in the slice (all pass) | runs S9, T11, `make clock-check-top`, `make clock-check-slice` |
+| Block views | Liberty within the derived tolerance of flat timing at every port group | largest rest 20.7 ps (`tap_ready` hold at SS, limit 48.4 ps), passes | `make liberty-check`, run T11 |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, top on M2-M7 | runs S9, T11 |
+| Scan | nine block chains, each flushed | 9 chains, 65,900 scan flip-flops, no mismatch | `make scan-flush-top`, run T11 |
 
 The block misses its planned cell count at the smallest accepted ROB depth
-(32 entries): a slice routes at 28,601 cells against about 24,000, and the
-block holds 246,195 against 205,000. With 32 entries the rate of eight taps
-per clock holds while the L1 round trip is at most 23 cycles. See
-`runs/s1_s2_rob_depth.rst`.
+(32 entries): a slice routes at 28,617 cells against about 24,000, and the
+block holds 246,316 against 205,000 (design specification, section 10.1).
+With 32 entries the rate of eight taps per clock holds while the L1 round
+trip is at most 23 cycles. See `runs/s1_s2_rob_depth.rst`.
 
 The open items are listed below.
 
-| Level | Check | Figure | Cause |
+| Level | Item | Figure | Cause and state |
 |---|---|---|---|
-| top | lvs | 3,720 n-wells reach no tap, all listed ones inside the slices | `tool:` row: the check traces the slice only to its pins, and the slice's own run passes wells on the same GDS |
-| top | drc | 5,722 markers of M4.W.3 inside the slices | `tool:` row: every one is on a 216 x 96 nm M4 enclosure of the slice grid's V4 vias, sized to the kit macros' 96 nm M4 supply pins and lying inside the macros' outlines, which the check takes as black boxes in the slice's own run but judges once the slice is nested in the top |
-
-Nothing that the project itself leaves open remains: run S7 closed the
-slice's drop (run S6: 0.543% on VSS), and run T8 closed the clock balance
-of the `axi_clk` registers and the flat timing that run T7 left open
-(`runs/t8_top.rst`). Run T9 keeps both closed (`runs/t9_top.rst`).
+| slice | hold margin at FF against run S7 | +4.7 ps in run S9, against +5.5 ps in run S7 (signoff passes at 0) | A scan hop with no cell between the flops. The hold ECO stage (`make slice-eco`, commit `cd37f81`) lifts it to +6.7 ps on run S9's routed slice; no sign-off run has read it yet |
+| block | flat hold at FF | +0.9 ps in run T11 (run T9: +3.3 ps), above zero | A top input path (`l2fill_data[88]`), read 6.3 ps worse flat than on the slice views; the cause of the difference was not traced |
+| block | release 1.0 | not made | Needs one `make signoff` from an empty build folder at the release commit, `signoff run --release` on both levels and `make handoff` |
+| block | `make signoff` from an empty build folder | stopped once at the top's ECO stage, resumed | A missing prerequisite (the final slice views), fixed in commit `06af3eb`; no uninterrupted run has been made since |
 
 ## Sign-off
 
 The project's sign-off is the installed command `signoff` (version 1.6d),
 configured in `signoff/` for `dcr_slice` and `dcr_top`. Only a run that ends
 in SIGNOFF PASS at every level is signed off. The last run of each level is
-kept under `runs/` (`signoff_dcr_slice.txt`, `signoff_dcr_top.txt`) and its
-figures in `runs/signoff.csv`. CI runs the function checks (lock, design,
+kept under `runs/` (`signoff_dcr_slice.txt`, `signoff_dcr_top.txt`).
+`runs/signoff.csv` holds the recorded figures of runs S7 and T9, within 2%
+of which runs S9 and T11 lie (their record checks pass). CI runs the function checks (lock, design,
 bench, coverage, mutants) and the early check of the constraints and taps on
-each level.
-
-Two items stay open for a reason in the command itself, in pending rows
-that start with `tool:`. Both lie inside the slices once the slice is nested
-in the top. The top's lvs reports 3,720 n-wells without a tap, all of those
-listed inside the slices, which the check traces only to their pins. The
-top's drc reports 5,722 markers of M4.W.3, every one on the 96 nm tall M4
-enclosure of a V4 via array of the slice's grid, inside the outline of one
-of the kit's memory macros, where the via lands on the macro's 96 nm M4
-supply pin; the check takes those macros as black boxes in the slice's own
-run and leaves shapes inside them out there. The slice's own run stands in
-for both: it passes wells on the slice GDS, and its drc passes on 36
-windows (runs S6 and S7; run S5 passed on two draws, the second with
-`--seed 2`). The project's own check `make nested-gds-check` makes that
-stand-in hold: it fails unless the top's GDS places the slice eight times
-and holds the slice's GDS unchanged (an empty XOR on every layer, the same
-texts and subcells; run T9 passes). Both rows were tried again at signoff
-1.6d on the GDS of run T9, with the same figures as on run T8's; they are
-the only checks of the top's sign-off that stand open.
+each level. `signoff/pending` lists no item.
 
 `make signoff` builds both levels to GDS, runs `signoff` on the slice and then
 on the top, and then the project's own scripts for what the command does not
 measure: the scan flush of every chain, clock skew and insertion at both
 levels, flat timing across the hierarchy, the SLVT share, the floorplan's
-utilization and channels, the rebank check, and the nested slice GDS. Each
-script fails on a bad input in `make check-tests`.
+utilization and channels, the rebank check, the nested slice GDS, and the
+block's Liberty against flat timing at its ports (`make liberty-check`, the
+eleventh, added after run T11). Each script fails on a bad input in
+`make check-tests` (29 cases).
+
+## Release 1.0
+
+Release 1.0 is not made yet. It needs one `make signoff` from a clean
+checkout with an empty build folder at the release commit, which must hold
+the slice's hold ECO stage and the Liberty check, then `signoff run
+--release` on each level and `make handoff`. That run takes about three
+hours on this machine and was not started in the time left after runs S9
+and T11. No `v1.0` tag exists.
 
 ## Building
 
@@ -144,7 +128,7 @@ image.
 | rumur | protocol models (`make model`, outside CI) |
 | Python 3 | reference model, vectors and checks |
 | KLayout | GDS streaming |
-| OpenSTA (`sta`) | flat timing across the hierarchy |
+| OpenSTA (`sta`) | flat timing across the hierarchy and the Liberty check |
 | ImageMagick (`convert`) | layout picture |
 
 The main targets are listed below.
@@ -160,15 +144,15 @@ The main targets are listed below.
 | `make slice-views` | the slice's abstract and timing views for the top, one session a corner |
 | `make top-views` | the block's abstract and timing views for the chip, one session a corner |
 | `make signoff-scripts` | the project's own sign-off scripts on the final databases |
+| `make liberty-check` | the block's Liberty at SS and FF against flat timing at its ports |
+| `make handoff HANDOFF_RUN=NAME` | the hand-off views of both levels with a manifest, under `build/handoff` |
 | `make pictures` | the layout picture `runs/layout.png` |
 | `make signoff` | both levels to GDS, `signoff` on the slice and then the top, and the project's scripts |
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the
 content of its inputs changes. A run repeats exactly at the same thread
-count: runs S7 and T9 were made from an empty build folder with
-`make slice-gds slice-views THREADS=10` and then `make top-gds THREADS=10`,
-and signed off with `signoff run signoff/dcr_slice.toml -j 4 --record` and
-`signoff run signoff/dcr_top.toml -j 10 --record`.
+count: runs S9 and T11 were made with `make signoff THREADS=10
+SIGNOFF_CORES=10` from an empty build folder.
 
 ## Documents
 
