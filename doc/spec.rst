@@ -481,7 +481,7 @@ the 216 nm straps therefore take one row of the 216 x 24 nm bar cut, and the
 grid script cuts each such via's M4 enclosure to 24 nm, which the bar cut
 allows. The V4 vias over the 120 nm straps of the line arrays are the
 technology's own, with an M4 enclosure of 24 nm. With one bar cut in place of
-two, the slice's static drop rises from 0.29% to 0.31% (run S9). Up to run
+two, the slice's static drop rises from 0.29% to 0.31% (runs S9 and S10). Up to run
 S7 the enclosures were 96 nm tall, and the top's DRC of run T9 gave 5,722
 M4.W.3 markers on them. Run S8 widened them to 120 nm, which the slice's own
 DRC read as 21 M4.AUX.3 markers on 36 windows.
@@ -522,7 +522,7 @@ sign-off's analysis lists each slice as one node at its centre, where the
 block's worst drop lies; a pair of M7 straps ends just west of the slice
 clock pins, 1.5 um from the centres, which gives 2.08% on VDD and 2.22% on
 VSS in run T7, 2.09% and 2.22% in runs T8 and T9, and 2.22% on the worse
-rail in run T11.
+rail in runs T11 and T12.
 
 10 Sizes and margins
 ====================
@@ -566,24 +566,24 @@ hold 223,673, which is 9.1% over the 205,000 placed cells planned for the
 block.
 
 At ``ROB_DEPTH`` = 32, the bottom of its accepted range, synthesis meets the
-estimates: 24,044 standard cells a slice and 12,240 at the top (runs S9 and
-T11). The routed block holds 246,316 cells, 28,617 in each slice and 17,380
+estimates: 24,044 standard cells a slice and 12,240 at the top (runs S10
+and T12, the release run). The routed block holds 246,316 cells, 28,617 in each slice and 17,380
 at the top, against the 205,000 first planned, and that is the planned size
-at this depth. The cells added after synthesis are listed below for run S9
-and run T11. Taps are placed on top of these counts, 2,303 in each slice
+at this depth. The cells added after synthesis are listed below for run S10
+and run T12. Taps are placed on top of these counts, 2,303 in each slice
 and 1,854 at the top (20,278 in the block).
 
-=========================================  ==========  ==========
-Cells                                      Slice (S9)  Top (T11)
-=========================================  ==========  ==========
-Synthesis, standard cells                  24,044      12,240
-Kept after buffer removal and scan swap    23,322      --
-Port buffers                               1,110       2,607
-Repair buffers, placement and routing      1,384       --
-Clock buffers                              1,086       289
-Hold buffers                               1,718       1,734
-Routed, counted by the flow                28,617      17,380
-=========================================  ==========  ==========
+=========================================  ===========  ===========
+Cells                                      Slice (S10)  Top (T12)
+=========================================  ===========  ===========
+Synthesis, standard cells                  24,044       12,240
+Kept after buffer removal and scan swap    23,322       --
+Port buffers                               1,110        2,607
+Repair buffers, placement and routing      1,384        --
+Clock buffers                              1,086        289
+Hold buffers                               1,718        1,734
+Routed, counted by the flow                28,617       17,380
+=========================================  ===========  ===========
 
 The slice's rows add up to 28,620, which includes three tie cells that the
 flow's count leaves out. At the top, the port, clock and hold buffers
@@ -787,22 +787,23 @@ slice closed to the block's budgets, lost 108 ps of setup and 11 ps of hold
 on these paths against the slice alone. The neighbour ports and ``rst_n``
 keep the block's budgets, because both ends of their paths are slice
 registers on trees balanced alike. The slack columns are those of the routed
-slice of run S7, with its extracted parasitics, under the slice's own
-budgets (setup at SS, hold at FF), as ``make slice-port-slack`` writes them.
+slice of run S10, the release run, with its extracted parasitics, under
+the slice's own budgets (setup at SS, hold at FF), as ``make
+slice-port-slack`` writes them.
 
 ================================  =========  =========  =========  ==========  =========
 Port                              Outside    Inside     Slice      Setup       Hold
-                                                        outside    slack, S7   slack, S7
+                                                        outside    slack, S10  slack, S10
 ================================  =========  =========  =========  ==========  =========
-``tap_valid``, ``tap_data``       350 ps     620 ps     480 ps     +18.9       +11.6
-``tap_ready``                     350 ps     620 ps     480 ps     +276.9      +67.6
-``desc_valid``, ``desc_data``     400 ps     570 ps     530 ps     +202.7      +27.1
-``desc_ready``                    400 ps     570 ps     530 ps     +11.0       +14.7
-``l1req_valid``, ``l1req_data``   450 ps     520 ps     580 ps     +140.4      +40.3
-``l1req_ready``                   450 ps     520 ps     580 ps     +13.4       +21.4
-``l1cmp_*``                       450 ps     520 ps     580 ps     +147.7      +13.4
-Broadcast and lanes in            500 ps     470 ps     500 ps     +210.0      +13.5
-Broadcast and lanes out           500 ps     470 ps     500 ps     +125.7      +41.4
+``tap_valid``, ``tap_data``       350 ps     620 ps     480 ps     +17.8       +12.8
+``tap_ready``                     350 ps     620 ps     480 ps     +279.0      +66.8
+``desc_valid``, ``desc_data``     400 ps     570 ps     530 ps     +196.7      +27.1
+``desc_ready``                    400 ps     570 ps     530 ps     +16.8       +14.4
+``l1req_valid``, ``l1req_data``   450 ps     520 ps     580 ps     +143.0      +40.4
+``l1req_ready``                   450 ps     520 ps     580 ps     +18.1       +19.6
+``l1cmp_*``                       450 ps     520 ps     580 ps     +152.8      +10.5
+Broadcast and lanes in            500 ps     470 ps     500 ps     +210.5      +9.0
+Broadcast and lanes out           500 ps     470 ps     500 ps     +135.1      +41.1
 ``l2req_*``, ``l2fill_*``         550 ps     420 ps     Top only   --          --
 ``s_axi_*``                       1000 ps    970 ps     Top only   --          --
 ``scan_*`` in ``scan_shift``      2000 ps    7970 ps    --         Not run     Not run
@@ -814,9 +815,12 @@ from the 2.0 ns period of ``axi_clk``, and the scan budget from the 10 ns
 shift period. ``rst_n`` and ``axi_rst_n`` are bounded only by a maximum delay
 of 1.0 ns to their synchronizers. The L2 ports leave the least room, because
 the top's port registers are clocked at the slices' register arrival. Their
-arrival at the north pins, which includes that clock latency, is estimated
-at about 350 ps against the 420 ps inside. Run T2 has ideal clocks, so its
-setup slack of 121.0 ps at SS does not yet test this estimate.
+arrival at the north pins, which includes that clock latency, was estimated
+at about 350 ps against the 420 ps inside. In flat timing of the release
+run T12 the block's worst setup is +28.0 ps at SS, and its worst hold,
++0.9 ps at FF, lies at an ``l2fill`` input: the budgets count from the mean
+arrival of every register, while the top's flow, which reads the slice
+views, takes the mean of the top's registers alone, 10.4 ps later at FF.
 
 10.8 ROB depth
 --------------
@@ -867,7 +871,8 @@ slacks are no sign-off figures. For every port group, direction and check,
 the worst slack of each analysis is taken. The difference, flat less view,
 is reduced by the derate share below, and the rest must stay within the
 limit of its row. The allowances below were measured on run T9 on the
-slice of run S7, and the results come from run T11 on the slice of run S9.
+slice of run S7, and the results come from run T12 on the slice of run S10,
+the release run (run T11 on the slice of run S9 gave the same rests).
 
 The port groups are listed below. ``clk`` and ``axi_clk`` are in no group,
 and neither is ``scan_en``, which functional mode holds low.
@@ -915,7 +920,7 @@ Output                                       0
 The raw resets are bounded by a maximum delay that ignores clock latency.
 The view's check holds that latency and cannot leave it out, so the whole
 latency enters the share. At the other inputs the share is 39.9 to 54.2 ps
-at SS and 25.0 to 32.6 ps at FF in run T11. The views are optimistic by that much at
+at SS and 25.0 to 32.6 ps at FF in run T12. The views are optimistic by that much at
 every input under derated timing, and the chip's constraints must allow
 for it.
 
@@ -975,7 +980,7 @@ Output, hold      Larger of the clock allowances and the spread,      48.4      
 Results
 ~~~~~~~
 
-Run T11 passes with the rests listed below. A negative rest means that the
+Run T12 passes with the rests listed below. A negative rest means that the
 view is optimistic.
 
 =============  ==========  ==========  ==========  ==========

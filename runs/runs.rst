@@ -10,7 +10,7 @@ Each run that decided something is listed below with the stage that it
 reached. Slack is setup at SS and hold at FF, in ps, from the flow's own timing
 with ideal clocks before the clock tree. Overflow is from global routing where
 it was run. Run S3 has a clock tree and repaired hold, and its figures are
-after the global route. Runs S4 to S9 and T3 to T11 are routed, and their slack
+after the global route. Runs S4 to S10 and T3 to T12 are routed, and their slack
 is from the extracted layout after fill. Their DRC count is that of the
 router. The top's slack is timed on the slice views; from run T4 on, it is
 taken after the ECO stage.
@@ -38,17 +38,19 @@ S8   dcr_slice  32   final      +11.0   0    +5.5   0         0    28,601  63.2 
 T10  dcr_top    32   final      +30.7   0    +7.5   0         0    17,387  --         t10_t11_top.rst
 S9   dcr_slice  32   final      +16.8   0    +4.7   0         0    28,617  63.2       s8_s9_slice.rst
 T11  dcr_top    32   final      +29.0   0    +7.3   0         0    17,380  --         t10_t11_top.rst
+S10  dcr_slice  32   final      +16.8   0    +6.7   0         0    28,617  63.2       release_1_0.rst
+T12  dcr_top    32   final      +29.0   0    +7.3   0         0    17,380  --         release_1_0.rst
 ===  =========  ===  =========  ======  ===  =====  ========  ===  ======  =========  ===================
 
 The hold figures of the top are at FF (SS: -18.0 ps in run T3, +5.1 ps in
-run T4, -10.9 ps in run T5, +30.6 ps in run T6, +28.6 ps in run T7, +30.5 ps in runs T8 to T10 and +30.3 ps in run T11). Runs T3 to T5 were timed
+run T4, -10.9 ps in run T5, +30.6 ps in run T6, +28.6 ps in run T7, +30.5 ps in runs T8 to T10 and +30.3 ps in runs T11 and T12). Runs T3 to T5 were timed
 on slice views written without the slice's parasitics (found in run T6). Run S5 was made twice from the same files,
 with the same figures (``s5_slice.rst``); its slice is signed off. The top's
 utilization is not reported, because its core is mostly the slice
 instances.
 
-The layout picture ``layout.png`` (the slice of run S9 beside the block of
-run T11) is made by ``make pictures``.
+The layout picture ``layout.png`` (the slice of run S10 beside the block of
+run T12) is made by ``make pictures``.
 
 Run S6 passes every check of the slice's sign-off but ir (0.543% on VSS
 against 0.5%, ``s6_slice.rst``). Run S7 moves the large clock buffers out of
@@ -77,6 +79,15 @@ and T11 come from one ``make signoff`` from an empty build folder at commit
 prerequisite stopped it (``t10_t11_top.rst``). Both levels end in SIGNOFF PASS, and the ten project scripts and the Liberty
 check pass.
 
+Runs S10 and T12 are the release run of release 1.0: one ``make signoff
+THREADS=10 SIGNOFF_CORES=10`` from a clean checkout of commit ``369a537``
+with an empty build folder, which ran through without a stop in 2 h 50 min
+(``release_1_0.rst``). Run S10 is run S9 with the slice's hold ECO stage
+(six threshold-flavour swaps, hold at FF from +4.7 to +6.7 ps), and run
+T12 repeats run T11's stage figures. Both levels end in SIGNOFF PASS, in the
+``make signoff`` and under ``signoff run --release``, and the eleven
+project scripts pass.
+
 Utilization is that of the placed design (cells, taps and macros over the
 core). The floorplan of both runs is sized at 53% (52.8% in S2). The overflow
 of S1 and S2 comes from a trial global route that was not kept (42.7% and
@@ -86,6 +97,6 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit ``f266eb6``, the last commit that changed
-``rtl/``. Runs S4 to S9 and T3 to T11 were made on it. A later change to ``rtl/`` needs a
+``rtl/``. Runs S4 to S10 and T3 to T12 were made on it. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and is listed here with it.
 No such change has been made.

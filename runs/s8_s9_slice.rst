@@ -143,8 +143,9 @@ flavour, kept only where the endpoint gains and the setup WNS at SS holds,
 and makes the swaps on the routed database. On run S9's routed slice it
 made 6 swaps and lifted hold at FF from +4.7 to +6.7 ps, with setup at SS
 unchanged at +16.8 ps. Three endpoints under 8 ps are driven by hold buffers
-that are already RVT, the slowest flavour. The stage is not part of run S9,
-and no sign-off run has read it yet.
+that are already RVT, the slowest flavour. The stage is not part of run S9.
+Run S10, the release run, is the first whole run that holds it
+(``release_1_0.rst``).
 
 The slice's port slacks (design specification, section 10.7) were not
-written again for run S9.
+written again for run S9; they were written for run S10.

@@ -115,8 +115,26 @@ worst path runs from ``l2fill_data[88]`` through six buffers to a register
 of the top's broadcast source, not inside a slice, where the input delay
 counts from a clock arrival of 402.3 ps and the register is clocked at
 468.5 ps. The analysis on the slice views reads the top's worst hold 6.3 ps
-higher. Why the two differ at this path was not traced. The slice's hold
-ECO stage (``s8_s9_slice.rst``) does not touch it.
+higher. The slice's hold ECO stage (``s8_s9_slice.rst``) does not touch it.
+
+The difference was traced after the run on the same build folder, with the
+flat-timing sessions at FF run again with this path reported
+(``checks/flat_timing.tcl`` with two added reports). Both analyses time the
+same cells with the same delays, and the capture clock arrives at 468.5 ps
+in both. Only the launch reference differs: the input budgets count from
+the ``clk`` register nearest the mean clock arrival (``at_mean_arrival``).
+Flat, the mean is taken over every register of the block, the slices'
+included, and is 429.0 ps at FF (reference register
+``u_slice0/u_rob/state[19][0]``). On the slice views the slices' registers
+lie inside the views, so the mean covers the top's registers alone and is
+439.4 ps (reference ``u_event_counters/count[608]``). The external delay
+therefore starts at 402.3 ps flat and at 412.7 ps on the views, with the
+early derate, and the path's hold slack is +0.9 ps flat against +11.3 ps on
+the views. The same 10.4 ps is the difference of flat and view setup at FF
+(+226.7 against +216.3 ps), and 2.6 ps the one at SS (reference 725.5 ps
+flat, 722.9 ps on the views). The views' worst hold, +7.3 ps, lies on
+another path. Flat timing, which counts from the mean of every register,
+is the one that holds at the block's pins.
 
 5 Sign-off
 ==========
@@ -150,5 +168,5 @@ Both items that run T9 left open pass, on the fixes of run S9: lvs finds
 every n-well of the slices tied, and drc finds no M4.W.3 marker. The
 pending list holds no row. Runs S9 and T11 are the first in which both
 levels end in SIGNOFF PASS and the project's scripts pass, so the block is
-signed off at commit ``06af3eb``. Release 1.0 is not made yet
-(``README.md``).
+signed off at commit ``06af3eb``. Release 1.0 was made afterwards, from
+runs S10 and T12 (``release_1_0.rst``).

@@ -15,33 +15,28 @@ a 4-way metadata cache, and returns one descriptor per tap in tap order,
 answering cleared blocks from its clear table and fetching all others through
 the texture L1.
 
-![Routed slice of run S9 (left) and the routed block of run T11 (right)](runs/layout.png)
+![Routed slice of run S10 (left) and the routed block of run T12 (right)](runs/layout.png)
 
 ## Status
 
 The full-size RTL, its testbench and protocol models, and the flow to GDS at
-both levels exist. Both levels are signed
-off: the slice (run S9) and the top (run T11) each end in **SIGNOFF PASS**
-(`runs/signoff_dcr_slice.txt`, `runs/signoff_dcr_top.txt`), `signoff/pending`
-is empty, and the project's ten sign-off scripts and the Liberty check
-pass. Release 1.0 is not made yet (below).
+both levels exist, and release 1.0 is made. Both levels are signed off in
+the release run: the slice (run S10) and the top (run T12) each end in
+**SIGNOFF PASS**, in `make signoff` and under `signoff run --release`
+(`runs/signoff_dcr_slice.txt`, `runs/signoff_dcr_top.txt`,
+`runs/signoff_release.txt`, `runs/release_1_0.rst`). `signoff/pending` is empty, and the project's
+eleven sign-off scripts pass.
 
-The figures below come from one `make signoff` (`THREADS=10`,
-`SIGNOFF_CORES=10`) from a clean checkout of commit `4c1af12` with an empty
-build folder, which made slice run S9 and top run T11
-(`runs/s8_s9_slice.rst`, `runs/t10_t11_top.rst`). That run stopped once, at
-the top's ECO stage, on a missing make prerequisite (the final slice views);
-it was resumed in the same build folder at commit `06af3eb` on the branch `run-s9-t11` (`4c1af12` and
-that one fix), and the slice's sign-off was run again there. Later commits
-add the slice's hold ECO stage (commit `cd37f81`), which no sign-off run
-has read yet, the hand-off target and the Liberty check.
+Every figure below comes from the release run: one `make signoff
+THREADS=10 SIGNOFF_CORES=10` from a clean checkout of commit `369a537`
+(tag `v1.0`) with an empty build folder, which ran through without a stop
+in 2 h 50 min. Later commits change records and documents only.
 
-Run S9 places the one tap master `TAPCELL_ASAP7_75t_R` at both levels and
+Run S10 places the one tap master `TAPCELL_ASAP7_75t_R` at both levels,
 joins the macros' M4 supply pins with one row of the V4 bar cut and a
-24 nm M4 enclosure, which fixed the two items that the top's sign-off of
-run T9 left open (n-wells inside the slices and M4.W.3 on the grid's via
-enclosures). Run S8, with 120 nm enclosures, failed the slice's own DRC on
-M4.AUX.3.
+24 nm M4 enclosure (runs S8 and S9, `runs/s8_s9_slice.rst`), and ends with
+the slice's hold ECO stage, which swapped six cells to a slower threshold
+flavour on the routed slice and lifted hold at FF from +4.7 to +6.7 ps.
 
 RTL freeze is declared at commit `f266eb6`, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a failing
@@ -51,23 +46,23 @@ The targets and the figures measured are listed below.
 
 | Target | Value | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | slice setup +16.8 ps at SS, hold +4.7 ps at FF (flow; +16.9 and +4.7 ps in `signoff`, passes); top on the slice views setup +29.0 ps at SS, hold +7.3 ps at FF (flow; +29.7 and +7.3 ps in `signoff`, passes); flat setup +28.0 ps at SS, hold +0.9 ps at FF (passes) | runs S9, T11, `signoff`, `make flat-timing` |
-| Throughput, all hits | 8 taps per clock | 8.000 | bench `tap_rate`, run S9 |
-| Throughput, fetched, R = 23 | 8 taps per clock | 8.000 (7.760 at R = 24) | bench `tap_rate_fetch`, run S9 |
-| Hit latency, cleared or constant | 12 cycles at most | 9 | bench `hit_latency`, run S9 |
-| Rebank | no file names the withdrawn shape; bench latency equals the model's | none found; equal on 40 taps | `make rebank-check`, bench, runs S9, T11 |
-| Cells | about 24,000 a slice, 205,000 placed in all | 24,044 synthesized and 28,617 routed a slice; 17,380 routed at the top; 246,316 in all | runs S9, T11 |
-| SLVT | 25% of cells at most | 0.00% slice, 0.00% top (6 and 17 cells) | `make slvt-check-final`, runs S9, T11 |
-| Die area | 12,150 um2 a slice, 120,000 um2 the block | 12,083.4 and 119,510.3 um2 (both pass) | `signoff` goals, runs S9, T11 |
-| Utilization | 53% at the partition floorplan | 52.8% at the floorplan, 63.2% routed | `make floorplan-check`, run S9 |
-| Channels | 12 um at most | 11.88 um | channel check, run T11 |
-| Outline | about 1:6 | 134.784 x 886.68 um, 1:6.58 | run T11 |
-| IR drop | 0.5% slice, 2.5% top | slice 0.31%; top 2.22% on the worst rail (both pass) | runs S9, T11, `signoff` |
-| Power | | 59.6 mW a slice and 482.6 mW for the block on the workload | runs S9, T11, `signoff` |
-| Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | slice clock pins 15.0 ps apart at SS and 17.0 ps at FF; `axi_clk` registers 0.0 ps at SS and 2.3 ps at FF from the slice registers; port registers within 5.2 ps at the top and 16.3 ps in the slice (all pass) | runs S9, T11, `make clock-check-top`, `make clock-check-slice` |
-| Block views | Liberty within the derived tolerance of flat timing at every port group | largest rest 20.7 ps (`tap_ready` hold at SS, limit 48.4 ps), passes | `make liberty-check`, run T11 |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, top on M2-M7 | runs S9, T11 |
-| Scan | nine block chains, each flushed | 9 chains, 65,900 scan flip-flops, no mismatch | `make scan-flush-top`, run T11 |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | slice setup +16.8 ps at SS, hold +6.7 ps at FF (flow; +16.9 and +6.7 ps in `signoff`, passes); top on the slice views setup +29.0 ps at SS, hold +7.3 ps at FF (flow; +29.7 and +7.3 ps in `signoff`, passes); flat setup +28.0 ps at SS, hold +0.9 ps at FF (passes) | runs S10, T12, `signoff`, `make flat-timing` |
+| Throughput, all hits | 8 taps per clock | 8.000 | bench `tap_rate`, run S10 |
+| Throughput, fetched, R = 23 | 8 taps per clock | 8.000 (7.760 at R = 24) | bench `tap_rate_fetch`, run S10 |
+| Hit latency, cleared or constant | 12 cycles at most | 9 | bench `hit_latency`, run S10 |
+| Rebank | no file names the withdrawn shape; bench latency equals the model's | none found; equal on 40 taps | `make rebank-check`, bench, runs S10, T12 |
+| Cells | about 24,000 a slice, 205,000 placed in all | 24,044 synthesized and 28,617 routed a slice; 17,380 routed at the top; 246,316 in all | runs S10, T12 |
+| SLVT | 25% of cells at most | 0.00% slice, 0.00% top (6 and 17 cells) | `make slvt-check-final`, runs S10, T12 |
+| Die area | 12,150 um2 a slice, 120,000 um2 the block | 12,083.4 and 119,510.3 um2 (both pass) | `signoff` goals, runs S10, T12 |
+| Utilization | 53% at the partition floorplan | 52.8% at the floorplan, 63.2% routed | `make floorplan-check`, run S10 |
+| Channels | 12 um at most | 11.88 um | channel check, run T12 |
+| Outline | about 1:6 | 134.784 x 886.68 um, 1:6.58 | run T12 |
+| IR drop | 0.5% slice, 2.5% top | slice 0.31%; top 2.22% on the worst rail (both pass) | runs S10, T12, `signoff` |
+| Power | | 59.6 mW a slice and 482.6 mW for the block on the workload | runs S10, T12, `signoff` |
+| Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | slice clock pins 15.0 ps apart at SS and 17.0 ps at FF; `axi_clk` registers 0.0 ps at SS and 2.3 ps at FF from the slice registers; port registers within 5.2 ps at the top and 16.3 ps in the slice (all pass) | runs S10, T12, `make clock-check-top`, `make clock-check-slice` |
+| Block views | Liberty within the derived tolerance of flat timing at every port group | largest rest 20.7 ps (`tap_ready` hold at SS, limit 48.4 ps), passes | `make liberty-check`, run T12 |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, top on M2-M7 | runs S10, T12 |
+| Scan | nine block chains, each flushed | 9 chains, 65,900 scan flip-flops, no mismatch | `make scan-flush-top`, run T12 |
 
 The block misses its planned cell count at the smallest accepted ROB depth
 (32 entries): a slice routes at 28,617 cells against about 24,000, and the
@@ -75,43 +70,64 @@ block holds 246,316 against 205,000 (design specification, section 10.1).
 With 32 entries the rate of eight taps per clock holds while the L1 round
 trip is at most 23 cycles. See `runs/s1_s2_rob_depth.rst`.
 
-The open items are listed below.
+The open items are listed below. None of them fails a check.
 
 | Level | Item | Figure | Cause and state |
 |---|---|---|---|
-| slice | hold margin at FF against run S7 | +4.7 ps in run S9, against +5.5 ps in run S7 (signoff passes at 0) | A scan hop with no cell between the flops. The hold ECO stage (`make slice-eco`, commit `cd37f81`) lifts it to +6.7 ps on run S9's routed slice; no sign-off run has read it yet |
-| block | flat hold at FF | +0.9 ps in run T11 (run T9: +3.3 ps), above zero | A top input path (`l2fill_data[88]`), read 6.3 ps worse flat than on the slice views; the cause of the difference was not traced |
-| block | release 1.0 | not made | Needs one `make signoff` from an empty build folder at the release commit, `signoff run --release` on both levels and `make handoff` |
-| block | `make signoff` from an empty build folder | stopped once at the top's ECO stage, resumed | A missing prerequisite (the final slice views), fixed in commit `06af3eb`; no uninterrupted run has been made since |
+| block | planned cell count | 246,316 cells against about 205,000 planned, at `ROB_DEPTH` 32 | Taps, hold buffers and clock buffers added after synthesis (design specification, section 10.1); the design is neither padded nor cut |
+| block | flat hold at FF | +0.9 ps in runs T11 and T12 (run T9: +3.3 ps), above zero | A top input path (`l2fill_data[88]` to a broadcast-source register). The input budgets count from the register nearest the mean clock arrival; flat, the mean covers every register, slices included (429.0 ps at FF), and on the slice views, which the top's flow and `signoff` read, only the top's registers (439.4 ps), so the top's hold repair sees this path 10.4 ps better than flat timing does (`runs/t10_t11_top.rst`, section 4). Not changed in release 1.0 |
 
 ## Sign-off
 
 The project's sign-off is the installed command `signoff` (version 1.6d),
 configured in `signoff/` for `dcr_slice` and `dcr_top`. Only a run that ends
-in SIGNOFF PASS at every level is signed off. The last run of each level is
-kept under `runs/` (`signoff_dcr_slice.txt`, `signoff_dcr_top.txt`).
-`runs/signoff.csv` holds the recorded figures of runs S7 and T9, within 2%
-of which runs S9 and T11 lie (their record checks pass). CI runs the function checks (lock, design,
-bench, coverage, mutants) and the early check of the constraints and taps on
-each level. `signoff/pending` lists no item.
+in SIGNOFF PASS at every level is signed off. The sign-off runs of the
+release run are kept under `runs/` (`signoff_dcr_slice.txt`,
+`signoff_dcr_top.txt`). `runs/signoff.csv` holds the recorded figures of
+runs S7 and T9, within which the release run's record checks pass. CI runs the function checks (lock, design, bench,
+coverage, mutants) and the early check of the constraints and taps on each
+level. `signoff/pending` lists no item.
 
 `make signoff` builds both levels to GDS, runs `signoff` on the slice and then
 on the top, and then the project's own scripts for what the command does not
 measure: the scan flush of every chain, clock skew and insertion at both
 levels, flat timing across the hierarchy, the SLVT share, the floorplan's
 utilization and channels, the rebank check, the nested slice GDS, and the
-block's Liberty against flat timing at its ports (`make liberty-check`, the
-eleventh, added after run T11). Each script fails on a bad input in
-`make check-tests` (29 cases).
+block's Liberty against flat timing at its ports (`make liberty-check`).
+Each script fails on a bad input in `make check-tests` (29 cases).
 
 ## Release 1.0
 
-Release 1.0 is not made yet. It needs one `make signoff` from a clean
-checkout with an empty build folder at the release commit, which must hold
-the slice's hold ECO stage and the Liberty check, then `signoff run
---release` on each level and `make handoff`. That run takes about three
-hours on this machine and was not started in the time left after runs S9
-and T11. No `v1.0` tag exists.
+Release 1.0 is commit `369a537`, tagged `v1.0`. One `make signoff
+THREADS=10 SIGNOFF_CORES=10` from a clean checkout of it with an empty
+build folder gave the verdicts below (runs S10 and T12,
+`runs/release_1_0.rst`).
+
+| Level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `dcr_slice` | SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults | SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
+| `dcr_top` | SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, faults | SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, faults |
+| project scripts | 11 passed, 0 failed | -- |
+
+`make handoff HANDOFF_RUN="S10 and T12 (release 1.0)"` in that checkout
+then collected the 20 views of both levels (GDS, LEF, Liberty at SS, TT
+and FF, netlists with and without supply pins, SPEF and the SDC of both
+modes) under `build/handoff`, with a manifest of their checksums
+(`doc/integration.rst`, section 2). No view is kept in the repository.
+
+What is open at the release is the table above: the cell count over the
+first plan, and a flat hold margin of +0.9 ps at FF on the `l2fill`
+inputs, whose cause is traced and which no check fails.
+
+To rebuild the release, about three hours on 15 cores:
+
+    git clone <repository> rancagua-dcr && cd rancagua-dcr
+    git checkout v1.0
+    make signoff THREADS=10 SIGNOFF_CORES=10
+    make handoff HANDOFF_RUN=v1.0 THREADS=10
+
+`make signoff` stops at the first level or script that fails. A run repeats
+the release's figures exactly at the same thread count.
 
 ## Building
 
@@ -151,7 +167,7 @@ The main targets are listed below.
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the
 content of its inputs changes. A run repeats exactly at the same thread
-count: runs S9 and T11 were made with `make signoff THREADS=10
+count: runs S10 and T12 were made with `make signoff THREADS=10
 SIGNOFF_CORES=10` from an empty build folder.
 
 ## Documents
