@@ -154,9 +154,13 @@ those of the ``make signoff``'s runs. The top's release run took 65 min on
 
 The command refuses ``--release`` together with ``--record``
 (``SIGNOFF ERROR: CI and releases compare figures with the record; write
-it in a run of your own``), so the figures of runs S10 and T12 are to be
+it in a run of your own``), so the figures of runs S10 and T12 were
 written to ``runs/signoff.csv`` by one more whole run of each level with
-``--record``.
+``--record`` on the same build folder, from the second checkout (``-j 4``
+for the slice, ``-j 5`` for the top). Both ended in SIGNOFF PASS, with the
+record check not applicable as the run that writes it (28 and 29 passed).
+The recorded slacks are those above: setup +16.9 and +29.7 ps, hold +6.7
+and +7.3 ps.
 
 6 Project scripts
 =================

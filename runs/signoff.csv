@@ -7,19 +7,19 @@ dcr_slice,bench_tap_rate_fetch,8
 dcr_slice,bench_tap_rate_fetch_beyond,7.76
 dcr_slice,bench_window_end_ns,3140.6
 dcr_slice,bench_window_start_ns,2140.6
-dcr_slice,cell_area_um2,5040.45
+dcr_slice,cell_area_um2,5044.46
 dcr_slice,core_area_um2,11608.9
 dcr_slice,die_area_um2,12083.4
 dcr_slice,excepted_endpoints,16
 dcr_slice,exceptions,7
-dcr_slice,hold_slack_ns,0.005495
+dcr_slice,hold_slack_ns,0.006712
 dcr_slice,max_delays_ns,1
 dcr_slice,period_ns,1
-dcr_slice,power_mw,59.5668
-dcr_slice,setup_slack_ns,0.010644
+dcr_slice,power_mw,59.5705
+dcr_slice,setup_slack_ns,0.016878
 dcr_slice,synth_cells,24044
 dcr_slice,timed_endpoints,34078
-dcr_slice,wire_length_um,293996
+dcr_slice,wire_length_um,293952
 dcr_top,bench_cycles,4255
 dcr_top,bench_hit_latency,9
 dcr_top,bench_latency_checks,40
@@ -28,16 +28,16 @@ dcr_top,bench_tap_rate_fetch,8
 dcr_top,bench_tap_rate_fetch_beyond,7.76
 dcr_top,bench_window_end_ns,3140.6
 dcr_top,bench_window_start_ns,2140.6
-dcr_top,cell_area_um2,2346.3
+dcr_top,cell_area_um2,2345.79
 dcr_top,core_area_um2,119437
 dcr_top,die_area_um2,119510
 dcr_top,excepted_endpoints,57
 dcr_top,exceptions,7
-dcr_top,hold_slack_ns,0.0075
+dcr_top,hold_slack_ns,0.007293
 dcr_top,max_delays_ns,5.5
 dcr_top,period_ns,1
-dcr_top,power_mw,482.589
-dcr_top,setup_slack_ns,0.030993
+dcr_top,power_mw,482.612
+dcr_top,setup_slack_ns,0.029657
 dcr_top,synth_cells,12240
 dcr_top,timed_endpoints,20695
-dcr_top,wire_length_um,198253
+dcr_top,wire_length_um,198250

@@ -84,7 +84,8 @@ configured in `signoff/` for `dcr_slice` and `dcr_top`. Only a run that ends
 in SIGNOFF PASS at every level is signed off. The sign-off runs of the
 release run are kept under `runs/` (`signoff_dcr_slice.txt`,
 `signoff_dcr_top.txt`). `runs/signoff.csv` holds the recorded figures of
-runs S7 and T9, within which the release run's record checks pass. CI runs the function checks (lock, design, bench,
+runs S10 and T12, written by one more whole run of each level with
+`--record` after the release run (both SIGNOFF PASS). CI runs the function checks (lock, design, bench,
 coverage, mutants) and the early check of the constraints and taps on each
 level. `signoff/pending` lists no item.
 
