@@ -231,12 +231,21 @@ $(SLICE_DIR)/4_1_stitch.odb: $(SLICE_DIR)/4_1_stitch.stamp
 	@grep "^scan_stitch:" $(SLICE_DIR)/logs/4_1_stitch.log
 	@mv $@.tmp $@
 
-# Clock tree and timing repair
+# Clock tree and timing repair. The leaf sizes and the hold margin are
+# derived in the design specification (clocking, and sizes and margins).
+LEAF_SIZE       := 30
+LEAF_DIAMETER   := 30
+GATED_LEAF_SIZE := 20
+HOLD_MARGIN_PS  := 9
+TREE_SETTINGS   := LEAF_SIZE=$(LEAF_SIZE) LEAF_DIAMETER=$(LEAF_DIAMETER) GATED_LEAF_SIZE=$(GATED_LEAF_SIZE) \
+                   HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)
+
 $(SLICE_DIR)/4_cts.stamp: $(SLICE_DIR)/4_1_stitch.odb FORCE
-	@$(STAMP) $@ --files $< flow/slice/cts.tcl flow/slice/scan_reorder.tcl flow/slice/supply_pockets.tcl $(STAGE_FILES)
+	@$(STAMP) $@ $(TREE_SETTINGS) --files $< flow/slice/cts.tcl flow/slice/gated_trees.tcl \
+	  flow/slice/scan_reorder.tcl flow/slice/supply_pockets.tcl $(STAGE_FILES)
 
 $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/4_cts.stamp
-	$(call run_logged, env $(SLICE_ENV) IN=$(SLICE_DIR)/4_1_stitch.odb OUT=$@.tmp SDC=$(SLICE_SDC) \
+	$(call run_logged, env $(SLICE_ENV) $(TREE_SETTINGS) IN=$(SLICE_DIR)/4_1_stitch.odb OUT=$@.tmp SDC=$(SLICE_SDC) \
 	  REPORT=$(SLICE_DIR)/reports/4_cts.rpt $(FLOW_OPENROAD) flow/slice/cts.tcl, \
 	  $(SLICE_DIR)/logs/4_cts.log)
 	flow/common/no_unmatched.sh $(SLICE_DIR)/logs/4_cts.log
@@ -245,10 +254,10 @@ $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/4_cts.stamp
 
 # Global route, repair and antennas
 $(SLICE_DIR)/5_1_grt.stamp: $(SLICE_DIR)/4_cts.odb FORCE
-	@$(STAMP) $@ --files $< flow/slice/global_route.tcl flow/slice/supply_pockets.tcl $(STAGE_FILES)
+	@$(STAMP) $@ HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) --files $< flow/slice/global_route.tcl flow/slice/supply_pockets.tcl $(STAGE_FILES)
 
 $(SLICE_DIR)/5_1_grt.odb: $(SLICE_DIR)/5_1_grt.stamp
-	$(call run_logged, env $(SLICE_ENV) IN=$(SLICE_DIR)/4_cts.odb OUT=$@.tmp SDC=$(SLICE_SDC) \
+	$(call run_logged, env $(SLICE_ENV) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) IN=$(SLICE_DIR)/4_cts.odb OUT=$@.tmp SDC=$(SLICE_SDC) \
 	  REPORT=$(SLICE_DIR)/reports/5_1_grt.rpt CONGESTION=$(SLICE_DIR)/reports/5_1_grt_congestion.rpt \
 	  $(FLOW_OPENROAD) flow/slice/global_route.tcl, $(SLICE_DIR)/logs/5_1_grt.log)
 	flow/common/no_unmatched.sh $(SLICE_DIR)/logs/5_1_grt.log

@@ -34,3 +34,13 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max    = 12150
+
+# Release 1.1: clock-tree power and the cells added after synthesis
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 2.3
+
+[[goal]]
+figure = "placed_cells"
+max    = 27600

@@ -108,3 +108,13 @@ max    = 12
 [[goal]]
 figure = "die_area_um2"
 max    = 120000
+
+# Release 1.1: clock-tree power and the cells added after synthesis
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 1.8
+
+[[goal]]
+figure = "placed_cells"
+max    = 17500

@@ -47,9 +47,23 @@ foreach iterm $macro_clock_pins {
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins off the root"
 
+# Each ROB entry gate gets its own tree (gated_trees.tcl) and stays on the
+# root as a sink. The builder is limited to the root net, because it would
+# otherwise rebuild every gated net below the gates.
+set gates {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates [$iterm getInst]
+  }
+}
+source flow/slice/gated_trees.tcl
+gated_trees::build_all $gates
+
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size $::env(LEAF_SIZE) \
+  -sink_clustering_max_diameter $::env(LEAF_DIAMETER) -sink_clustering_buffer BUFx8_ASAP7_75t_L \
+  -clk_nets clk -repair_clock_nets -dont_use_dummy_load
 
 # Nets of the ungated tree that reach register clock pins
 proc register_leaf_nets {net} {
@@ -143,12 +157,14 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 timing_figures unrepaired_
 
-# Hold is repaired with margin, because routed parasitics and the flat
-# timing at the top take a few picoseconds from it. Nearly every scan hop
-# needs a hold buffer within that margin, which is more than the repair
-# allows by default.
+# The hold margin covers the routed parasitics and the flat timing at the
+# top. One HB4xp67 delay cell does the work of a chain of three BUFx2 on a
+# scan hop, so the platform's bar on xp cells is lifted for the hold
+# buffers. Nearly every scan hop between two leaves needs a cell within the
+# margin, which is more than the repair allows by default.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 
