@@ -44,6 +44,9 @@ EARLY_LEF        := $(EARLY_DIR)/dcr_slice.lef
 VIEW_CORNERS     := SS TT FF
 SLICE_LIBS       := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dcr_slice_$(corner).lib)
 EARLY_LIBS       := $(foreach corner,$(VIEW_CORNERS),$(EARLY_DIR)/dcr_slice_$(corner).lib)
+# Mean register insertion of each view, which the top balances to
+SLICE_INSERTIONS := $(SLICE_LIBS:.lib=.insertion)
+EARLY_INSERTIONS := $(EARLY_LIBS:.lib=.insertion)
 
 # $(call corner_libs,CORNER): the cell and macro Liberty files of one corner
 corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach family,SEQ INVBUF SIMPLE AO OA, \
@@ -74,8 +77,12 @@ $(2)/dcr_slice_$(1).stamp: $(3) $(BUILD)/platform/asap7.ready FORCE
 $(2)/dcr_slice_$(1).lib: $(2)/dcr_slice_$(1).stamp
 	$$(call run_logged, env PLATFORM_DIR=$$(PLATFORM_DIR) SLICE_DB=$(3) VIEWS_SDC=$$(VIEWS_SDC) \
 	  SLICE_CLOCK_PROPAGATED=$$(SLICE_CLOCK_PROPAGATED) CORNER=$(1) LIBERTY="$$(call corner_libs,$(1))" \
-	  OUTPUT=$$@.tmp $$(TOP_OPENROAD) flow/slice_views/views.tcl, $(2)/logs/views_$(1).log)
+	  OUTPUT=$$@.tmp INSERTION=$(2)/dcr_slice_$(1).insertion.tmp \
+	  $$(TOP_OPENROAD) flow/slice_views/views.tcl, $(2)/logs/views_$(1).log)
+	@mv $(2)/dcr_slice_$(1).insertion.tmp $(2)/dcr_slice_$(1).insertion
 	@mv $$@.tmp $$@
+
+$(2)/dcr_slice_$(1).insertion: $(2)/dcr_slice_$(1).lib
 endef
 
 $(eval $(call abstract_rules,$(VIEWS_DIR),$(SLICE_DB)))
@@ -215,11 +222,11 @@ channel-check-cases:
 TOP_STAGE_SET   := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) MACROS= SDC=$(TOP_SDC) \
                    SLICE_SLOW=$(EARLY_DIR)/dcr_slice_SS.lib SLICE_FAST=$(EARLY_DIR)/dcr_slice_FF.lib
 TOP_STAGE_FILES := flow/common/libraries.tcl flow/common/stage_checks.tcl flow/slice/stage_report.tcl \
-                   $(TOP_SDC) /opt/signoff/sdc.tcl $(EARLY_LIBS) $(PLATFORM_STAMP)
+                   $(TOP_SDC) /opt/signoff/sdc.tcl $(EARLY_LIBS) $(EARLY_INSERTIONS) $(PLATFORM_STAMP)
 TOP_FINAL_SET   := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) MACROS= SDC=$(TOP_SDC) \
                    SLICE_SLOW=$(VIEWS_DIR)/dcr_slice_SS.lib SLICE_FAST=$(VIEWS_DIR)/dcr_slice_FF.lib
 TOP_FINAL_FILES := flow/common/libraries.tcl flow/common/stage_checks.tcl flow/slice/stage_report.tcl \
-                   $(TOP_SDC) /opt/signoff/sdc.tcl $(SLICE_LIBS) $(PLATFORM_STAMP)
+                   $(TOP_SDC) /opt/signoff/sdc.tcl $(SLICE_LIBS) $(SLICE_INSERTIONS) $(PLATFORM_STAMP)
 
 # Chain 8 through the top's own flops, the synchronizers left out
 $(TOP_DIR)/6_1_scan.stamp: $(TOP_DIR)/5_place.odb FORCE
@@ -233,15 +240,22 @@ $(TOP_DIR)/6_1_scan.odb: $(TOP_DIR)/6_1_scan.stamp
 
 # Clock trees balanced to the slice registers, and timing repair. The stage
 # fails where an arrival strays more than BALANCE_LIMIT_PS from the slices.
-BALANCE_LIMIT_PS := 20
+# The leaf sizes and the hold margin are derived in the design
+# specification (clocking, and sizes and margins).
+BALANCE_LIMIT_PS   := 20
+TOP_LEAF_SIZE      := 50
+TOP_LEAF_DIAMETER  := 35
+TOP_HOLD_MARGIN_PS := 10
+TOP_TREE_SETTINGS  := LEAF_SIZE=$(TOP_LEAF_SIZE) LEAF_DIAMETER=$(TOP_LEAF_DIAMETER) \
+                      HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS)
 
 $(TOP_DIR)/6_2_cts.stamp: $(TOP_DIR)/6_1_scan.odb FORCE
-	@$(STAMP) $@ BALANCE_LIMIT_PS=$(BALANCE_LIMIT_PS) --files $(TOP_DIR)/6_1_scan.odb flow/top/cts.tcl \
-	  flow/top/clock_balance.tcl $(TOP_STAGE_FILES)
+	@$(STAMP) $@ BALANCE_LIMIT_PS=$(BALANCE_LIMIT_PS) $(TOP_TREE_SETTINGS) --files $(TOP_DIR)/6_1_scan.odb \
+	  flow/top/cts.tcl flow/top/clock_balance.tcl $(TOP_STAGE_FILES)
 
 $(TOP_DIR)/6_2_cts.odb: $(TOP_DIR)/6_2_cts.stamp
 	@mkdir -p $(TOP_DIR)/reports
-	$(call run_logged, env $(TOP_STAGE_SET) BALANCE_LIMIT_PS=$(BALANCE_LIMIT_PS) \
+	$(call run_logged, env $(TOP_STAGE_SET) BALANCE_LIMIT_PS=$(BALANCE_LIMIT_PS) $(TOP_TREE_SETTINGS) \
 	  INPUT=$(TOP_DIR)/6_1_scan.odb OUTPUT=$@.tmp REPORT=$(TOP_DIR)/reports/6_2_cts.rpt \
 	  $(TOP_OPENROAD) flow/top/cts.tcl, $(TOP_DIR)/logs/6_2_cts.log)
 	flow/common/no_unmatched.sh $(TOP_DIR)/logs/6_2_cts.log
@@ -253,12 +267,12 @@ top-cts: $(TOP_DIR)/6_2_cts.odb
 
 # Global route, repair and antennas
 $(TOP_DIR)/6_3_grt.stamp: $(TOP_DIR)/6_2_cts.odb FORCE
-	@$(STAMP) $@ --files $(TOP_DIR)/6_2_cts.odb flow/top/global_route.tcl flow/top/clock_balance.tcl \
-	  $(TOP_STAGE_FILES)
+	@$(STAMP) $@ HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) --files $(TOP_DIR)/6_2_cts.odb flow/top/global_route.tcl \
+	  flow/top/clock_balance.tcl $(TOP_STAGE_FILES)
 
 $(TOP_DIR)/6_3_grt.odb: $(TOP_DIR)/6_3_grt.stamp
 	@mkdir -p $(TOP_DIR)/reports
-	$(call run_logged, env $(TOP_STAGE_SET) INPUT=$(TOP_DIR)/6_2_cts.odb OUTPUT=$@.tmp \
+	$(call run_logged, env $(TOP_STAGE_SET) HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) INPUT=$(TOP_DIR)/6_2_cts.odb OUTPUT=$@.tmp \
 	  REPORT=$(TOP_DIR)/reports/6_3_grt.rpt CONGESTION=$(TOP_DIR)/reports/6_3_grt_congestion.rpt \
 	  $(TOP_OPENROAD) flow/top/global_route.tcl, $(TOP_DIR)/logs/6_3_grt.log)
 	flow/common/no_unmatched.sh $(TOP_DIR)/logs/6_3_grt.log

@@ -144,6 +144,8 @@ detailed_placement
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
 
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 source flow/slice/scan_reorder.tcl
 estimate_parasitics -placement
 

@@ -8,8 +8,9 @@
 # Once the tree is built, each chain keeps its flip-flops, its scan input and
 # its lockup latch, but its flip-flops are regrouped by clock net: the groups
 # follow each other in the order in which the location order first meets
-# them, and the members of a group keep their location order. Only the hops
-# between groups then see a skew.
+# them, then put in the order of the clock tree (tree_order), and the members
+# of a group keep their location order. Only the hops between groups then
+# see a skew.
 #
 # Sourced by cts.tcl after the tree is built and before timing repair.
 
@@ -105,6 +106,81 @@ proc scan_reorder::walk {block chain} {
   }
 }
 
+# Early clock arrival at FF of a group's flip-flops, in ps
+proc scan_reorder::arrival {members} {
+  set total 0.0
+  foreach flop $members {
+    set total [expr {$total + [get_property [sta::find_pin [$flop getName]/CLK] arrival_min_rise]}]
+  }
+  return [expr {$total / [llength $members]}]
+}
+
+# Clock tree cells from the root down to the group's leaf driver
+proc scan_reorder::ancestors {clock_net_name} {
+  set net [[ord::get_db_block] findNet $clock_net_name]
+  set path {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set path [linsert $path 0 [$inst getName]]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  return $path
+}
+
+# A hop between two leaves loses hold by their skew and by the derate on
+# the clock paths that the two leaves do not share, and nearly every such
+# hop needed a hold cell in run S11. The groups are therefore taken in the
+# order of the clock tree: siblings together, each subtree where the
+# location order first meets it, and among the leaves of one driver the
+# latest clock first. Most hops then join two leaves of one driver.
+proc scan_reorder::tree_order {groups} {
+  set first {}
+  set index 0
+  set paths {}
+  foreach name [dict keys $groups] {
+    set path [ancestors $name]
+    dict set paths $name $path
+    foreach node $path {
+      if {![dict exists $first $node]} {
+        dict set first $node $index
+      }
+    }
+    incr index
+  }
+  set keyed {}
+  foreach name [dict keys $groups] {
+    set key [lmap node [dict get $paths $name] {dict get $first $node}]
+    lappend keyed [list $name $key [arrival [dict get $groups $name]]]
+  }
+  set keyed [lsort -command scan_reorder::compare $keyed]
+  return [lmap entry $keyed {lindex $entry 0}]
+}
+
+proc scan_reorder::compare {a b} {
+  foreach x [lindex $a 1] y [lindex $b 1] {
+    if {$x eq ""} {
+      return -1
+    }
+    if {$y eq ""} {
+      return 1
+    }
+    if {$x != $y} {
+      return [expr {$x < $y ? -1 : 1}]
+    }
+  }
+  set late_a [lindex $a 2]
+  set late_b [lindex $b 2]
+  return [expr {$late_a > $late_b ? -1 : ($late_a < $late_b ? 1 : 0)}]
+}
+
 proc scan_reorder::run {} {
   variable chain_count
   set block [ord::get_db_block]
@@ -128,8 +204,8 @@ proc scan_reorder::run {} {
       dict lappend groups $clock_net $flop
     }
     set order {}
-    dict for {clock_net members} $groups {
-      lappend order {*}$members
+    foreach group [tree_order $groups] {
+      lappend order {*}[dict get $groups $group]
     }
     incr hops_after [expr {[dict size $groups] - 1}]
     incr total [llength $order]

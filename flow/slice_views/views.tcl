@@ -41,10 +41,24 @@ if {$routed} {
 }
 
 # ----------------------------------------------------------------------------
+# Register insertion
+# ----------------------------------------------------------------------------
+
+# The top balances its registers to the mean arrival at the slice
+# registers. The view's clock tree paths give only the earliest and the
+# latest register, and their midpoint lay 4.8 ps above the mean at FF in
+# the release 1.0 slice, so the mean is written beside the view.
+source /opt/signoff/sdc.tcl
+set stream [open $::env(INSERTION) w]
+puts $stream [format %.2f [mean_clock_arrival clk]]
+close $stream
+
+# ----------------------------------------------------------------------------
 # View
 # ----------------------------------------------------------------------------
 
 write_timing_model -library_name dcr_slice_$corner -cell_name dcr_slice \
     $::env(OUTPUT)
 puts "views: dcr_slice_$corner from [file tail $::env(SLICE_DB)],\
-      [expr {$routed ? "extracted" : "placement estimate"}]"
+      [expr {$routed ? "extracted" : "placement estimate"}], mean register insertion\
+      [format %.1f [mean_clock_arrival clk]] ps"

@@ -27,8 +27,9 @@ proc clock_balance::fail {message} {
 # ----------------------------------------------------------------------------
 
 # The view gives the earliest and the latest register of the slice as the
-# min and max clock tree paths of its clock pin. Their midpoint is the
-# slice's insertion. A view written with an ideal clock has a min path of
+# min and max clock tree paths of its clock pin, and the views stage writes
+# the mean over all its registers beside it. That mean is the slice's
+# insertion. A view written with an ideal clock has a min path of
 # zero, and its arcs then count from the pin, so its insertion is zero
 # whatever the max path of its unbuffered clock net says.
 proc clock_balance::slice_insertion {liberty} {
@@ -58,7 +59,19 @@ proc clock_balance::slice_insertion {liberty} {
   if {$low == 0.0} {
     return [list $low $high 0.0]
   }
-  return [list $low $high [expr {($low + $high) / 2.0}]]
+
+  # The mean over the slice registers, written with the view
+  set path [file rootname $liberty].insertion
+  if {![file exists $path]} {
+    fail "no mean register insertion $path beside $liberty"
+  }
+  set stream [open $path]
+  set mean [string trim [read $stream]]
+  close $stream
+  if {![string is double -strict $mean] || $mean < $low || $mean > $high} {
+    fail "mean register insertion '$mean' in $path lies outside the view's $low to $high ps"
+  }
+  return [list $low $high $mean]
 }
 
 # ----------------------------------------------------------------------------

@@ -59,7 +59,9 @@ foreach iterm $slice_pins {
 
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size $::env(LEAF_SIZE) \
+  -sink_clustering_max_diameter $::env(LEAF_DIAMETER) -sink_clustering_buffer BUFx8_ASAP7_75t_L \
+  -repair_clock_nets -dont_use_dummy_load
 
 # The root buffer of each register tree
 proc tree_root {port} {
@@ -152,9 +154,11 @@ timing_figures unrepaired_
 
 # Hold is repaired with margin, because routed parasitics take a few
 # picoseconds from it, and every hop of chain 8 between clock leaves needs a
-# buffer within that margin.
+# cell within that margin. HB4xp67 does the work of a chain of BUFx2, so the
+# platform's bar on xp cells is lifted for the hold cells.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect

@@ -120,18 +120,22 @@ proc measure {} {
   return $values
 }
 
+# The register trees' offsets at FF count double. There the top's register
+# mean is the reference of every input's hold budget, and flat timing takes
+# it from the slice registers, so an offset reads straight into the flat
+# hold slack of the inputs (the l2fill inputs of release 1.0).
 proc tree_error {values} {
   global insertion
   set worst 0.0
-  foreach corner {ss ff} start {0 10} {
+  foreach corner {ss ff} start {0 10} weight {1 2} {
     set inside [dict get $insertion $corner]
     set pins [lrange $values $start [expr {$start + 7}]]
     set target [expr {[clock_balance::mean $pins] + $inside}]
     set clk [lindex $values [expr {$start + 8}]]
     set axi [lindex $values [expr {$start + 9}]]
     set worst [expr {max($worst, $target - [tcl::mathfunc::min {*}$pins] - $inside, \
-      [tcl::mathfunc::max {*}$pins] + $inside - $target, abs($clk - $target), \
-      abs($axi - $target), abs($clk - $axi))}]
+      [tcl::mathfunc::max {*}$pins] + $inside - $target, $weight * abs($clk - $target), \
+      $weight * abs($axi - $target), abs($clk - $axi))}]
   }
   return $worst
 }

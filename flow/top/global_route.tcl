@@ -60,7 +60,8 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 40
 detailed_placement
 tee -variable route_log [list global_route -end_incremental -verbose -congestion_report_file $::env(CONGESTION)]
 lassign [route_overflow $route_log] usage overflow
