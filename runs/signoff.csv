@@ -7,19 +7,19 @@ dcr_slice,bench_tap_rate_fetch,8
 dcr_slice,bench_tap_rate_fetch_beyond,7.76
 dcr_slice,bench_window_end_ns,3140.6
 dcr_slice,bench_window_start_ns,2140.6
-dcr_slice,cell_area_um2,5044.46
+dcr_slice,cell_area_um2,4832.02
 dcr_slice,core_area_um2,11608.9
 dcr_slice,die_area_um2,12083.4
 dcr_slice,excepted_endpoints,16
 dcr_slice,exceptions,7
-dcr_slice,hold_slack_ns,0.006712
+dcr_slice,hold_slack_ns,0.008092
 dcr_slice,max_delays_ns,1
 dcr_slice,period_ns,1
-dcr_slice,power_mw,59.5705
-dcr_slice,setup_slack_ns,0.016878
+dcr_slice,power_mw,58.1964
+dcr_slice,setup_slack_ns,0.016296
 dcr_slice,synth_cells,24044
 dcr_slice,timed_endpoints,34078
-dcr_slice,wire_length_um,293952
+dcr_slice,wire_length_um,292249
 dcr_top,bench_cycles,4255
 dcr_top,bench_hit_latency,9
 dcr_top,bench_latency_checks,40

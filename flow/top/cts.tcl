@@ -155,9 +155,14 @@ timing_figures unrepaired_
 # Hold is repaired with margin, because routed parasitics take a few
 # picoseconds from it, and every hop of chain 8 between clock leaves needs a
 # cell within that margin. HB4xp67 does the work of a chain of BUFx2, so the
-# platform's bar on xp cells is lifted for the hold cells.
+# platform's bar on xp cells is lifted for the hold cells. It is a weak
+# cell, and on the long wires of the port paths it took 121 to 136 ps at SS
+# against 78 ps unloaded (run T14), so it goes only where 40 ps of setup
+# remain, and BUFx2 serves the rest.
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 40 -max_buffer_percent 40
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -60,8 +60,17 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
+
+# HB4xp67 only where 40 ps of setup remain, as at the tree stage
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 40 -max_buffer_percent 40
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 40
+
+# Hold cells pile up beside the input ports, and packed HB4xp67 left one
+# M2 overflow at the incremental route of run T14. A site of padding on
+# each side spreads them.
+set_placement_padding -masters {HB*xp67_ASAP7_75t_R} -left 1 -right 1
 detailed_placement
 tee -variable route_log [list global_route -end_incremental -verbose -congestion_report_file $::env(CONGESTION)]
 lassign [route_overflow $route_log] usage overflow
