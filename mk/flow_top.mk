@@ -246,8 +246,11 @@ BALANCE_LIMIT_PS   := 20
 TOP_LEAF_SIZE      := 50
 TOP_LEAF_DIAMETER  := 35
 TOP_HOLD_MARGIN_PS := 10
+ROUTE_DRIFT_SS_PS  := 17
+ROUTE_DRIFT_FF_PS  := 15
 TOP_TREE_SETTINGS  := LEAF_SIZE=$(TOP_LEAF_SIZE) LEAF_DIAMETER=$(TOP_LEAF_DIAMETER) \
-                      HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS)
+                      HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) ROUTE_DRIFT_SS_PS=$(ROUTE_DRIFT_SS_PS) \
+                      ROUTE_DRIFT_FF_PS=$(ROUTE_DRIFT_FF_PS)
 
 $(TOP_DIR)/6_2_cts.stamp: $(TOP_DIR)/6_1_scan.odb FORCE
 	@$(STAMP) $@ BALANCE_LIMIT_PS=$(BALANCE_LIMIT_PS) $(TOP_TREE_SETTINGS) --files $(TOP_DIR)/6_1_scan.odb \
@@ -299,10 +302,14 @@ HOLD_SETUP_MARGIN_PS := 20
 # above and hold at FF and SS at the other (or at their start, if lower).
 TREE_SETUP_FLOOR_PS  := 5
 TREE_HOLD_FLOOR_PS   := 2
+# Hold swaps take every endpoint under 6 ps: the block's 5 ps and the
+# 0.5 ps by which flat timing reads the top worse (run T16), rounded up
+TOP_HOLD_FLOOR_PS    := 6
+SLICE_OUTPUT_SPREAD_PS := 21.6
 
 $(TOP_DIR)/6_5_eco.stamp: $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) $(SLICE_LIBS) FORCE
 	@$(STAMP) $@ HOLD_SETUP_MARGIN_PS=$(HOLD_SETUP_MARGIN_PS) TREE_SETUP_FLOOR_PS=$(TREE_SETUP_FLOOR_PS) \
-	  TREE_HOLD_FLOOR_PS=$(TREE_HOLD_FLOOR_PS) --files $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) flow/top/eco.tcl \
+	  TREE_HOLD_FLOOR_PS=$(TREE_HOLD_FLOOR_PS) HOLD_FLOOR_PS=$(TOP_HOLD_FLOOR_PS) SLICE_OUTPUT_SPREAD_PS=$(SLICE_OUTPUT_SPREAD_PS) --files $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) flow/top/eco.tcl \
 	  flow/top/eco_apply.tcl flow/top/lef_same.py flow/top/clock_balance.tcl $(TOP_FINAL_FILES)
 
 $(TOP_DIR)/6_5_eco.odb: $(TOP_DIR)/6_5_eco.stamp
@@ -310,7 +317,7 @@ $(TOP_DIR)/6_5_eco.odb: $(TOP_DIR)/6_5_eco.stamp
 	$(PYTHON) flow/top/lef_same.py $(EARLY_LEF) $(SLICE_LEF)
 	$(call run_logged, env $(TOP_FINAL_SET) HOLD_SETUP_MARGIN_PS=$(HOLD_SETUP_MARGIN_PS) \
 	  TREE_SETUP_FLOOR_PS=$(TREE_SETUP_FLOOR_PS) TREE_HOLD_FLOOR_PS=$(TREE_HOLD_FLOOR_PS) \
-	  INPUT=$(TOP_DIR)/6_4_route.odb SWAPS=$(TOP_DIR)/6_5_eco.swaps \
+	  HOLD_FLOOR_PS=$(TOP_HOLD_FLOOR_PS) SLICE_OUTPUT_SPREAD_PS=$(SLICE_OUTPUT_SPREAD_PS) INPUT=$(TOP_DIR)/6_4_route.odb SWAPS=$(TOP_DIR)/6_5_eco.swaps \
 	  SPEF=$(TOP_DIR)/6_5_eco.spef REPORT=$(TOP_DIR)/reports/6_5_eco.rpt \
 	  $(TOP_OPENROAD) flow/top/eco.tcl, $(TOP_DIR)/logs/6_5_eco.log)
 	flow/common/no_unmatched.sh $(TOP_DIR)/logs/6_5_eco.log

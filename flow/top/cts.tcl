@@ -112,8 +112,13 @@ foreach corner {ss ff} liberty [list $::env(SLICE_SLOW) $::env(SLICE_FAST)] {
   dict set insertion $corner $value
 }
 set slice_means [clock_balance::means [clock_balance::slice_pins]]
+# Once routed and extracted, the register trees stood 16.5 and 17.8 ps
+# later than the slice registers at SS, and 11.6 and 18.0 ps at FF (runs
+# T12 and T16), more than the routed ECO's swaps can take back. The trees
+# are set that much early here.
+set drift [dict create ss $::env(ROUTE_DRIFT_SS_PS) ff $::env(ROUTE_DRIFT_FF_PS)]
 set targets [dict map {corner time} $slice_means {
-  expr {$time + [dict get $insertion $corner]}
+  expr {$time + [dict get $insertion $corner] - [dict get $drift $corner]}
 }]
 puts "cts: register target [dict map {corner time} $targets {format %.1f $time}] ps"
 
@@ -131,7 +136,7 @@ detailed_placement
 estimate_parasitics -placement
 set slice_means [clock_balance::means [clock_balance::slice_pins]]
 set targets [dict map {corner time} $slice_means {
-  expr {$time + [dict get $insertion $corner]}
+  expr {$time + [dict get $insertion $corner] - [dict get $drift $corner]}
 }]
 foreach {clock root prefix} $chains {
   clock_balance::delay_to $root $delay_cells $prefix $targets \
@@ -156,12 +161,14 @@ timing_figures unrepaired_
 # picoseconds from it, and every hop of chain 8 between clock leaves needs a
 # cell within that margin. HB4xp67 does the work of a chain of BUFx2, so the
 # platform's bar on xp cells is lifted for the hold cells. It is a weak
-# cell, and on the long wires of the port paths it took 121 to 136 ps at SS
-# against 78 ps unloaded (run T14), so it goes only where 40 ps of setup
-# remain, and BUFx2 serves the rest.
+# cell, and two of them in series on an l2fill input took 118 to 141 ps
+# each at SS against 78 ps unloaded. With 40 ps of setup kept at the repair
+# such a path still read -22.4 ps at the global route (run T15), so HB goes
+# only where 100 ps of setup remain, which every scan hop has, and BUFx2
+# serves the rest.
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 40 -max_buffer_percent 40
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 100 -max_buffer_percent 40
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 40
 detailed_placement
@@ -184,4 +191,10 @@ sta::with_output_to_variable latency {
   report_clock_latency -scenes ff -digits 1
 }
 append_report $latency
-clock_balance::figures $insertion
+
+# The balance is checked against the early-set target, and reported against
+# the slice registers as well
+clock_balance::figures $insertion 0
+clock_balance::figures [dict map {corner time} $insertion {
+  expr {$time - [dict get $drift $corner]}
+}] 1 target_

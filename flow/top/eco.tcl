@@ -120,10 +120,12 @@ proc measure {} {
   return $values
 }
 
-# The register trees' offsets at FF count double. There the top's register
-# mean is the reference of every input's hold budget, and flat timing takes
-# it from the slice registers, so an offset reads straight into the flat
-# hold slack of the inputs (the l2fill inputs of release 1.0).
+# The slice pins count by their spread, which the design specification
+# bounds at 20 ps. The register trees' offsets at FF count double. There
+# the top's register mean is the reference of every input's hold budget,
+# and flat timing takes it from the slice registers, so an offset reads
+# straight into the flat hold slack of the inputs (the l2fill inputs of
+# release 1.0).
 proc tree_error {values} {
   global insertion
   set worst 0.0
@@ -133,9 +135,8 @@ proc tree_error {values} {
     set target [expr {[clock_balance::mean $pins] + $inside}]
     set clk [lindex $values [expr {$start + 8}]]
     set axi [lindex $values [expr {$start + 9}]]
-    set worst [expr {max($worst, $target - [tcl::mathfunc::min {*}$pins] - $inside, \
-      [tcl::mathfunc::max {*}$pins] + $inside - $target, $weight * abs($clk - $target), \
-      $weight * abs($axi - $target), abs($clk - $axi))}]
+    set worst [expr {max($worst, [tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins], \
+      $weight * abs($clk - $target), $weight * abs($axi - $target), abs($clk - $axi))}]
   }
   return $worst
 }
@@ -287,13 +288,47 @@ proc data_cells {end} {
   foreach pin [lrange $pins $first end] {
     set instance [$pin instance]
     set name [get_full_name $instance]
-    if {$name ne "" && ![dict exists $found $name]} {
+    if {$name ne "" && ![dict exists $found $name] && ![drives_clock $instance]} {
       dict set found $name $instance
     }
   }
   return $found
 }
 
+# A path that starts at a latch or a slice pin can list clock buffers after
+# its startpoint, and slowing one moves a whole leaf: with a floor of 6 ps
+# that took hold at FF to -25.7 ps in two passes. Cells that drive a clock
+# net, and the slices, are never swapped here.
+proc drives_clock {instance} {
+  set inst [sta::sta_to_db_inst $instance]
+  if {[[$inst getMaster] isBlock]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A slice's view keeps the late clock-to-output arc alone, so a path from a
+# slice output reads up to SLICE_OUTPUT_SPREAD_PS better on the views than
+# flat (the early and late spread of design specification section 10.9;
+# 4.6 ps flat against the views from lane_out of u_slice0 in run T18). Such
+# paths take that much more.
+proc from_slice {end} {
+  set instance [[[$end path] start_path] pin]
+  set instance [$instance instance]
+  if {$instance eq "NULL" || $instance eq ""} {
+    return 0
+  }
+  return [expr {[get_property $instance ref_name] eq "dcr_slice"}]
+}
+
+# Endpoints under HOLD_FLOOR_PS are taken, because flat timing reads the
+# top's hold up to 0.5 ps worse than the views (run T16), and the block
+# must keep 5 ps there
 set hold_swaps 0
 for {set pass 0} {$pass < 10} {incr pass} {
   # The paths go stale with the first swap, and a search frees the paths
@@ -302,10 +337,16 @@ for {set pass 0} {$pass < 10} {incr pass} {
   set cells {}
   foreach corner {ff ss} {
     set ends [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
-      -endpoint_path_count 1 -slack_max 0]
-    incr count [llength $ends]
+      -endpoint_path_count 1 -slack_max [expr {$::env(HOLD_FLOOR_PS) + $::env(SLICE_OUTPUT_SPREAD_PS)}]]
     foreach end $ends {
-      set cells [dict merge $cells [data_cells $end]]
+      set floor $::env(HOLD_FLOOR_PS)
+      if {[from_slice $end]} {
+        set floor [expr {$floor + $::env(SLICE_OUTPUT_SPREAD_PS)}]
+      }
+      if {[$end slack] * 1e12 < $floor} {
+        incr count
+        set cells [dict merge $cells [data_cells $end]]
+      }
     }
   }
   if {!$count} {
@@ -329,7 +370,8 @@ for {set pass 0} {$pass < 10} {incr pass} {
     }
   }
   incr hold_swaps $changed
-  puts [format "eco: hold pass %d, %d endpoints below zero at FF and SS, %d cells slowed" $pass $count $changed]
+  puts [format "eco: hold pass %d, %d endpoints under %s ps at FF and SS, %d cells slowed" $pass $count \
+    $::env(HOLD_FLOOR_PS) $changed]
   if {!$changed} {
     break
   }
