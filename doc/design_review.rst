@@ -15,7 +15,9 @@ through it (traffic sequences cycle by cycle, resets, budgets, floorplan and
 pin counts) and reported only faults that could be shown with a failing case.
 The first review covered the original plan. The second listed further cases
 against the same plan. The third covered the plan after the fixes of the first
-two, as written in the design and interface specifications.
+two, as written in the design and interface specifications. A fourth review
+covered the clock tree plan and hold margins of release 1.1 (design
+specification, sections 7.1 to 7.3) against the requirements alone.
 
 Bench runs are named by their plusargs (for example ``test=misses``). The
 runs and flow stages named below are those that cover each case. A case whose
@@ -305,3 +307,69 @@ counters under replay, the FILL_DROP count at the top and the fetch-queue
 credit rule. It noted one risk that it could not show: the top's port
 registers, clocked at the slices' register arrival, leave about 420 ps on
 ``l2req_``, against an estimated arrival of about 350 ps.
+
+5 Review of the clock tree plan
+===============================
+
+The faults of the fourth review are listed below. The reviewer's report
+ended inside its fifth fault, so any further fault it held is not recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The slice's hold margin of 9 ps is 6 ps plus the 99th percentile of
+       the scan hops' estimate error (2.97 ps), so about one hop in a
+       hundred can route under 6 ps. The routed hold ECO cannot slow an
+       HB4xp67, whose RVT flavour is the slowest.
+     - major
+     - None in the flow. The margin was checked on the routed slice: after
+       the ECO every endpoint of run S12 keeps at least +8.1 ps at FF, and
+       flat timing of the block reads the slices inside it.
+     - run S12, ``make flat-timing``
+   * - C2
+     - An endpoint whose driver is already RVT has no slower flavour, and
+       one swap may give only a few picoseconds, so the routed ECO cannot
+       lift every data endpoint to 8 ps.
+     - major
+     - The specification now says that the ECO swaps only where a slower
+       flavour exists and that the rest stands for sign-off to judge. In
+       run S12 the ECO found 11 endpoints under 8 ps and lifted all 11.
+     - run S12, ``signoff`` slack
+   * - C3
+     - Moving the top's registers from the view's midpoint to the slice
+       registers' mean launches top-to-slice paths 4.8 ps earlier at FF,
+       and a slice whose clock pin lies late in the column loses the pin
+       offset as well, so flat hold inside a slice can fall below the
+       1.03 ps that was measured.
+     - major
+     - Flat timing of the routed block reads every slice path under the
+       same budgets, and its hold at FF is the figure that counts.
+     - ``make flat-timing``
+   * - C4
+     - The top's leaves of 50 registers are estimated at 45 ps of clock
+       pin slew. At the slice's ratio of 1.48 that reads 66.6 ps, over the
+       60 ps limit, and the top's ratio of 1.06 was measured on leaves of
+       12 registers only.
+     - major
+     - Confirmed: run T18 reads 66.3 ps at TT on 34 pins and fails
+       sign-off's clocks check. It stands in ``signoff/pending``, and
+       leaves of 40 registers are next.
+     - ``signoff`` clocks, run T18
+   * - C5
+     - A gate's tree has three stages below it and an ungated leaf one, so
+       an imbalance of 40 ps between the gated and the ungated registers
+       would move an ungated port register 31 ps from the mean, over the
+       30 ps limit, and cost the ROB's release path up to 74 ps.
+     - major
+     - The tree builder balances the root against the gates with their
+       trees below them. At run S12's tree stage the ungated registers
+       arrive at 239.1 ps and the gated ones at 242.1 ps on average at SS, and
+       sign-off checks the port registers against the mean.
+     - run S12, ``signoff`` clocks

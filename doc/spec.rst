@@ -306,17 +306,165 @@ scan_shift    10 ns      10 ns        8 ps and 30 ps
 ``scan_shift``. Each slice has eight scan chains, each ending in a lockup
 latch. A chain takes a band of the slice in location order, and once the
 clock tree is built its flip-flops are grouped by clock net, so that only the
-hops between clock nets see the skew between leaves. The top joins chain k of every slice down the column into block chain
+hops between clock nets see the skew between leaves. The groups follow the
+clock tree, siblings together and the latest leaf of a driver first, so
+that most of those hops join two leaves of one driver, whose clock paths
+share all but the leaf. The top joins chain k of every slice down the column into block chain
 k (k = 0 to 7), from ``scan_in[k]`` to ``scan_out[k]``. The top's own
 flip-flops form chain 8, with a lockup latch between the two clock domains.
 Clock gates take ``scan_en`` on their test enable.
 
 The top's clock tree is balanced to the arrival at the slices' registers,
-which is the arrival at each slice's clock pin plus the slice's own insertion
-delay at that corner. The slice clock pins arrive within 20 ps of each other,
+which is the arrival at each slice's clock pin plus the slice's mean register
+insertion delay at that corner. The slice clock pins arrive within 20 ps of each other,
 the top's ``clk`` and ``axi_clk`` registers are delayed to the slices'
 register arrival, and the port registers of both levels lie within 30 ps of
 the mean arrival.
+
+7.1 Slice clock tree
+--------------------
+
+The slice tree has three kinds of sink: the 2,818 registers clocked
+straight from ``clk``, the 5,120 registers behind the 32 ROB entry gates
+(160 a gate), and the 11 clock pins of the macros. Every register clock pin
+is an SDFHx1 or DFF input of 0.48 fF. The clock pin slew limit is 60 ps at
+TT. The tree is built at the tree stage on estimated parasitics, and on the
+release 1.0 slice (run S10) the extracted slew at the clock pins was 1.48
+times that estimate (32.8 ps against 22.1 ps at the worst pin). The
+estimate must therefore stay under 40 ps.
+
+A leaf's load is its registers' pins and its wire. The release 1.0 leaves
+used 2.9 um of wire a register, 0.5 fF at the estimate's 0.172 fF/um, so a
+register costs about 1 fF. A BUFx8 (LVT) leaf gives 28.6 ps of transition at
+23 fF and 51.3 ps at 46 fF at TT, and reaches the 40 ps bound at about
+32 fF. The ungated registers therefore form leaves of at most 30 registers
+within a diameter of 30 um, each on a BUFx8. A larger leaf saves buffers,
+whose internal power was about 4 uW each in release 1.0, but its wire and
+slew grow with its diameter.
+
+The registers of one ROB entry lie spread over the whole ROB region (about
+45 um by 55 um), because placement keeps each descriptor bit beside the
+read multiplexer of its column. Each gate drives one BUFx24 beside it, and
+that buffer drives the entry's leaves, BUFx12 at the centroids of groups of
+at most 20 registers that recursive bisection of the entry's registers
+gives. A leaf of 20 such registers spans about 45 um, which a BUFx12 drives
+at 34 ps estimated. The gate buffer drives eight leaf inputs and about
+150 um of wire. The tree builder's own trees for these nets stop at 15
+sinks and buffer every branch, which took 21 buffers a gate in release 1.0.
+
+The tree builder then builds only the root net, from a BUFx12 root with
+BUFx4, BUFx8 and BUFx12 above the leaves. It sees the 32 gates as sinks with
+their trees below them and balances the register tree against them (at
+the tree stage of run S12 the ungated registers arrive at 239.1 ps and the
+gated ones at 242.1 ps on average at SS). Each
+macro clock pin loads 25 fF, as much as a leaf, so it is taken off the root
+before the tree is built and gets a BUFx12 of its own, driven from the
+parent of the leaf buffer nearest to it. Clock wires are routed on M4 to
+M6 and estimated as M5 (19.3 ohm/um, 0.172 fF/um).
+
+The plan and the tree that run S12 built from it are listed below. The
+tree-stage figures are estimates, and the clock power is the estimate at TT
+with the workload's activity (release 1.0 read 3.32 mW by the same
+estimate and 3.31 mW at sign-off).
+
+==================================  ================  ===================
+Item                                Plan              Run S12, tree stage
+==================================  ================  ===================
+Ungated leaves                      94 or more        99
+Buffers above the ungated leaves    about 10          26
+Gate buffers and gated leaves       32 and 256        32 and 256
+Macro clock buffers                 11                11
+Clock buffers in all                about 400         423
+Insertion at SS                     --                207 to 281 ps
+Skew at SS and FF                   under 80 ps       74 and 54 ps
+Clock power                         under 2.3 mW      1.95 mW
+==================================  ================  ===================
+
+7.2 Top clock tree
+------------------
+
+The top's slice tree is a column of BUFx12 repeaters on M7, one a slice
+pitch, from the clock pin down to the middle of the column, where two group
+roots drive the even and the odd slices through branches and repeaters,
+with a BUFx24 at each slice clock pin (13.5 fF). The column was kept as it
+was in release 1.0, and its 28 buffers took 0.44 mW there. The top's
+registers of ``clk`` hang on a return from the middle of the column, so
+that they share the feed with the slices, and a delay chain brings them to the slices' mean
+register arrival, which is the slice pins' mean arrival plus the slice's
+mean register insertion that the views stage writes beside each view. The
+midpoint of the view's earliest and latest register lay 4.8 ps above that
+mean at FF in release 1.0, and that offset read straight into the flat hold
+slack of the inputs. ``axi_clk`` has a copy of the feed and a chain of its
+own.
+
+The 2,269 ``clk`` registers and 233 ``axi_clk`` registers of the logic strip
+lie denser than the slice's, 50 of them within about 30 um. There the
+extracted clock pin slew of run T12 was only 1.06 times the tree stage's
+estimate (16.8 ps against 15.9 ps), because the leaves are short. The
+strip's leaves therefore take at most 50 registers within 35 um on a BUFx8,
+estimated at 45 ps at worst on run T12's placement, about 48 ps once
+extracted. Leaves of 60 registers read 53 ps and were left out. The delay
+chains mix BUFx12 (LVT and SLVT) and BUFx2 (RVT), whose delays scale apart
+between the corners, so that each chain follows the slice at both.
+
+The plan and the tree that run T18 built from it are listed below. The
+tree-stage figures are estimates, and the clock power of the plan is the
+estimate at TT with the workload's activity on run T12's placement.
+
+==================================  ================  ===================
+Item                                Plan              Run T18
+==================================  ================  ===================
+Register leaves                     about 50          51
+Clock buffers in all                about 115         110
+Register mean less slice registers  0 ps              +5.7 ps at FF, routed
+Slice clock pins, spread            under 20 ps       11.6 and 21.1 ps
+Clock power                         under 1.8 mW      1.63 mW
+==================================  ================  ===================
+
+Run T18's clock power is the sum over its clock buffers in the sign-off's
+power table. Its clock pin slew at TT is 66.3 ps, over the 60 ps limit, on
+34 of 2,502 register pins, so leaves of 50 registers are too long and the
+plan's 40 registers (37.3 ps estimated) stand for the next run.
+
+7.3 Hold margins
+----------------
+
+Sign-off asks for 5 ps of hold at FF at each level. Flat timing of the
+block reads the hold inside a slice at most 1.03 ps worse than the slice
+alone (release 1.0, every endpoint launched by a register, mean 0.29 ps),
+so the routed slice must keep 6 ps. The last repair before routing works on
+global-route parasitics. Against extraction, on the release 1.0 slice and
+the 9,643 endpoints under 40 ps there, that estimate is optimistic by at
+most the amounts below at the 99th percentile.
+
+============  =========  ===============================  ==========================
+Endpoints     Count      Global-route estimate (ps)       Placement estimate (ps)
+============  =========  ===============================  ==========================
+Scan inputs   7,889      2.97                             3.50
+Data inputs   1,307      5.30                             8.21
+Other         447        9.94                             8.58
+============  =========  ===============================  ==========================
+
+Scan hops are most of the endpoints near the margin, so the slice's hold
+margin is 6 + 3 = 9 ps at the global route, and the same at the tree stage,
+whose estimate is about as close for scan hops (3.50 ps). A data or other
+endpoint that lands under 8 ps once routed is taken up by the routed hold
+ECO, which moves its driver to a slower threshold flavour where one exists.
+An HB4xp67 or an RVT driver has none, and such an endpoint stands as routed
+for sign-off to judge.
+
+The top's hold endpoints were measured the same way on the release 1.0
+top. There the global-route estimate is optimistic by at most 3.30 ps at
+the 99th percentile over the 3,774 endpoints under 40 ps (2.18 ps for the
+2,479 scan inputs, 4.29 ps for data inputs), and the 445 endpoints launched
+at input ports read 3.6 ps pessimistic on average. Flat timing reads a top
+path against the slice registers' mean, which the top's registers meet
+within the balance of its tree stage (about 2 ps at FF). The top's margin
+is 5 + 2 + 3.3, rounded up to 10 ps. Once routed, the ``clk`` registers of
+run T18 stood 5.7 ps after the slice registers at FF, and a path from a
+slice output reads up to 21.6 ps worse flat than on the views (section
+10.9), so the flat hold of the block is not held by this margin alone
+(section 10.7).
 
 8 Floorplan
 ===========
@@ -566,30 +714,32 @@ hold 223,673, which is 9.1% over the 205,000 placed cells planned for the
 block.
 
 At ``ROB_DEPTH`` = 32, the bottom of its accepted range, synthesis meets the
-estimates: 24,044 standard cells a slice and 12,240 at the top (runs S10
-and T12, the release run). The routed block holds 246,316 cells, 28,617 in each slice and 17,380
-at the top, against the 205,000 first planned, and that is the planned size
-at this depth. The cells added after synthesis are listed below for run S10
-and run T12. Taps are placed on top of these counts, 2,303 in each slice
-and 1,854 at the top (20,278 in the block).
+estimates: 24,044 standard cells a slice and 12,240 at the top. With the
+clock trees and hold cells of release 1.1 (runs S12 and T18) the routed
+block holds 229,660 cells, 26,673 in each slice and 16,276 at the top,
+against the 205,000 first planned (release 1.0, runs S10 and T12: 246,316).
+The cells added after synthesis are listed below. Taps are placed on top of
+these counts, 2,303 in each slice and 1,854 at the top.
 
-=========================================  ===========  ===========
-Cells                                      Slice (S10)  Top (T12)
-=========================================  ===========  ===========
-Synthesis, standard cells                  24,044       12,240
-Kept after buffer removal and scan swap    23,322       --
-Port buffers                               1,110        2,607
-Repair buffers, placement and routing      1,384        --
-Clock buffers                              1,086        289
-Hold buffers                               1,718        1,734
-Routed, counted by the flow                28,617       17,380
-=========================================  ===========  ===========
+=========================================  ===========  ===========  ===========  ===========
+Cells                                      Slice (S10)  Slice (S12)  Top (T12)    Top (T18)
+=========================================  ===========  ===========  ===========  ===========
+Synthesis, standard cells                  24,044       24,044       12,240       12,240
+Kept after buffer removal and scan swap    23,322       23,322       --           --
+Port buffers                               1,110        1,110        2,607        2,607
+Repair buffers, placement and routing      1,384        1,243        --           --
+Clock buffers                              1,086        423          289          110
+Hold cells                                 1,718        578          1,734        1,058
+Routed, counted by the flow                28,617       26,673       17,380       16,276
+=========================================  ===========  ===========  ===========  ===========
 
-The slice's rows add up to 28,620, which includes three tie cells that the
-flow's count leaves out. At the top, the port, clock and hold buffers
-account for 4,630 of the 5,140 cells added, and the other 510 were not
-split further. Hold buffers are more than a third of the growth at both
-levels.
+The slice's rows add up to three more than the flow's count, the tie cells
+that it leaves out. The hold cells of runs S12 and T18 are HB4xp67 delay
+cells (578 in the slice, 713 at the top) and BUFx2 (345 at the top), those
+of release 1.0 BUFx2 alone. At the top of run T18 the port, clock and hold
+cells account for 3,775 of the 4,036 cells added, and the other 261 were
+not split further. The clock trees and hold margins behind these counts
+are derived in sections 7.1 to 7.3.
 
 10.2 Slice outline
 ------------------
@@ -787,23 +937,23 @@ slice closed to the block's budgets, lost 108 ps of setup and 11 ps of hold
 on these paths against the slice alone. The neighbour ports and ``rst_n``
 keep the block's budgets, because both ends of their paths are slice
 registers on trees balanced alike. The slack columns are those of the routed
-slice of run S10, the release run, with its extracted parasitics, under
+slice of run S12 with its extracted parasitics, under
 the slice's own budgets (setup at SS, hold at FF), as ``make
 slice-port-slack`` writes them.
 
 ================================  =========  =========  =========  ==========  =========
 Port                              Outside    Inside     Slice      Setup       Hold
-                                                        outside    slack, S10  slack, S10
+                                                        outside    slack, S12  slack, S12
 ================================  =========  =========  =========  ==========  =========
-``tap_valid``, ``tap_data``       350 ps     620 ps     480 ps     +17.8       +12.8
-``tap_ready``                     350 ps     620 ps     480 ps     +279.0      +66.8
-``desc_valid``, ``desc_data``     400 ps     570 ps     530 ps     +196.7      +27.1
-``desc_ready``                    400 ps     570 ps     530 ps     +16.8       +14.4
-``l1req_valid``, ``l1req_data``   450 ps     520 ps     580 ps     +143.0      +40.4
-``l1req_ready``                   450 ps     520 ps     580 ps     +18.1       +19.6
-``l1cmp_*``                       450 ps     520 ps     580 ps     +152.8      +10.5
-Broadcast and lanes in            500 ps     470 ps     500 ps     +210.5      +9.0
-Broadcast and lanes out           500 ps     470 ps     500 ps     +135.1      +41.1
+``tap_valid``, ``tap_data``       350 ps     620 ps     480 ps     +25.6       +12.0
+``tap_ready``                     350 ps     620 ps     480 ps     +297.4      +58.9
+``desc_valid``, ``desc_data``     400 ps     570 ps     530 ps     +214.9      +26.3
+``desc_ready``                    400 ps     570 ps     530 ps     +21.3       +26.2
+``l1req_valid``, ``l1req_data``   450 ps     520 ps     580 ps     +146.1      +42.5
+``l1req_ready``                   450 ps     520 ps     580 ps     +43.4       +18.7
+``l1cmp_*``                       450 ps     520 ps     580 ps     +81.4       +14.2
+Broadcast and lanes in            500 ps     470 ps     500 ps     +210.1      +13.6
+Broadcast and lanes out           500 ps     470 ps     500 ps     +62.7       +36.6
 ``l2req_*``, ``l2fill_*``         550 ps     420 ps     Top only   --          --
 ``s_axi_*``                       1000 ps    970 ps     Top only   --          --
 ``scan_*`` in ``scan_shift``      2000 ps    7970 ps    --         Not run     Not run
@@ -817,10 +967,14 @@ of 1.0 ns to their synchronizers. The L2 ports leave the least room, because
 the top's port registers are clocked at the slices' register arrival. Their
 arrival at the north pins, which includes that clock latency, was estimated
 at about 350 ps against the 420 ps inside. In flat timing of the release
-run T12 the block's worst setup is +28.0 ps at SS, and its worst hold,
-+0.9 ps at FF, lies at an ``l2fill`` input: the budgets count from the mean
-arrival of every register, while the top's flow, which reads the slice
-views, takes the mean of the top's registers alone, 10.4 ps later at FF.
+run T12 the block's worst setup was +28.0 ps at SS, and its worst hold,
++0.9 ps at FF, lay at an ``l2fill`` input, because the top's registers were
+balanced to the midpoint of the view's clock tree paths. With the top
+balanced to the slice registers' mean (runs S12 and T18), flat timing reads
++10.8 ps of setup at SS, on the scan path from one slice's last lockup
+latch into the next slice, and +2.0 ps of hold at FF, from ``lane_out``
+registers of ``u_slice0`` to the fill arbiter, where the views read 6.6 ps.
+The block's margin of 5 ps of flat hold is not met there.
 
 10.8 ROB depth
 --------------

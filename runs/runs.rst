@@ -10,7 +10,7 @@ Each run that decided something is listed below with the stage that it
 reached. Slack is setup at SS and hold at FF, in ps, from the flow's own timing
 with ideal clocks before the clock tree. Overflow is from global routing where
 it was run. Run S3 has a clock tree and repaired hold, and its figures are
-after the global route. Runs S4 to S10 and T3 to T12 are routed, and their slack
+after the global route. Runs S4 to S12, T3 to T12 and T16 to T18 are routed, and their slack
 is from the extracted layout after fill. Their DRC count is that of the
 router. The top's slack is timed on the slice views; from run T4 on, it is
 taken after the ECO stage.
@@ -40,6 +40,14 @@ S9   dcr_slice  32   final      +16.8   0    +4.7   0         0    28,617  63.2 
 T11  dcr_top    32   final      +29.0   0    +7.3   0         0    17,380  --         t10_t11_top.rst
 S10  dcr_slice  32   final      +16.8   0    +6.7   0         0    28,617  63.2       release_1_0.rst
 T12  dcr_top    32   final      +29.0   0    +7.3   0         0    17,380  --         release_1_0.rst
+S11  dcr_slice  32   final      +33.5   0    +6.1   0         0    26,939  61.6       s11_s12_slice.rst
+T13  dcr_top    32   global rt  -0.0    0    +0.5   0         --   16,150  --         t13_t18_top.rst
+S12  dcr_slice  32   final      +21.3   0    +8.1   0         0    26,673  61.4       s11_s12_slice.rst
+T14  dcr_top    32   global rt  -11.8   -19  +8.5   1         --   --      --         t13_t18_top.rst
+T15  dcr_top    32   global rt  -22.4   -44  -2.6   0         --   --      --         t13_t18_top.rst
+T16  dcr_top    32   final      +34.8   0    +5.4   0         0    16,333  --         t13_t18_top.rst
+T17  dcr_top    32   final      +30.3   0    +6.2   0         0    16,333  --         t13_t18_top.rst
+T18  dcr_top    32   final      +30.9   0    +6.5   0         0    16,276  --         t13_t18_top.rst
 ===  =========  ===  =========  ======  ===  =====  ========  ===  ======  =========  ===================
 
 The hold figures of the top are at FF (SS: -18.0 ps in run T3, +5.1 ps in
@@ -49,8 +57,8 @@ with the same figures (``s5_slice.rst``); its slice is signed off. The top's
 utilization is not reported, because its core is mostly the slice
 instances.
 
-The layout picture ``layout.png`` (the slice of run S10 beside the block of
-run T12) is made by ``make pictures``.
+The layout picture ``layout.png`` (the slice of run S12 beside the block of
+run T18) is made by ``make pictures``.
 
 Run S6 passes every check of the slice's sign-off but ir (0.543% on VSS
 against 0.5%, ``s6_slice.rst``). Run S7 moves the large clock buffers out of
@@ -87,6 +95,20 @@ with an empty build folder, which ran through without a stop in 2 h 50 min
 T12 repeats run T11's stage figures. Both levels end in SIGNOFF PASS, in the
 ``make signoff`` and under ``signoff run --release``, and the eleven
 project scripts pass.
+
+Runs S11 to S12 and T13 to T16 build the clock trees and hold repair of
+release 1.1 from the plan in the design specification (sections 7.1 to
+7.3). Run S11 has the slice's tree and hold margin, run S12 adds the scan
+order by clock tree (``s11_s12_slice.rst``). Run T13 is the top on run
+S11's slice and was stopped in routing. Runs T14 and T15 stopped at the
+global route, on an M2 overflow and on setup lost to HB4xp67 cells on the
+input paths, and run T16 keeps HB cells to paths with 100 ps of setup
+(``t13_t18_top.rst``). Run T17 is run T16's routed layout with another
+routed ECO, and run T18 sets the tree stage early by the routed drift.
+Run T14's overflow is that of its first global route, and its slack that of
+a second one with the HB cells padded. Runs S12 and T18 were made at
+8 threads, run T18's ECO and final stages at 10. Run S12 ends in SIGNOFF
+PASS, and run T18 in SIGNOFF FAIL on the clock pin slew at TT (66.3 ps against 60 ps, ``signoff/pending``).
 
 Utilization is that of the placed design (cells, taps and macros over the
 core). The floorplan of both runs is sized at 53% (52.8% in S2). The overflow

@@ -19,30 +19,40 @@ the texture L1.
 
 ## Status
 
-The full-size RTL, its testbench and protocol models, and the flow to GDS at
-both levels exist, and release 1.0 is made. Both levels are signed off in
-the release run: the slice (run S10) and the top (run T12) each end in
-**SIGNOFF PASS**, in `make signoff` and under `signoff run --release`
-(`runs/signoff_dcr_slice.txt`, `runs/signoff_dcr_top.txt`,
-`runs/signoff_release.txt`, `runs/release_1_0.rst`). `signoff/pending` is empty, and the project's
-eleven sign-off scripts pass.
+Release 1.0 (commit `369a537`, tag `v1.0`) is made and signed off at both
+levels; its section below is unchanged. Release 1.1, new clock trees and
+hold repair for lower clock power and fewer cells with the function, RTL,
+bench, outline and data flow unchanged, is in progress and not signed off.
+Its figures come from development runs in one build folder at commit
+`935d923` and later (runs S12 and T18), not yet from a release run from a
+clean checkout.
 
-Every figure below comes from the release run: one `make signoff
-THREADS=10 SIGNOFF_CORES=10` from a clean checkout of commit `369a537`
-(tag `v1.0`) with an empty build folder, which ran through without a stop
-in 2 h 50 min. Later commits change records and documents only.
+- `dcr_slice`, run S12: **SIGNOFF PASS** (28 passed, record written by
+  `--record`). Clock power 1.94 mW against the goal of 2.3 (release 1.0:
+  3.31), 26,676 placed cells against 27,600 (28,620), setup +16.3 ps at SS
+  and hold +8.1 ps at FF, clock pin slew 52.9 ps at TT
+  (`runs/s11_s12_slice.rst`).
+- `dcr_top`, run T18: **SIGNOFF FAIL** on clocks, the clock pin slew at TT
+  (66.3 ps against 60 ps on 34 of 2,502 register pins), because its leaves
+  of 50 registers are too long; every other check that had finished passed.
+  Its clock buffers took 1.63 mW in the power check's instance table
+  (release 1.0: 2.49, goal 1.8), and it has 16,276 cells by the flow's count
+  (release 1.0: 17,380; goal 17,500 placed). Setup +30.9 ps at SS and hold
+  +6.5 ps at FF on the slice views (`runs/t13_t18_top.rst`).
+- Project scripts on runs S12 and T18: 10 passed, 1 failed
+  (`make clock-check-top`: slice clock pins 21.1 ps apart at FF against
+  20 ps). Flat timing reads +10.8 ps of setup at SS and +2.0 ps of hold at
+  FF, against the block's margins of +10 and +5 ps.
 
-Run S10 places the one tap master `TAPCELL_ASAP7_75t_R` at both levels,
-joins the macros' M4 supply pins with one row of the V4 bar cut and a
-24 nm M4 enclosure (runs S8 and S9, `runs/s8_s9_slice.rst`), and ends with
-the slice's hold ECO stage, which swapped six cells to a slower threshold
-flavour on the routed slice and lifted hold at FF from +4.7 to +6.7 ps.
+`signoff/pending` lists the three open items with their causes. The clock
+trees follow the plan of the design specification (sections 7.1 to 7.3),
+which derives the leaf sizes and hold margins.
 
 RTL freeze is declared at commit `f266eb6`, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a failing
 test, and are listed in `runs/runs.rst`; none has been made.
 
-The targets and the figures measured are listed below.
+The targets and the figures of release 1.0 (runs S10 and T12) are listed below.
 
 | Target | Value | Measured | Source |
 |---|---|---|---|
@@ -120,10 +130,11 @@ What is open at the release is the table above: the cell count over the
 first plan, and a flat hold margin of +0.9 ps at FF on the `l2fill`
 inputs, whose cause is traced and which no check fails.
 
-To rebuild the release, about three hours on 15 cores:
+To rebuild the release, about three hours on 15 cores (a plain clone
+carries no tag, so the commit is named by its hash):
 
     git clone <repository> rancagua-dcr && cd rancagua-dcr
-    git checkout v1.0
+    git checkout 369a537        # tag v1.0
     make signoff THREADS=10 SIGNOFF_CORES=10
     make handoff HANDOFF_RUN=v1.0 THREADS=10
 
