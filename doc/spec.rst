@@ -421,8 +421,7 @@ Slice clock pins, spread            under 20 ps       11.6 and 21.1 ps
 Clock power                         under 1.8 mW      1.63 mW
 ==================================  ================  ===================
 
-Run T18's clock power is the sum over its clock buffers in the sign-off's
-power table. Its clock pin slew at TT is 66.3 ps, over the 60 ps limit, on
+Run T18's clock power is sign-off's figure. Its clock pin slew at TT is 66.3 ps, over the 60 ps limit, on
 34 of 2,502 register pins, so leaves of 50 registers are too long and the
 plan's 40 registers (37.3 ps estimated) stand for the next run.
 

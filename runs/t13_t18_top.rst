@@ -133,14 +133,12 @@ Slice clock pins, spread at SS and FF (ps)      15.0, 17.0  8.8, 22.4   11.6, 21
 Clock buffers                                   289         113         110
 Hold cells                                      1,734       1,112       1,058
 Cells, flow count                               17,380      16,333      16,276
-Placed cells (``signoff``)                      17,664      --          --
-Clock power (mW, ``signoff``)                   2.49        --          1.63 [1]
+Placed cells (``signoff``)                      17,664      --          16,560
+Clock power (mW, ``signoff``)                   2.49        --          1.63
 ==============================================  ==========  ==========  ==========
 
-[1] The sum over the clock buffers in the power check's instance table of
-run T18's sign-off run, which had not ended at the time of writing; the
-same sum gives release 1.0's 2.49 mW. Run T18's sign-off failed its clocks
-check: the clock pin slew at TT reads 66.3 ps against 60 ps on 34 of the
+Run T18's sign-off run (with ``--record``) ends in SIGNOFF FAIL, 28 passed,
+with both goals met and only its clocks check failed: the clock pin slew at TT reads 66.3 ps against 60 ps on 34 of the
 2,502 register pins (``u_event_counters/count[1044]``), on leaves of 50
 registers that the tree stage estimated at 45 ps. The ratio of 1.06 taken
 from run T12's short leaves did not hold, as the review of the plan warned

@@ -32,13 +32,12 @@ clean checkout.
   3.31), 26,676 placed cells against 27,600 (28,620), setup +16.3 ps at SS
   and hold +8.1 ps at FF, clock pin slew 52.9 ps at TT
   (`runs/s11_s12_slice.rst`).
-- `dcr_top`, run T18: **SIGNOFF FAIL** on clocks, the clock pin slew at TT
-  (66.3 ps against 60 ps on 34 of 2,502 register pins), because its leaves
-  of 50 registers are too long; every other check that had finished passed.
-  Its clock buffers took 1.63 mW in the power check's instance table
-  (release 1.0: 2.49, goal 1.8), and it has 16,276 cells by the flow's count
-  (release 1.0: 17,380; goal 17,500 placed). Setup +30.9 ps at SS and hold
-  +6.5 ps at FF on the slice views (`runs/t13_t18_top.rst`).
+- `dcr_top`, run T18: **SIGNOFF FAIL**, 28 passed, failed: clocks. The
+  clock pin slew at TT is 66.3 ps against 60 ps on 34 of 2,502 register
+  pins, because its leaves of 50 registers are too long. Its goals pass:
+  clock power 1.63 mW against 1.8 (release 1.0: 2.49) and 16,560 placed
+  cells against 17,500 (17,664). Setup +29.4 ps at SS and hold +6.5 ps at
+  FF on the slice views (`runs/t13_t18_top.rst`).
 - Project scripts on runs S12 and T18: 10 passed, 1 failed
   (`make clock-check-top`: slice clock pins 21.1 ps apart at FF against
   20 ps). Flat timing reads +10.8 ps of setup at SS and +2.0 ps of hold at
