@@ -17,7 +17,9 @@ The first review covered the original plan. The second listed further cases
 against the same plan. The third covered the plan after the fixes of the first
 two, as written in the design and interface specifications. A fourth review
 covered the clock tree plan and hold margins of release 1.1 (design
-specification, sections 7.1 to 7.3) against the requirements alone.
+specification, sections 7.1 to 7.3) against the requirements alone. A
+fifth review covered the change of the top's register leaves and of the
+hold reading of slice outputs (sections 7.2 and 7.3) before run T19.
 
 Bench runs are named by their plusargs (for example ``test=misses``). The
 runs and flow stages named below are those that cover each case. A case whose
@@ -373,3 +375,86 @@ ended inside its fifth fault, so any further fault it held is not recorded.
        arrive at 239.1 ps and the gated ones at 242.1 ps on average at SS, and
        sign-off checks the port registers against the mean.
      - run S12, ``signoff`` clocks
+
+6 Review of the top's leaves and slice output hold
+==================================================
+
+The faults of the fifth review are listed below. It worked the leaf's load,
+the clock power estimate, the derate on the slice cells at both corners
+and the routed ECO's hold floor through the changed plan. It found the
+plan sound for dense leaves, for the ``lane_out`` paths and for the scan
+hops between slices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A leaf of 40 registers spread at the slice's density (2.9 um a
+       register) loads a BUFx8 with about 39 fF, which estimates 44.6 ps
+       and extracts about 66 ps at the ratio of 1.48. The count and
+       diameter bound the leaf's slew only where its registers lie as
+       densely as in the top's logic strip.
+     - major
+     - The specification says so, and the tree stage's estimate is read
+       for every leaf. Run T19's worst leaf estimates 37.3 ps and extracts
+       49.0 ps at TT.
+     - ``signoff`` clocks, run T19
+   * - D2
+     - The plan's table still asked for about 50 leaves and 115 clock
+       buffers, where 40 registers a leaf need at least 63 leaves.
+     - minor
+     - Table corrected.
+     - design specification, section 7.2
+   * - D3
+     - The clock power estimate of 1.90 mW is over the goal of 1.8 mW, and
+       the factor of 0.91 between estimate and sign-off comes from one run,
+       so the new leaves could read up to 1.89 mW.
+     - major
+     - The goal is sign-off's figure, which run T19 must meet. It reads
+       1.75 mW.
+     - ``signoff`` goals, run T19
+   * - D4
+     - A derate of 0.92 takes 5.4 ps from a 178 ps arc. An output whose
+       early and late arcs differ by 21.6 ps (``tap_ready``) would keep
+       16 ps of that error, and an endpoint there could read 10 ps in the
+       repair and -6 ps flat.
+     - major
+     - The routed ECO still takes every endpoint launched at a slice
+       output under 6 + 21.6 ps, and flat timing of the routed block is
+       the figure that counts. No such endpoint lies near the margin in
+       run T19.
+     - ``make flat-timing``, run T19
+   * - D5
+     - The gap between views and flat timing was measured at FF only, and
+       the derate applies at SS as well.
+     - moderate
+     - Hold at SS stood above 20 ps in runs T18 and T19, and flat timing
+       reads both corners.
+     - ``make flat-timing``, run T19
+   * - D6
+     - A clock swap that leaves a slice output path under 5 ps on the
+       derated reading is refused, even where flat timing would still
+       read 5 ps, so a needed balance swap could be blocked.
+     - moderate
+     - The floor is the lower of 5 ps and the hold before the ECO. Run
+       T19's ECO kept all four of its tree swaps.
+     - run T19, ``make clock-check-top``
+   * - D7
+     - The top's hold margin of 5 + 2 + 3.3 ps is 10.3 ps and was said to
+       be rounded up to 10 ps.
+     - minor
+     - Wording corrected. The margin stays at 10 ps.
+     - design specification, section 7.3
+   * - D8
+     - The slice clock pins spread 21.1 ps at FF in run T18, over the
+       20 ps that the plan asks, and the change does not address it.
+     - minor
+     - Run T19 reads 12.3 ps at SS and 15.4 ps at FF.
+     - ``make clock-check-top``, run T19
+

@@ -400,30 +400,42 @@ own.
 The 2,269 ``clk`` registers and 233 ``axi_clk`` registers of the logic strip
 lie denser than the slice's, 50 of them within about 30 um. There the
 extracted clock pin slew of run T12 was only 1.06 times the tree stage's
-estimate (16.8 ps against 15.9 ps), because the leaves are short. The
-strip's leaves therefore take at most 50 registers within 35 um on a BUFx8,
-estimated at 45 ps at worst on run T12's placement, about 48 ps once
-extracted. Leaves of 60 registers read 53 ps and were left out. The delay
+estimate (16.8 ps against 15.9 ps), because its leaves were short, and run
+T18 took leaves of at most 50 registers within 35 um on a BUFx8 from that
+ratio (44.8 ps estimated on run T12's placement). Extracted, they reached
+66.3 ps at TT, 1.48 times the estimate, the ratio that the slice's long
+leaves show too (section 7.1). A leaf of 40 registers within 40 um reads
+37.3 ps estimated on the same placement, about 55 ps at that ratio. The
+ratio is that of run T18's leaves, whose registers lie about 0.7 um apart,
+and a sparser leaf of 40 registers would load a BUFx8 more, so the tree
+stage's estimate is read for every leaf. Its clock power estimate was
+1.90 mW against 1.79 mW for leaves of 50, which sign-off read as 1.63 mW in
+run T18. At that ratio of 0.91 the new leaves would take about 1.73 mW
+against the goal of 1.8 mW, a figure from one run only. The strip's leaves
+therefore take at most 40 registers within 40 um. The delay
 chains mix BUFx12 (LVT and SLVT) and BUFx2 (RVT), whose delays scale apart
 between the corners, so that each chain follows the slice at both.
 
-The plan and the tree that run T18 built from it are listed below. The
-tree-stage figures are estimates, and the clock power of the plan is the
-estimate at TT with the workload's activity on run T12's placement.
+The plan and the trees that runs T18 and T19 built from it are listed
+below. The tree-stage figures are estimates, and the clock power of the
+plan is sign-off's figure at TT with the workload's activity.
 
-==================================  ================  ===================
-Item                                Plan              Run T18
-==================================  ================  ===================
-Register leaves                     about 50          51
-Clock buffers in all                about 115         110
-Register mean less slice registers  0 ps              +5.7 ps at FF, routed
-Slice clock pins, spread            under 20 ps       11.6 and 21.1 ps
-Clock power                         under 1.8 mW      1.63 mW
-==================================  ================  ===================
+==================================  ================  ===============  ===============
+Item                                Plan              Run T18          Run T19
+==================================  ================  ===============  ===============
+Register leaf size                  40 registers      50 registers     40 registers
+Register leaves                     about 63          51               73, 63 on BUFx8
+Clock buffers in all                about 130         110              130
+Clock pin slew at TT, estimated     under 40.5 ps     44.8 ps          37.3 ps
+Clock pin slew at TT, extracted     under 60 ps       66.3 ps          49.0 ps
+Register mean less slice registers  0 ps              +5.7 ps at FF    -1.2 ps at FF
+Slice clock pins, spread            under 20 ps       11.6 and 21.1 ps 12.3 and 15.4 ps
+Clock power                         under 1.8 mW      1.63 mW          1.75 mW
+==================================  ================  ===============  ===============
 
-Run T18's clock power is sign-off's figure. Its clock pin slew at TT is 66.3 ps, over the 60 ps limit, on
-34 of 2,502 register pins, so leaves of 50 registers are too long and the
-plan's 40 registers (37.3 ps estimated) stand for the next run.
+Run T18's leaves of 50 registers were too long for the 60 ps limit. Run
+T19's leaves of 40 registers extract at 1.31 times their estimate, and its
+clock power of 1.75 mW lies 0.05 mW under the goal.
 
 7.3 Hold margins
 ----------------
@@ -459,11 +471,25 @@ the 99th percentile over the 3,774 endpoints under 40 ps (2.18 ps for the
 at input ports read 3.6 ps pessimistic on average. Flat timing reads a top
 path against the slice registers' mean, which the top's registers meet
 within the balance of its tree stage (about 2 ps at FF). The top's margin
-is 5 + 2 + 3.3, rounded up to 10 ps. Once routed, the ``clk`` registers of
-run T18 stood 5.7 ps after the slice registers at FF, and a path from a
-slice output reads up to 21.6 ps worse flat than on the views (section
-10.9), so the flat hold of the block is not held by this margin alone
-(section 10.7).
+is 5 + 2 + 3.3 = 10.3 ps, taken as 10 ps.
+
+A path from a slice output reads better on the views than flat, because a
+view keeps the late clock-to-output arc alone (section 10.9). On the routed
+top of run T18 the 58 top endpoints under 60 ps of hold at FF that a slice
+output launches, all from ``lane_out``, read 4.0 to 4.9 ps better on the
+views than flat, on arcs of about 178 ps before derating, and flat hold
+stood at +2.0 ps there. From run T19 on, the top's hold repair at the tree
+stage and the global route, and the routed ECO, read the slices' cells at
+an early derate of 0.92 in place of the constraints' 0.95. This takes
+5.4 ps from such an arc at FF, so the worst endpoint of run T18 reads
++1.3 ps against +2.0 ps flat. The derate applies at SS too, where the top's
+hold stood above 20 ps in run T18. It does not cover an output with a wider
+spread, such as ``tap_ready`` (21.6 ps at FF), where 16 ps would stay
+uncovered. No such endpoint lay under 60 ps in run T18, and the routed ECO
+still takes every endpoint launched at a slice output under 6 + 21.6 ps on
+this reading. The ECO keeps each clock tree swap only while hold on this
+reading stays at 5 ps, the block's flat margin, or at its value before
+the ECO where that is lower.
 
 8 Floorplan
 ===========

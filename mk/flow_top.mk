@@ -243,14 +243,17 @@ $(TOP_DIR)/6_1_scan.odb: $(TOP_DIR)/6_1_scan.stamp
 # The leaf sizes and the hold margin are derived in the design
 # specification (clocking, and sizes and margins).
 BALANCE_LIMIT_PS   := 20
-TOP_LEAF_SIZE      := 50
-TOP_LEAF_DIAMETER  := 35
+TOP_LEAF_SIZE      := 40
+TOP_LEAF_DIAMETER  := 40
 TOP_HOLD_MARGIN_PS := 10
 ROUTE_DRIFT_SS_PS  := 17
 ROUTE_DRIFT_FF_PS  := 15
+# Early derate of the slices' cells at the hold repair and the routed ECO,
+# in place of the constraints' 0.95 (flow/top/clock_balance.tcl)
+SLICE_EARLY_DERATE := 0.92
 TOP_TREE_SETTINGS  := LEAF_SIZE=$(TOP_LEAF_SIZE) LEAF_DIAMETER=$(TOP_LEAF_DIAMETER) \
                       HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) ROUTE_DRIFT_SS_PS=$(ROUTE_DRIFT_SS_PS) \
-                      ROUTE_DRIFT_FF_PS=$(ROUTE_DRIFT_FF_PS)
+                      ROUTE_DRIFT_FF_PS=$(ROUTE_DRIFT_FF_PS) SLICE_EARLY_DERATE=$(SLICE_EARLY_DERATE)
 
 $(TOP_DIR)/6_2_cts.stamp: $(TOP_DIR)/6_1_scan.odb FORCE
 	@$(STAMP) $@ BALANCE_LIMIT_PS=$(BALANCE_LIMIT_PS) $(TOP_TREE_SETTINGS) --files $(TOP_DIR)/6_1_scan.odb \
@@ -270,12 +273,12 @@ top-cts: $(TOP_DIR)/6_2_cts.odb
 
 # Global route, repair and antennas
 $(TOP_DIR)/6_3_grt.stamp: $(TOP_DIR)/6_2_cts.odb FORCE
-	@$(STAMP) $@ HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) --files $(TOP_DIR)/6_2_cts.odb flow/top/global_route.tcl \
+	@$(STAMP) $@ HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) SLICE_EARLY_DERATE=$(SLICE_EARLY_DERATE) --files $(TOP_DIR)/6_2_cts.odb flow/top/global_route.tcl \
 	  flow/top/clock_balance.tcl $(TOP_STAGE_FILES)
 
 $(TOP_DIR)/6_3_grt.odb: $(TOP_DIR)/6_3_grt.stamp
 	@mkdir -p $(TOP_DIR)/reports
-	$(call run_logged, env $(TOP_STAGE_SET) HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) INPUT=$(TOP_DIR)/6_2_cts.odb OUTPUT=$@.tmp \
+	$(call run_logged, env $(TOP_STAGE_SET) HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) SLICE_EARLY_DERATE=$(SLICE_EARLY_DERATE) INPUT=$(TOP_DIR)/6_2_cts.odb OUTPUT=$@.tmp \
 	  REPORT=$(TOP_DIR)/reports/6_3_grt.rpt CONGESTION=$(TOP_DIR)/reports/6_3_grt_congestion.rpt \
 	  $(TOP_OPENROAD) flow/top/global_route.tcl, $(TOP_DIR)/logs/6_3_grt.log)
 	flow/common/no_unmatched.sh $(TOP_DIR)/logs/6_3_grt.log
@@ -300,8 +303,10 @@ $(TOP_DIR)/6_4_route.odb: $(TOP_DIR)/6_4_route.stamp
 HOLD_SETUP_MARGIN_PS := 20
 # Each tree swap is kept only while setup at SS stays at this floor or
 # above and hold at FF and SS at the other (or at their start, if lower).
+# With the slices' early derate read, the hold floor is the block's flat
+# margin of 5 ps; it was 2 ps on the views alone to run T18.
 TREE_SETUP_FLOOR_PS  := 5
-TREE_HOLD_FLOOR_PS   := 2
+TREE_HOLD_FLOOR_PS   := 5
 # Hold swaps take every endpoint under 6 ps: the block's 5 ps and the
 # 0.5 ps by which flat timing reads the top worse (run T16), rounded up
 TOP_HOLD_FLOOR_PS    := 6
@@ -309,7 +314,7 @@ SLICE_OUTPUT_SPREAD_PS := 21.6
 
 $(TOP_DIR)/6_5_eco.stamp: $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) $(SLICE_LIBS) FORCE
 	@$(STAMP) $@ HOLD_SETUP_MARGIN_PS=$(HOLD_SETUP_MARGIN_PS) TREE_SETUP_FLOOR_PS=$(TREE_SETUP_FLOOR_PS) \
-	  TREE_HOLD_FLOOR_PS=$(TREE_HOLD_FLOOR_PS) HOLD_FLOOR_PS=$(TOP_HOLD_FLOOR_PS) SLICE_OUTPUT_SPREAD_PS=$(SLICE_OUTPUT_SPREAD_PS) --files $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) flow/top/eco.tcl \
+	  TREE_HOLD_FLOOR_PS=$(TREE_HOLD_FLOOR_PS) HOLD_FLOOR_PS=$(TOP_HOLD_FLOOR_PS) SLICE_OUTPUT_SPREAD_PS=$(SLICE_OUTPUT_SPREAD_PS) SLICE_EARLY_DERATE=$(SLICE_EARLY_DERATE) --files $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) flow/top/eco.tcl \
 	  flow/top/eco_apply.tcl flow/top/lef_same.py flow/top/clock_balance.tcl $(TOP_FINAL_FILES)
 
 $(TOP_DIR)/6_5_eco.odb: $(TOP_DIR)/6_5_eco.stamp
@@ -317,7 +322,7 @@ $(TOP_DIR)/6_5_eco.odb: $(TOP_DIR)/6_5_eco.stamp
 	$(PYTHON) flow/top/lef_same.py $(EARLY_LEF) $(SLICE_LEF)
 	$(call run_logged, env $(TOP_FINAL_SET) HOLD_SETUP_MARGIN_PS=$(HOLD_SETUP_MARGIN_PS) \
 	  TREE_SETUP_FLOOR_PS=$(TREE_SETUP_FLOOR_PS) TREE_HOLD_FLOOR_PS=$(TREE_HOLD_FLOOR_PS) \
-	  HOLD_FLOOR_PS=$(TOP_HOLD_FLOOR_PS) SLICE_OUTPUT_SPREAD_PS=$(SLICE_OUTPUT_SPREAD_PS) INPUT=$(TOP_DIR)/6_4_route.odb SWAPS=$(TOP_DIR)/6_5_eco.swaps \
+	  HOLD_FLOOR_PS=$(TOP_HOLD_FLOOR_PS) SLICE_OUTPUT_SPREAD_PS=$(SLICE_OUTPUT_SPREAD_PS) SLICE_EARLY_DERATE=$(SLICE_EARLY_DERATE) INPUT=$(TOP_DIR)/6_4_route.odb SWAPS=$(TOP_DIR)/6_5_eco.swaps \
 	  SPEF=$(TOP_DIR)/6_5_eco.spef REPORT=$(TOP_DIR)/reports/6_5_eco.rpt \
 	  $(TOP_OPENROAD) flow/top/eco.tcl, $(TOP_DIR)/logs/6_5_eco.log)
 	flow/common/no_unmatched.sh $(TOP_DIR)/logs/6_5_eco.log

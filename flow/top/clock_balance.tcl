@@ -685,3 +685,30 @@ proc clock_balance::figures {insertion {check 1} {prefix ""}} {
   }
   return $faults
 }
+
+# ----------------------------------------------------------------------------
+# Slice outputs at hold
+# ----------------------------------------------------------------------------
+
+# A slice view keeps one clock-to-output arc per transition, the late one
+# (design specification, section 10.9), so the early analysis on the views
+# reads a path from a slice output later than flat timing does. On the
+# routed top of run T18 the 58 top endpoints under 60 ps of hold at FF that
+# a slice output launches (all from lane_out) read 4.0 to 4.9 ps better on
+# the views than flat, on arcs of about 178 ps before derating. The hold
+# repair and the routed ECO therefore take the slices' cells at an early
+# derate of SLICE_EARLY_DERATE in place of the constraints' 0.95: 0.92 takes
+# 5.4 ps from such an arc at FF.
+proc clock_balance::slice_early_derate {} {
+  set slices [get_cells -filter "ref_name == dcr_slice" *]
+  if {[llength $slices] != 8} {
+    fail "[llength $slices] slices found for the early derate, expected 8"
+  }
+  set_timing_derate -early -cell_delay $::env(SLICE_EARLY_DERATE) $slices
+}
+
+# Back to the constraints' derates alone
+proc clock_balance::constraint_derates {} {
+  unset_timing_derate
+  read_sdc $::env(SDC)
+}

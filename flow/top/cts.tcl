@@ -166,11 +166,15 @@ timing_figures unrepaired_
 # such a path still read -22.4 ps at the global route (run T15), so HB goes
 # only where 100 ps of setup remain, which every scan hop has, and BUFx2
 # serves the rest.
+# The slices' outputs take the early derate of
+# clock_balance::slice_early_derate for the hold repair.
 repair_timing -setup -setup_margin 10 -repair_tns 100
+clock_balance::slice_early_derate
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 100 -max_buffer_percent 40
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 40
+clock_balance::constraint_derates
 detailed_placement
 check_placement -verbose
 global_connect

@@ -30,6 +30,10 @@ read_liberty -corner ff $::env(SLICE_FAST)
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+# The slices' outputs are read with the early derate of the hold repair
+# (clock_balance::slice_early_derate), so this stage's hold figures lie
+# below the views' on paths from a slice, as flat timing's do.
+clock_balance::slice_early_derate
 start_report $::env(REPORT)
 
 # ----------------------------------------------------------------------------

@@ -61,11 +61,14 @@ repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
-# HB4xp67 only where 100 ps of setup remain, as at the tree stage
+# HB4xp67 only where 100 ps of setup remain, and the slices' early derate,
+# as at the tree stage
+clock_balance::slice_early_derate
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 100 -max_buffer_percent 40
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 40
+clock_balance::constraint_derates
 
 # Hold cells pile up beside the input ports, and packed HB4xp67 left one
 # M2 overflow at the incremental route of run T14. A site of padding on
