@@ -401,9 +401,9 @@ hops between slices.
        diameter bound the leaf's slew only where its registers lie as
        densely as in the top's logic strip.
      - major
-     - The specification says so, and the tree stage's estimate is read
-       for every leaf. Run T19's worst leaf estimates 37.3 ps and extracts
-       49.0 ps at TT.
+     - The specification says so. The flow has no check of the leaves'
+       estimated slew, and it was read by hand for run T19, whose worst
+       leaf estimates 37.3 ps and extracts 49.0 ps at TT.
      - ``signoff`` clocks, run T19
    * - D2
      - The plan's table still asked for about 50 leaves and 115 clock

@@ -23,9 +23,11 @@ provide and what it receives.
 they are missing and collects the views listed below under
 ``build/handoff/``, one folder a level. Its ``MANIFEST`` names the commit,
 the run and the size and SHA-256 checksum of every file. Nothing in the
-folder is kept in the repository. The chip's views come from release 1.0
-(tag ``v1.0``, commit ``369a537``), whose release run made runs S10 and
-T12; in that run's checkout it collected the 20 files listed below.
+folder is kept in the repository. The chip's views come from release 1.1
+(commit ``d500349``), whose release run repeated runs S12 and T19; in that
+run's checkout it collected the 20 files listed below. Release
+1.0's views (commit ``369a537``, runs S10 and T12) are replaced, since the
+slices' insertion and the block's balance changed.
 
 =================  ===================================  ==========================================
 View               Files of each level                  Form
@@ -101,11 +103,13 @@ The top's clock tree is balanced to the arrival at the slices' registers, and
 not to the slices' clock pins, so the block's insertion delay includes the
 slices' own trees. The trees are balanced on estimated parasitics and
 trimmed again on the routed layout by threshold-flavour swaps (the ECO
-stage), each kept only while the block's timing holds. In run T12 the slice
-clock pins arrive at 446 to 461 ps at SS and 281 to 298 ps at FF, the
-slices' registers at about 679 and 433 ps, the block's ``clk`` registers at
-682 and 440 ps on average, and its ``axi_clk`` registers at 679 and 435 ps,
-within the 20 ps that the design specification asks.
+stage), each kept only while the block's timing holds. In release 1.1
+(run T19) the slice clock pins arrive at 442 to 454 ps at SS and 279 to
+294 ps at FF, the slices' registers at about 663 and 420 ps on average,
+the block's ``clk`` registers at 659 and 419 ps, and its ``axi_clk``
+registers at 657 and 414 ps, within the 20 ps that the design specification
+asks. Release 1.0 (run T12) had the slices' registers at about 679 and
+433 ps, so the chip's tree must be balanced again to release 1.1's views.
 The block's timing views (``make top-views``) state the insertion delay of
 each clock as the clock-tree paths of its pin.
 
@@ -143,9 +147,9 @@ inside the block, shared between the top and the slices as section 9.3 of
 the design specification states, together with the macro powers used for IR
 analysis. The chip's own drop to the bumps is outside this limit. The
 sign-off run of each level analyses the static drop on the workload's power.
-A slice takes 59.6 mW and drops 0.31% against its share of 0.5% (run S10).
-The block takes 482.6 mW on the workload and drops 2.22% on the worse rail
-against the top's share of 2.5% (run T12). The sign-off feeds the block at
+A slice takes 58.2 mW and drops 0.31% against its share of 0.5% (run S12).
+The block takes 470.9 mW on the workload and drops 2.17% on the worse rail
+against the top's share of 2.5% (run T19). The sign-off feeds the block at
 897 VDD and 834 VSS points, three on every strap of a rail under each 16 um
 bump pad of an assumed 25 um square array.
 
@@ -278,12 +282,12 @@ The views and the sign-off figures carry the limits listed below.
   10% derate, so its slack is an estimate.
 - The block's timing views hold scalar arcs, made at zero transition on
   every pin. Under the chip's 5% delay derates they are optimistic at every
-  input, because the derates reach no setup or hold check: by 39.9 to
-  54.2 ps at SS and 25.0 to 32.6 ps at FF in run T12. The chip's
-  constraints must allow for this.
+  input, because the derates reach no setup or hold check: by 40.7 to
+  52.8 ps at SS and 24.9 to 32.0 ps at FF in release 1.1 (run T19). The
+  chip's constraints must allow for this.
 - Each output keeps one clock-to-output arc, the late one, so hold timing
-  at the outputs on the views is optimistic by up to 20.7 ps at SS
-  (``tap_ready``, run T12). ``make liberty-check`` compares the views
+  at the outputs on the views is optimistic by up to 22.8 ps at SS
+  (``tap`` outputs, run T19). ``make liberty-check`` compares the views
   with flat timing of the routed block in functional mode, within the
   tolerances that the design specification derives in section 10.9. Scan
   shift is not compared.
@@ -292,10 +296,12 @@ The views and the sign-off figures carry the limits listed below.
 - The sign-off's DRC runs the kit's deck on a sample of windows (250 of the
   block's 1,246 and 36 of a slice's 130).
 - The block's input budgets count from the ``clk`` register nearest the
-  mean clock arrival of all the block's registers. Flat timing of run T12
-  keeps +0.9 ps of hold at FF at the ``l2fill`` inputs (``l2fill_data[88]``
-  to a register of the broadcast source), the smallest margin of the
-  block. The views read the same path 10.4 ps better, since inside them the
-  slices' registers take no part in the mean. The L2 side must therefore
+  mean clock arrival of all the block's registers. Flat timing of release
+  1.0 (run T12) kept +0.9 ps of hold at FF at the ``l2fill`` inputs
+  (``l2fill_data[88]`` to a register of the broadcast source), because the
+  top's registers stood 10.4 ps from the slices' registers there. In
+  release 1.1 the top's registers are balanced to the slices' mean register
+  arrival, and flat timing of run T19 reads +7.2 ps of hold at FF, inside
+  the top, and +12.9 ps of setup at SS. The L2 side must therefore
   hold ``l2fill_`` data for at least the minimum input delay of 0 ps after
   that mean arrival, as the constraints state.

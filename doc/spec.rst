@@ -397,8 +397,8 @@ mean at FF in release 1.0, and that offset read straight into the flat hold
 slack of the inputs. ``axi_clk`` has a copy of the feed and a chain of its
 own.
 
-The 2,269 ``clk`` registers and 233 ``axi_clk`` registers of the logic strip
-lie denser than the slice's, 50 of them within about 30 um. There the
+The 2,269 ``clk`` registers and 233 ``axi_clk`` registers of the logic
+strip lie denser than the slice's, 50 of them within about 30 um. There the
 extracted clock pin slew of run T12 was only 1.06 times the tree stage's
 estimate (16.8 ps against 15.9 ps), because its leaves were short, and run
 T18 took leaves of at most 50 registers within 35 um on a BUFx8 from that
@@ -406,15 +406,17 @@ ratio (44.8 ps estimated on run T12's placement). Extracted, they reached
 66.3 ps at TT, 1.48 times the estimate, the ratio that the slice's long
 leaves show too (section 7.1). A leaf of 40 registers within 40 um reads
 37.3 ps estimated on the same placement, about 55 ps at that ratio. The
-ratio is that of run T18's leaves, whose registers lie about 0.7 um apart,
-and a sparser leaf of 40 registers would load a BUFx8 more, so the tree
-stage's estimate is read for every leaf. Its clock power estimate was
-1.90 mW against 1.79 mW for leaves of 50, which sign-off read as 1.63 mW in
-run T18. At that ratio of 0.91 the new leaves would take about 1.73 mW
-against the goal of 1.8 mW, a figure from one run only. The strip's leaves
-therefore take at most 40 registers within 40 um. The delay
-chains mix BUFx12 (LVT and SLVT) and BUFx2 (RVT), whose delays scale apart
-between the corners, so that each chain follows the slice at both.
+ratio is that of run T18's dense leaves (40 registers span about 28 um of
+half-perimeter in the strip), and a sparser leaf of 40 registers would load
+a BUFx8 more. The flow does not check the leaves' estimated slew itself,
+and it was read by hand for every leaf of run T19 (37.3 ps at worst). Its
+clock power estimate was 1.90 mW against 1.79 mW for leaves of 50, which
+sign-off read as 1.63 mW in run T18. At that ratio of 0.91 the new leaves
+would take about 1.73 mW against the goal of 1.8 mW, a figure from one run
+only. The strip's leaves therefore take at most 40 registers within 40 um.
+The delay chains mix BUFx12 (LVT and SLVT) and BUFx2 (RVT), whose delays
+scale apart between the corners, so that each chain follows the slice at
+both.
 
 The plan and the trees that runs T18 and T19 built from it are listed
 below. The tree-stage figures are estimates, and the clock power of the
@@ -740,29 +742,29 @@ block.
 
 At ``ROB_DEPTH`` = 32, the bottom of its accepted range, synthesis meets the
 estimates: 24,044 standard cells a slice and 12,240 at the top. With the
-clock trees and hold cells of release 1.1 (runs S12 and T18) the routed
-block holds 229,660 cells, 26,673 in each slice and 16,276 at the top,
+clock trees and hold cells of release 1.1 (runs S12 and T19) the routed
+block holds 229,582 cells, 26,673 in each slice and 16,198 at the top,
 against the 205,000 first planned (release 1.0, runs S10 and T12: 246,316).
 The cells added after synthesis are listed below. Taps are placed on top of
 these counts, 2,303 in each slice and 1,854 at the top.
 
 =========================================  ===========  ===========  ===========  ===========
-Cells                                      Slice (S10)  Slice (S12)  Top (T12)    Top (T18)
+Cells                                      Slice (S10)  Slice (S12)  Top (T12)    Top (T19)
 =========================================  ===========  ===========  ===========  ===========
 Synthesis, standard cells                  24,044       24,044       12,240       12,240
 Kept after buffer removal and scan swap    23,322       23,322       --           --
 Port buffers                               1,110        1,110        2,607        2,607
 Repair buffers, placement and routing      1,384        1,243        --           --
-Clock buffers                              1,086        423          289          110
-Hold cells                                 1,718        578          1,734        1,058
-Routed, counted by the flow                28,617       26,673       17,380       16,276
+Clock buffers                              1,086        423          289          130
+Hold cells                                 1,718        578          1,734        960
+Routed, counted by the flow                28,617       26,673       17,380       16,198
 =========================================  ===========  ===========  ===========  ===========
 
 The slice's rows add up to three more than the flow's count, the tie cells
-that it leaves out. The hold cells of runs S12 and T18 are HB4xp67 delay
-cells (578 in the slice, 713 at the top) and BUFx2 (345 at the top), those
-of release 1.0 BUFx2 alone. At the top of run T18 the port, clock and hold
-cells account for 3,775 of the 4,036 cells added, and the other 261 were
+that it leaves out. The hold cells of runs S12 and T19 are HB4xp67 delay
+cells (578 in the slice, 653 at the top) and BUFx2 (307 at the top), those
+of release 1.0 BUFx2 alone. At the top of run T19 the port, clock and hold
+cells account for 3,697 of the 3,958 cells added, and the other 261 were
 not split further. The clock trees and hold margins behind these counts
 are derived in sections 7.1 to 7.3.
 
@@ -995,11 +997,13 @@ at about 350 ps against the 420 ps inside. In flat timing of the release
 run T12 the block's worst setup was +28.0 ps at SS, and its worst hold,
 +0.9 ps at FF, lay at an ``l2fill`` input, because the top's registers were
 balanced to the midpoint of the view's clock tree paths. With the top
-balanced to the slice registers' mean (runs S12 and T18), flat timing reads
-+10.8 ps of setup at SS, on the scan path from one slice's last lockup
-latch into the next slice, and +2.0 ps of hold at FF, from ``lane_out``
-registers of ``u_slice0`` to the fill arbiter, where the views read 6.6 ps.
-The block's margin of 5 ps of flat hold is not met there.
+balanced to the slice registers' mean (runs S12 and T18), flat timing read
++2.0 ps of hold at FF, from ``lane_out`` registers of ``u_slice0`` to the
+fill arbiter, where the views read 6.6 ps. Run T19 reads the slices'
+outputs at an early derate of 0.92 in its hold repair (section 7.3), and
+flat timing then reads +12.9 ps of setup at SS, on the scan path from one
+slice's last lockup latch into the next slice, and +7.2 ps of hold at FF,
+both above the block's margins of 10 and 5 ps.
 
 10.8 ROB depth
 --------------
@@ -1159,32 +1163,34 @@ Output, hold      Larger of the clock allowances and the spread,      48.4      
 Results
 ~~~~~~~
 
-Run T12 passes with the rests listed below. A negative rest means that the
-view is optimistic.
+Run T19 on the slice of run S12 passes with the rests listed below. A
+negative rest means that the view is optimistic. Release 1.0 (run T12)
+passed with a largest rest of 20.7 ps (``tap`` out, hold at SS).
 
 =============  ==========  ==========  ==========  ==========
 Group and      SS setup    SS hold     FF setup    FF hold
 direction      (ps)        (ps)        (ps)        (ps)
 =============  ==========  ==========  ==========  ==========
-tap in         -1.5        +1.6        -2.0        +2.3
-tap out        -10.9       -20.7       -3.5        -14.3
-desc in        -4.7        +2.5        -3.4        +2.5
-desc out       -11.8       -12.4       -4.2        -9.6
-l1req in       -8.1        +5.0        -7.0        +3.0
-l1req out      -12.4       -10.4       -4.6        -8.5
-l1cmp in       -8.4        +7.2        -7.1        +5.1
-l2req in       +1.4        -2.6        -0.1        -0.4
-l2req out      -8.0        -14.7       -2.8        -9.6
-l2fill in      +0.6        -1.4        -0.5        +0.1
-l2fill out     -9.5        -13.2       -4.0        -8.4
-s_axi in       +0.4        -1.9        -0.4        -0.1
-s_axi out      -7.7        -13.4       -2.7        -8.6
-scan in        +1.3        +3.0        -0.1        +2.7
-reset in       -5.1        --          -4.6        --
+tap in         -1.2        -1.3        -1.0        -1.0
+tap out        -12.1       -22.8       -5.0        -14.1
+desc in        -2.5        +0.0        -1.7        -0.4
+desc out       -12.2       -13.1       -5.2        -9.1
+l1req in       -3.8        +2.6        -3.7        +0.8
+l1req out      -13.1       -11.9       -6.5        -8.5
+l1cmp in       -3.8        +4.1        -6.8        +1.6
+l2req in       +1.2        -2.3        -0.2        -0.3
+l2req out      -8.0        -16.8       -2.8        -10.6
+l2fill in      +0.8        -1.8        -0.3        -0.0
+l2fill out     -9.1        -15.3       -3.6        -9.7
+s_axi in       +4.1        -4.8        +1.1        -1.4
+s_axi out      -9.8        -13.7       -3.7        -8.7
+scan in        +2.8        +3.5        +0.5        +1.0
+reset in       -4.5        --          -3.6        --
 =============  ==========  ==========  ==========  ==========
 
-The largest rest, 20.7 ps of hold at ``tap_ready`` at SS, comes from the
-single clock-to-output arc. Run T9 gave rests within 0.9 ps of these. A
+The largest rest, 22.8 ps of hold at ``tap`` out at SS (20.7 ps in run
+T12), comes from the single clock-to-output arc, within its limit of
+48.4 ps. Run T9 gave rests within 0.9 ps of run T12's. A
 copy of run T9's SS view with the ``l2req`` clock-to-output 40 ps early
 fails at the ``l2req`` output setup with a rest of -50.0 ps against the
 limit of 15.0 ps.

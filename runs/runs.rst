@@ -10,7 +10,7 @@ Each run that decided something is listed below with the stage that it
 reached. Slack is setup at SS and hold at FF, in ps, from the flow's own timing
 with ideal clocks before the clock tree. Overflow is from global routing where
 it was run. Run S3 has a clock tree and repaired hold, and its figures are
-after the global route. Runs S4 to S12, T3 to T12 and T16 to T18 are routed, and their slack
+after the global route. Runs S4 to S12, T3 to T12 and T16 to T19 are routed, and their slack
 is from the extracted layout after fill. Their DRC count is that of the
 router. The top's slack is timed on the slice views; from run T4 on, it is
 taken after the ECO stage.
@@ -48,6 +48,7 @@ T15  dcr_top    32   global rt  -22.4   -44  -2.6   0         --   --      --   
 T16  dcr_top    32   final      +34.8   0    +5.4   0         0    16,333  --         t13_t18_top.rst
 T17  dcr_top    32   final      +30.3   0    +6.2   0         0    16,333  --         t13_t18_top.rst
 T18  dcr_top    32   final      +30.9   0    +6.5   0         0    16,276  --         t13_t18_top.rst
+T19  dcr_top    32   final      +36.8   0    +7.2   0         0    16,198  --         t19_top.rst
 ===  =========  ===  =========  ======  ===  =====  ========  ===  ======  =========  ===================
 
 The hold figures of the top are at FF (SS: -18.0 ps in run T3, +5.1 ps in
@@ -58,7 +59,7 @@ utilization is not reported, because its core is mostly the slice
 instances.
 
 The layout picture ``layout.png`` (the slice of run S12 beside the block of
-run T18) is made by ``make pictures``.
+run T19) is made by ``make pictures``.
 
 Run S6 passes every check of the slice's sign-off but ir (0.543% on VSS
 against 0.5%, ``s6_slice.rst``). Run S7 moves the large clock buffers out of
@@ -108,7 +109,13 @@ routed ECO, and run T18 sets the tree stage early by the routed drift.
 Run T14's overflow is that of its first global route, and its slack that of
 a second one with the HB cells padded. Runs S12 and T18 were made at
 8 threads, run T18's ECO and final stages at 10. Run S12 ends in SIGNOFF
-PASS, and run T18 in SIGNOFF FAIL on the clock pin slew at TT (66.3 ps against 60 ps, ``signoff/pending``).
+PASS, and run T18 in SIGNOFF FAIL on the clock pin slew at TT (66.3 ps
+against 60 ps). Run T19 takes leaves of 40 registers and reads the slice
+outputs at an early derate in its hold repair (``t19_top.rst``), at
+8 threads in every stage. Its slew is 49.0 ps, and flat hold at FF rises
+from +2.0 to +7.2 ps. The release 1.1 run, from a clean checkout of commit
+``d500349``, repeats runs S12 and T19 exactly, and both levels end in
+SIGNOFF PASS (``release_1_1.rst``).
 
 Utilization is that of the placed design (cells, taps and macros over the
 core). The floorplan of both runs is sized at 53% (52.8% in S2). The overflow

@@ -15,88 +15,86 @@ a 4-way metadata cache, and returns one descriptor per tap in tap order,
 answering cleared blocks from its clear table and fetching all others through
 the texture L1.
 
-![Routed slice of run S10 (left) and the routed block of run T12 (right)](runs/layout.png)
+![Routed slice of run S12 (left) and the routed block of run T19 (right)](runs/layout.png)
 
 ## Status
 
-Release 1.0 (commit `369a537`, tag `v1.0`) is made and signed off at both
-levels; its section below is unchanged. Release 1.1, new clock trees and
-hold repair for lower clock power and fewer cells with the function, RTL,
-bench, outline and data flow unchanged, is in progress and not signed off.
-Its figures come from development runs in one build folder at commit
-`935d923` and later (runs S12 and T18), not yet from a release run from a
-clean checkout.
+Release 1.1 (commit `d500349`, tag `v1.1`) is made from one `make signoff`
+from a clean checkout with an empty build folder (runs S12 and T19,
+`runs/release_1_1.rst`). Its clock trees and hold repair follow a plan in
+the design specification (sections 7.1 to 7.3), with the function, RTL,
+bench, outline and data flow of release 1.0 unchanged. Both levels end in
+**SIGNOFF PASS** (29 and 30 passed) in the `make signoff` and under `signoff
+run --release`, the eleven project scripts pass, and the four goals of the
+release are met:
 
-- `dcr_slice`, run S12: **SIGNOFF PASS** (28 passed, record written by
-  `--record`). Clock power 1.94 mW against the goal of 2.3 (release 1.0:
-  3.31), 26,676 placed cells against 27,600 (28,620), setup +16.3 ps at SS
-  and hold +8.1 ps at FF, clock pin slew 52.9 ps at TT
-  (`runs/s11_s12_slice.rst`).
-- `dcr_top`, run T18: **SIGNOFF FAIL**, 28 passed, failed: clocks. The
-  clock pin slew at TT is 66.3 ps against 60 ps on 34 of 2,502 register
-  pins, because its leaves of 50 registers are too long. Its goals pass:
-  clock power 1.63 mW against 1.8 (release 1.0: 2.49) and 16,560 placed
-  cells against 17,500 (17,664). Setup +29.4 ps at SS and hold +6.5 ps at
-  FF on the slice views (`runs/t13_t18_top.rst`).
-- Project scripts on runs S12 and T18: 10 passed, 1 failed
-  (`make clock-check-top`: slice clock pins 21.1 ps apart at FF against
-  20 ps). Flat timing reads +10.8 ps of setup at SS and +2.0 ps of hold at
-  FF, against the block's margins of +10 and +5 ps.
+| Level | Goal | Goal bound | Release 1.0 (S10, T12) | Release 1.1 (S12, T19) |
+|---|---|---|---|---|
+| `dcr_slice` | `clock_power_mw` | at most 2.3 | 3.31 | 1.94 |
+| `dcr_slice` | `placed_cells` | at most 27,600 | 28,620 | 26,676 |
+| `dcr_top` | `clock_power_mw` | at most 1.8 | 2.49 | 1.75 |
+| `dcr_top` | `placed_cells` | at most 17,500 | 17,664 | 16,482 |
 
-`signoff/pending` lists the three open items with their causes. The clock
-trees follow the plan of the design specification (sections 7.1 to 7.3),
-which derives the leaf sizes and hold margins.
+Release 1.0 (commit `369a537`, tag `v1.0`) keeps its section below. It
+was not rebuilt after the changes of release 1.1. `signoff/pending` lists
+no item. `.ci/run` passes from a clean checkout of commit `d500349` with an
+empty HOME (`make ci`: 7 passed, 0 failed).
 
 RTL freeze is declared at commit `f266eb6`, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a failing
 test, and are listed in `runs/runs.rst`; none has been made.
 
-The targets and the figures of release 1.0 (runs S10 and T12) are listed below.
+The targets and the figures of release 1.1 (runs S12 and T19) are listed
+below.
 
 | Target | Value | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | slice setup +16.8 ps at SS, hold +6.7 ps at FF (flow; +16.9 and +6.7 ps in `signoff`, passes); top on the slice views setup +29.0 ps at SS, hold +7.3 ps at FF (flow; +29.7 and +7.3 ps in `signoff`, passes); flat setup +28.0 ps at SS, hold +0.9 ps at FF (passes) | runs S10, T12, `signoff`, `make flat-timing` |
-| Throughput, all hits | 8 taps per clock | 8.000 | bench `tap_rate`, run S10 |
-| Throughput, fetched, R = 23 | 8 taps per clock | 8.000 (7.760 at R = 24) | bench `tap_rate_fetch`, run S10 |
-| Hit latency, cleared or constant | 12 cycles at most | 9 | bench `hit_latency`, run S10 |
-| Rebank | no file names the withdrawn shape; bench latency equals the model's | none found; equal on 40 taps | `make rebank-check`, bench, runs S10, T12 |
-| Cells | about 24,000 a slice, 205,000 placed in all | 24,044 synthesized and 28,617 routed a slice; 17,380 routed at the top; 246,316 in all | runs S10, T12 |
-| SLVT | 25% of cells at most | 0.00% slice, 0.00% top (6 and 17 cells) | `make slvt-check-final`, runs S10, T12 |
-| Die area | 12,150 um2 a slice, 120,000 um2 the block | 12,083.4 and 119,510.3 um2 (both pass) | `signoff` goals, runs S10, T12 |
-| Utilization | 53% at the partition floorplan | 52.8% at the floorplan, 63.2% routed | `make floorplan-check`, run S10 |
-| Channels | 12 um at most | 11.88 um | channel check, run T12 |
-| Outline | about 1:6 | 134.784 x 886.68 um, 1:6.58 | run T12 |
-| IR drop | 0.5% slice, 2.5% top | slice 0.31%; top 2.22% on the worst rail (both pass) | runs S10, T12, `signoff` |
-| Power | | 59.6 mW a slice and 482.6 mW for the block on the workload | runs S10, T12, `signoff` |
-| Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | slice clock pins 15.0 ps apart at SS and 17.0 ps at FF; `axi_clk` registers 0.0 ps at SS and 2.3 ps at FF from the slice registers; port registers within 5.2 ps at the top and 16.3 ps in the slice (all pass) | runs S10, T12, `make clock-check-top`, `make clock-check-slice` |
-| Block views | Liberty within the derived tolerance of flat timing at every port group | largest rest 20.7 ps (`tap_ready` hold at SS, limit 48.4 ps), passes | `make liberty-check`, run T12 |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, top on M2-M7 | runs S10, T12 |
-| Scan | nine block chains, each flushed | 9 chains, 65,900 scan flip-flops, no mismatch | `make scan-flush-top`, run T12 |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | slice setup +16.3 ps at SS, hold +8.1 ps at FF (`signoff`, passes); top on the slice views setup +36.8 ps at SS, hold +7.2 ps at FF (`signoff`, passes); flat setup +12.9 ps at SS, hold +7.2 ps at FF, above the block's margins of 10 and 5 ps | runs S12, T19, `signoff`, `make flat-timing` |
+| Throughput, all hits | 8 taps per clock | 8.000 | bench `tap_rate` |
+| Throughput, fetched, R = 23 | 8 taps per clock | 8.000 (7.760 at R = 24) | bench `tap_rate_fetch` |
+| Hit latency, cleared or constant | 12 cycles at most | 9 | bench `hit_latency` |
+| Rebank | no file names the withdrawn shape; bench latency equals the model's | none found; equal on 40 taps | `make rebank-check`, bench |
+| Cells | about 24,000 a slice, 205,000 placed in all | 24,044 synthesized and 26,673 routed a slice; 16,198 routed at the top; 229,582 in all | runs S12, T19 |
+| SLVT | 25% of cells at most | 0.00% slice, 0.02% top (1 and 70 cells) | `make slvt-check-final` |
+| Die area | 12,150 um2 a slice, 120,000 um2 the block | 12,083.4 and 119,510.3 um2 (both pass) | `signoff` goals |
+| Utilization | 53% at the partition floorplan | 52.8% at the floorplan, 61.4% routed | `make floorplan-check`, run S12 |
+| Channels | 12 um at most | 11.88 um | channel check |
+| Outline | about 1:6 | 134.784 x 886.68 um, 1:6.58 | run T19 |
+| IR drop | 0.5% slice, 2.5% top | slice 0.31%; top 2.17% on the worst rail (both pass) | `signoff` ir |
+| Power | | 58.2 mW a slice and 470.9 mW for the block on the workload | `signoff` power |
+| Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | slice clock pins 12.3 ps apart at SS and 15.4 ps at FF; column and top registers within 17.4 ps; port registers within 7.1 ps at the top and 25.7 ps in the slice (all pass) | `make clock-check-top`, `make clock-check-slice` |
+| Clock pin slew | 60 ps at TT | slice 52.9 ps, top 49.0 ps | `signoff` clocks |
+| Block views | Liberty within the derived tolerance of flat timing at every port group | largest rest 22.8 ps (`tap` output hold at SS, limit 48.4 ps), passes | `make liberty-check` |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, top on M2-M7 | runs S12, T19 |
+| Scan | nine block chains, each flushed | 9 chains, 65,900 scan flip-flops, no mismatch | `make scan-flush-top` |
 
 The block misses its planned cell count at the smallest accepted ROB depth
-(32 entries): a slice routes at 28,617 cells against about 24,000, and the
-block holds 246,316 against 205,000 (design specification, section 10.1).
-With 32 entries the rate of eight taps per clock holds while the L1 round
-trip is at most 23 cycles. See `runs/s1_s2_rob_depth.rst`.
+(32 entries): a slice routes at 26,673 cells against about 24,000, and the
+block holds 229,582 against 205,000 (design specification, section 10.1).
+Release 1.1's trees took it down from release 1.0's 246,316. With 32
+entries the rate of eight taps per clock holds while the L1 round trip is
+at most 23 cycles. See `runs/s1_s2_rob_depth.rst`.
 
 The open items are listed below. None of them fails a check.
 
 | Level | Item | Figure | Cause and state |
 |---|---|---|---|
-| block | planned cell count | 246,316 cells against about 205,000 planned, at `ROB_DEPTH` 32 | Taps, hold buffers and clock buffers added after synthesis (design specification, section 10.1); the design is neither padded nor cut |
-| block | flat hold at FF | +0.9 ps in runs T11 and T12 (run T9: +3.3 ps), above zero | A top input path (`l2fill_data[88]` to a broadcast-source register). The input budgets count from the register nearest the mean clock arrival; flat, the mean covers every register, slices included (429.0 ps at FF), and on the slice views, which the top's flow and `signoff` read, only the top's registers (439.4 ps), so the top's hold repair sees this path 10.4 ps better than flat timing does (`runs/t10_t11_top.rst`, section 4). Not changed in release 1.0 |
+| block | planned cell count | 229,582 cells against about 205,000 planned, at `ROB_DEPTH` 32 | Taps, port buffers, hold cells and clock buffers added after synthesis (design specification, section 10.1); the design is neither padded nor cut |
+| `dcr_top` | clock power margin | 1.75 mW against the goal of 1.8 mW | Leaves of 40 registers keep the clock pin slew at 49.0 ps; leaves of 50 gave 1.63 mW and broke the 60 ps limit (run T18). No tree between the two was tried |
+| block | views at slice outputs | the slice views keep the late clock-to-output arc alone | The top's hold repair reads slice outputs at an early derate of 0.92, measured on `lane_out` (4.0 to 4.9 ps). An output with a wider early and late spread, such as `tap_ready` (21.6 ps at FF), is not covered by it; flat timing of the routed block reads it |
 
 ## Sign-off
 
 The project's sign-off is the installed command `signoff` (version 1.6d),
 configured in `signoff/` for `dcr_slice` and `dcr_top`. Only a run that ends
 in SIGNOFF PASS at every level is signed off. The sign-off runs of the
-release run are kept under `runs/` (`signoff_dcr_slice.txt`,
+release 1.1 run are kept under `runs/` (`signoff_dcr_slice.txt`,
 `signoff_dcr_top.txt`). `runs/signoff.csv` holds the recorded figures of
-runs S10 and T12, written by one more whole run of each level with
-`--record` after the release run (both SIGNOFF PASS). CI runs the function checks (lock, design, bench,
-coverage, mutants) and the early check of the constraints and taps on each
-level. `signoff/pending` lists no item.
+runs S12 and T19, written by a whole run of each level with `--record`
+before the release run, and the release run's record check compares with
+them. CI runs the function checks (lock, design, bench, coverage, mutants)
+and the early check of the constraints and taps on each level.
+`signoff/pending` lists no item.
 
 `make signoff` builds both levels to GDS, runs `signoff` on the slice and then
 on the top, and then the project's own scripts for what the command does not
@@ -105,6 +103,35 @@ levels, flat timing across the hierarchy, the SLVT share, the floorplan's
 utilization and channels, the rebank check, the nested slice GDS, and the
 block's Liberty against flat timing at its ports (`make liberty-check`).
 Each script fails on a bad input in `make check-tests` (29 cases).
+
+## Release 1.1
+
+Release 1.1 is commit `d500349`, tagged `v1.1`. One `make signoff THREADS=8
+SIGNOFF_CORES=8` from a clean checkout of it with an empty build folder gave
+the verdicts below in 2 h 26 min. It repeats runs S12 and T19 exactly
+(`runs/release_1_1.rst`).
+
+| Level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `dcr_slice` | SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults | SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
+| `dcr_top` | SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, faults | SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, faults |
+| project scripts | 11 passed, 0 failed | -- |
+
+`make handoff HANDOFF_RUN="S12 and T19 (release 1.1)" THREADS=8` in that
+checkout then collected the 20 views of both levels under `build/handoff`,
+with a manifest of their checksums (`doc/integration.rst`, section 2).
+
+Against release 1.0, the four goals of release 1.1 moved as listed in the
+status above, and the block's routed cells fell from 246,316 to 229,582.
+Flat hold at FF rose from +0.9 to +7.2 ps, and flat setup at SS fell from
++28.0 to +12.9 ps, on a scan path between slices.
+
+To rebuild the release, about two and a half hours on 15 cores:
+
+    git clone <repository> rancagua-dcr && cd rancagua-dcr
+    git checkout d500349        # tag v1.1
+    make signoff THREADS=8 SIGNOFF_CORES=8
+    make handoff HANDOFF_RUN=v1.1 THREADS=8
 
 ## Release 1.0
 
@@ -178,8 +205,9 @@ The main targets are listed below.
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the
 content of its inputs changes. A run repeats exactly at the same thread
-count: runs S10 and T12 were made with `make signoff THREADS=10
-SIGNOFF_CORES=10` from an empty build folder.
+count: release 1.1 (runs S12 and T19) was made with `make signoff
+THREADS=8 SIGNOFF_CORES=8` from an empty build folder, and release 1.0
+(runs S10 and T12) with `THREADS=10 SIGNOFF_CORES=10`.
 
 ## Documents
 
