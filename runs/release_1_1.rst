@@ -17,7 +17,9 @@ eleven scripts. The checkout lay beside the lock's folder, so the lock
 check applies at both levels. Runs S12 and T19 were made at 8 threads in a
 development build folder, and the release run repeats them exactly: every
 stage report of both levels, from synthesis to the final database, equals
-theirs. The figures below therefore carry the names S12 and T19.
+theirs, and the top's channel check differs only in the line that names
+its thread count. The figures below therefore carry the names S12 and
+T19.
 
 The run took 2 h 26 min and ended with ``11 passed, 0 failed`` and exit
 status 0.
@@ -184,5 +186,6 @@ clean working tree.
 =============
 
 The release run was made once. Release 1.0 was not rebuilt from its
-commit in this work. ``.ci/run`` was run from a clean checkout of commit
-``d500349`` with an empty HOME and passed (``7 passed, 0 failed``).
+commit in this work. ``.ci/run`` was run from clean checkouts of commits
+``d500349`` and ``5d007d3`` with an empty HOME and passed (``7 passed,
+0 failed``).

@@ -37,8 +37,8 @@ release are met:
 
 Release 1.0 (commit `369a537`, tag `v1.0`) keeps its section below. It
 was not rebuilt after the changes of release 1.1. `signoff/pending` lists
-no item. `.ci/run` passes from a clean checkout of commit `d500349` with an
-empty HOME (`make ci`: 7 passed, 0 failed).
+no item. `.ci/run` passes from clean checkouts of commits `d500349` and
+`5d007d3` with an empty HOME (`make ci`: 7 passed, 0 failed).
 
 RTL freeze is declared at commit `f266eb6`, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a failing
