@@ -141,7 +141,9 @@ expect no_clock_tree "FAIL clock_check: no clock tree on clk" \
 expect missing_spef "missing slice SPEF $work/no_such.spef" \
   python3 checks/flat_timing.py --top-netlist "$scan_cases/top.v" --slice-netlist "$scan_cases/slice.v" \
   --top-spef "$cases/flat_timing/top.spef" --slice-spef "$work/no_such.spef" \
-  --view SS="$cases/flat_timing/dcr_slice_view.lib" --view FF="$cases/flat_timing/dcr_slice_view.lib" \
+  --view SS="$cases/flat_timing/dcr_slice_view.lib,$cases/flat_timing/dcr_slice_view.lib" \
+  --view TT="$cases/flat_timing/dcr_slice_view.lib,$cases/flat_timing/dcr_slice_view.lib" \
+  --view FF="$cases/flat_timing/dcr_slice_view.lib,$cases/flat_timing/dcr_slice_view.lib" \
   --sdc constraints/dcr_top_func.sdc --platform-dir "$PLATFORM_DIR" --work "$work/missing_spef"
 
 # Nested slice GDS, on small generated layouts: the good case passes, and a
@@ -162,20 +164,39 @@ expect nested_subcell "FAIL nested_gds: subcells differ" nested_gds top_subcell
 expect nested_text "layer 40/0: 2 texts differ" nested_gds top_text
 expect nested_missing "FAIL nested_gds: .* could not be read" nested_gds no_such_file
 
-# Liberty check, on a small generated block: its own Liberty passes, a copy
-# with the l2req clock-to-output 40 ps early fails, and a missing view fails
+# Liberty check, on a small generated block: its own views pass, and a late
+# view with the tap outputs 3 ps early, a pair without the scan_out arc, a
+# pair whose late view alone lacks it and a missing view fail
 liberty_cases=$work/liberty
 python3 "$cases/liberty/make_cases.py" "$liberty_cases" "$PLATFORM_DIR" > "$work/liberty.make.log" 2>&1 \
   || { echo "case generator liberty failed, see $work/liberty.make.log"; exit 1; }
 liberty_check() {
+  local name=$1 top_early=$2 top_late=$3
   python3 checks/liberty_check.py --top-netlist "$liberty_cases/dcr_top.v" --slice-netlist "$liberty_cases/dcr_slice.v" \
     --top-spef "$liberty_cases/dcr_top.spef" --slice-spef "$liberty_cases/dcr_slice.spef" \
-    --sdc "$liberty_cases/func.sdc" --platform-dir "$PLATFORM_DIR" --group "tap=tap_*" --group "l2req=l2req_*" \
-    --free clk --work "$work/liberty_$1" --model SS="$liberty_cases/$2"
+    --top-early SS="$liberty_cases/$top_early" --top-late SS="$liberty_cases/$top_late" \
+    --slice-early SS="$liberty_cases/dcr_slice_SS_early.lib" --slice-late SS="$liberty_cases/dcr_slice_SS_late.lib" \
+    --sdc func="$liberty_cases/func.sdc" --sdc scan_shift="$liberty_cases/scan_shift.sdc" \
+    --platform-dir "$PLATFORM_DIR" --work "$work/liberty_$name" --jobs 2 --threads 1 \
+    --group "tap=tap_*" --group "l2req=l2req_*" --group "scan=scan_in scan_out" --group "reset=rst_n" \
+    --free clk --free scan_en \
+    --slice-group "slice_tap=tap_*" --slice-group "slice_scan=scan_*" --slice-group "slice_reset=rst_n" \
+    --slice-free clk --slice-free scan_en \
+    --no-path reset:in:hold --no-path slice_reset:in:hold \
+    --no-path scan:out:setup:func --no-path scan:out:hold:func \
+    --no-path tap:out:setup:scan_shift --no-path tap:out:hold:scan_shift \
+    --no-path slice_tap:out:setup:scan_shift --no-path slice_tap:out:hold:scan_shift
 }
-expect_pass liberty_good "PASS liberty_check: 2 port groups" liberty_check good dcr_top_SS.lib
-expect liberty_shifted "FAIL liberty_check: .*l2req out setup at SS off by -4[0-9]" liberty_check shifted dcr_top_bad_SS.lib
-expect liberty_missing "missing SS model" liberty_check missing no_such.lib
+expect_pass liberty_good "PASS liberty_check: 38 port and pin rows and 4 clock tree paths" \
+  liberty_check good dcr_top_SS_early.lib dcr_top_SS_late.lib
+expect liberty_early_tap "FAIL liberty_check: 1 rows off: block tap out setup at SS func \+3\.[0-9] ps \(optimistic\)" \
+  liberty_check early_tap dcr_top_SS_early.lib dcr_top_SS_late_early_tap.lib
+expect liberty_no_scan_out "FAIL liberty_check: 2 rows off: block scan out setup at SS scan_shift has no view path; block scan out hold at SS scan_shift has no view path" \
+  liberty_check no_scan_out dcr_top_SS_early_no_scan_out.lib dcr_top_SS_late_no_scan_out.lib
+expect liberty_unpaired "FAIL liberty_check: the SS late view of dcr_top lacks 1 arcs of the early view, first the falling_edge arc of scan_out from clk" \
+  liberty_check unpaired dcr_top_SS_early.lib dcr_top_SS_late_no_scan_out.lib
+expect liberty_missing "FAIL liberty_check: 1 inputs are missing, first the SS top late view" \
+  liberty_check missing dcr_top_SS_early.lib no_such.lib
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -212,6 +212,9 @@ foreach clock $::env(CLOCKS) {
       set on_port [dict exists $port_cells [get_full_name $cell]]
       puts $output [format "sink\t%s\t%s\t%d\t%.2f\t%s\t%s" $kind_here $clock $on_port $time $name \
         [get_property $cell ref_name]]
+      if {$kind_here eq "macro"} {
+        puts $output [format "slew\t%s\t%.2f" $name [get_property $pin slew_max]]
+      }
     }
   }
 }
@@ -238,6 +241,7 @@ foreach inst [$block getInsts] {
     set on_port [dict exists $port_cells [$inst getName]]
     puts $output [format "sink\tmacro\t%s\t%d\t%.2f\t%s\t%s" [get_name [lindex $clocks 0]] $on_port $time \
       $name [[$inst getMaster] getName]]
+    puts $output [format "slew\t%s\t%.2f" $name [get_property $pin slew_max]]
   }
 }
 puts $output "end"

@@ -75,27 +75,41 @@ if arguments.level == "top":
 
 
 def view_insertion(path):
-    """Rise values of the clock pin's min and max clock tree paths."""
+    """The clock pin's min and max clock tree paths, rise tables of transition and ps."""
     with open(path) as text:
         content = text.read()
     match = re.search(r'pin\s*\(\s*"?clk"?\s*\)\s*\{(.*?)\n\s*pin\s*\(', content, re.DOTALL)
     if match is None:
         fail(f"{path} has no pin clk")
     found = {}
-    for timing in re.finditer(r"timing_type\s*:\s*(min|max)_clock_tree_path\s*;\s*"
-                              r"cell_rise\s*\(\s*\w+\s*\)\s*\{\s*values\s*\(\s*\"([-\d.eE+]+)\"",
-                              match.group(1)):
-        found[timing.group(1)] = float(timing.group(2))
+    for timing in re.finditer(r"timing_type\s*:\s*(min|max)_clock_tree_path\s*;\s*(?:timing_sense\s*:\s*\w+\s*;\s*)?"
+                              r"cell_rise\s*\(\s*\w+\s*\)\s*\{\s*index_1\s*\(\s*\"([^\"]*)\"\s*\)\s*;\s*"
+                              r"values\s*\(\s*\"([^\"]*)\"", match.group(1)):
+        points = [float(value) for value in timing.group(2).split(",")]
+        values = [float(value) for value in timing.group(3).split(",")]
+        if len(points) != len(values) or len(points) < 2:
+            fail(f"{path}: the {timing.group(1)} clock tree path is no table")
+        found[timing.group(1)] = list(zip(points, values))
     if set(found) != {"min", "max"}:
-        fail(f"{path} has no min and max clock tree path on clk")
+        fail(f"{path} has no min and max clock tree path tables on clk")
     return found["min"], found["max"]
 
 
-# A view written with an ideal clock has a min path of zero, and its arcs
-# count from the pin. Its insertion is then zero, whatever the max path of
-# the unbuffered clock net says.
-def register_insertion(low, high):
-    return 0.0 if low == 0.0 else (low + high) / 2
+def interpolate(table, x):
+    for index in range(1, len(table) - 1):
+        if x <= table[index][0]:
+            break
+    else:
+        index = len(table) - 1
+    (x0, y0), (x1, y1) = table[index - 1], table[index]
+    return y0 + (y1 - y0) * (x - x0) / (x1 - x0)
+
+
+# The slice's registers stand at its pin's arrival plus the midpoint of the
+# view's early and late mean latency, read at the pin's transition
+def register_insertion(insertion, slew):
+    low, high = insertion
+    return (interpolate(low, slew) + interpolate(high, slew)) / 2
 
 
 # ----------------------------------------------------------------------------
@@ -128,6 +142,7 @@ def measure(corner):
         fail(f"openroad exited with {status} at {corner}, see {log}")
 
     sinks = []
+    slews = {}
     trees = {}
     parasitics = None
     ended = False
@@ -141,12 +156,19 @@ def measure(corner):
             elif fields[0] == "sink" and len(fields) == 7:
                 sinks.append({"kind": fields[1], "clock": fields[2], "port": fields[3] == "1",
                               "arrival": float(fields[4]), "name": fields[5], "master": fields[6]})
+            elif fields[0] == "slew" and len(fields) == 3:
+                slews[fields[1]] = float(fields[2])
             elif fields == ["end"]:
                 ended = True
             else:
                 fail(f"{output} line {number} is not understood: {line.strip()}")
     if not ended or parasitics is None or set(trees) != set(clocks):
         fail(f"{output} is incomplete")
+    for sink in sinks:
+        if sink["kind"] == "macro":
+            if sink["name"] not in slews:
+                fail(f"{output} gives no transition at {sink['name']}")
+            sink["slew"] = slews[sink["name"]]
     return sinks, trees, parasitics
 
 
@@ -199,12 +221,9 @@ def judge_top(sinks, insertion):
                     key=lambda sink: sink["name"])
     if not slices:
         fail(f"no {HARDENED} clock pin is clocked by clk")
-    low, high = insertion
-    middle = register_insertion(low, high)
-    print(f"  slice view clock tree paths {low:.1f} to {high:.1f} ps, slice registers taken at the pin"
-          f" plus {middle:.1f} ps")
-    if low == 0.0:
-        print("  the slice view was written with an ideal clock")
+    middles = [register_insertion(insertion, sink["slew"]) for sink in slices]
+    print(f"  slice registers taken at the pin plus {min(middles):.1f} to {max(middles):.1f} ps, the view's"
+          f" mean register insertion at the pin's transition")
 
     pins = [sink["arrival"] for sink in slices]
     for sink in slices:
@@ -212,7 +231,7 @@ def judge_top(sinks, insertion):
     result("slice clock pins, spread", spread(pins), BALANCE_LIMIT_PS, spread(pins) <= BALANCE_LIMIT_PS)
 
     column = {}
-    for sink in slices:
+    for sink, middle in zip(slices, middles):
         column[sink["name"].split("/")[0] + " registers"] = sink["arrival"] + middle
     reference = statistics.fmean(column.values())
     own = {}

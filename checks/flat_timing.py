@@ -4,7 +4,7 @@
 # ============================================================================
 
 """usage: flat_timing.py --top-netlist V --slice-netlist V --top-spef SPEF --slice-spef SPEF
-            --view CORNER=LIB ... --sdc SDC --platform-dir DIR --work DIR [--macro-liberty LIB ...]"""
+            --view CORNER=EARLY,LATE ... --sdc SDC --platform-dir DIR --work DIR [--macro-liberty LIB ...]"""
 
 import argparse
 import concurrent.futures
@@ -13,7 +13,7 @@ import shutil
 import subprocess
 import sys
 
-CORNERS = ("SS", "FF")
+CORNERS = ("SS", "TT", "FF")
 CHECKS = ("setup", "hold")
 
 parser = argparse.ArgumentParser()
@@ -21,7 +21,8 @@ parser.add_argument("--top-netlist", required=True)
 parser.add_argument("--slice-netlist", required=True)
 parser.add_argument("--top-spef", required=True, help="with {corner} where each corner has its own")
 parser.add_argument("--slice-spef", required=True, help="with {corner} where each corner has its own")
-parser.add_argument("--view", action="append", default=[], help="CORNER=LIB, the slice view of a corner")
+parser.add_argument("--view", action="append", default=[],
+                    help="CORNER=EARLY,LATE, the slice's early and late views of a corner")
 parser.add_argument("--sdc", required=True)
 parser.add_argument("--platform-dir", required=True)
 parser.add_argument("--macro-liberty", action="append", default=[])
@@ -45,8 +46,10 @@ if shutil.which("sta") is None:
 
 views = {}
 for entry in arguments.view:
-    corner, _, path = entry.partition("=")
-    views[corner] = path
+    corner, _, paths = entry.partition("=")
+    views[corner] = paths.split(",")
+    if len(views[corner]) != 2:
+        fail(f"--view {entry} is not CORNER=EARLY,LATE")
 missing = []
 for corner in CORNERS:
     for kind, path in (("top SPEF", arguments.top_spef), ("slice SPEF", arguments.slice_spef)):
@@ -55,8 +58,8 @@ for corner in CORNERS:
             missing.append(f"{kind} {path}")
     if corner not in views:
         missing.append(f"slice view for {corner}")
-    elif not os.path.isfile(views[corner]):
-        missing.append(f"slice view {views[corner]}")
+    else:
+        missing.extend(f"slice view {path}" for path in views[corner] if not os.path.isfile(path))
 for kind, path in (("top netlist", arguments.top_netlist), ("slice netlist", arguments.slice_netlist),
                    ("constraints", arguments.sdc)):
     if not os.path.isfile(path):
@@ -86,7 +89,7 @@ def session(mode, corner):
                        SLICE_NETLIST=arguments.slice_netlist,
                        TOP_SPEF=arguments.top_spef.replace("{corner}", corner),
                        SLICE_SPEF=arguments.slice_spef.replace("{corner}", corner),
-                       MACRO_LIBERTY=" ".join(arguments.macro_liberty), VIEW=views[corner],
+                       MACRO_LIBERTY=" ".join(arguments.macro_liberty), VIEW=" ".join(views[corner]),
                        OUTPUT=output, REPORT=os.path.join(arguments.work, f"{name}_paths.txt"),
                        IDEAL_CLOCKS="1" if arguments.ideal_clocks else "0")
     with open(log, "w") as text:
@@ -158,4 +161,4 @@ if failures:
     fail("negative flat slack: " + ", ".join(failures))
 if arguments.ideal_clocks:
     fail("clocks were ideal, so the run is a trial only")
-print("PASS flat_timing: flat slack is positive at SS and FF")
+print(f"PASS flat_timing: flat slack is positive at {', '.join(CORNERS)}")

@@ -30,15 +30,20 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 if {$mode eq "flat"} {
-  set extra $::env(MACRO_LIBERTY)
-} else {
-  set extra $::env(VIEW)
-}
-foreach library $extra {
-  if {![file exists $library]} {
-    fail "Liberty $library does not exist"
+  foreach library $::env(MACRO_LIBERTY) {
+    if {![file exists $library]} {
+      fail "Liberty $library does not exist"
+    }
+    read_liberty $library
   }
-  read_liberty $library
+} else {
+  lassign $::env(VIEW) early late
+  foreach {side library} [list -min $early -max $late] {
+    if {![file exists $library]} {
+      fail "Liberty $library does not exist"
+    }
+    read_liberty $side $library
+  }
 }
 
 # ----------------------------------------------------------------------------

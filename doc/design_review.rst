@@ -19,7 +19,9 @@ two, as written in the design and interface specifications. A fourth review
 covered the clock tree plan and hold margins of release 1.1 (design
 specification, sections 7.1 to 7.3) against the requirements alone. A
 fifth review covered the change of the top's register leaves and of the
-hold reading of slice outputs (sections 7.2 and 7.3) before run T19.
+hold reading of slice outputs (sections 7.2 and 7.3) before run T19. A
+sixth review covered the plan of the early and late timing views (section
+10.9) and the top's hold repair on them (section 7.3) before run T21.
 
 Bench runs are named by their plusargs (for example ``test=misses``). The
 runs and flow stages named below are those that cover each case. A case whose
@@ -458,3 +460,68 @@ hops between slices.
      - Run T19 reads 12.3 ps at SS and 15.4 ps at FF.
      - ``make clock-check-top``, run T19
 
+
+7 Review of the timing views
+============================
+
+The faults of the sixth review are listed below. It worked the plan of the
+early and late views (design specification, section 10.9) and the top's
+hold repair on them through input and output checks with the chip's and
+the block's derates, the raw resets' bound, a path between neighbouring
+slices, a falling-edge scan output, shift mode, and transitions beyond
+the tables, partly on the routed slice of run S12 in OpenSTA. It found the
+derates, the common path credit, the mode conditions, the pairing of
+early and late views under one library name and the clock tree paths'
+definition sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The tables ended at 160 ps of data and 80 ps of clock transition,
+       while the constraints allow 320 ps, and the timer extends a table
+       along its last segment. Hold at ``bcast_in_slice[0]`` at SS with
+       320 ps on the pin read 0.0 ps extended against 18.0 ps measured.
+     - major
+     - Both transition axes reach 320 ps, and the load axis 80 fF.
+     - ``make slice-views``, ``make top-views``
+   * - V2
+     - The top balanced its registers to the slice's insertion at zero
+       clock transition, while the slice pins see about 20 ps at SS and
+       13 ps at FF, where the insertion is 6.1 and 3.0 ps larger. The top's
+       registers then stood early by that much.
+     - moderate
+     - The views stage writes the insertion against the clock transition,
+       and the top's stages and the clock check read it at each slice
+       pin's transition.
+     - ``make clock-check-top``, run T21
+   * - V3
+     - Reading one view a corner, sign-off's hold at SS and TT on a path
+       from a slice output is optimistic by the spread of the slice's
+       arcs, 28.8 ps at SS and 19.7 ps at TT (``bcast_out_data[6]``), not
+       the 21 ps that the plan gave, and neither flat timing nor the
+       view comparison ran at TT.
+     - moderate
+     - Figures corrected, and both scripts run at SS, TT and FF.
+     - ``make flat-timing``, ``make liberty-check``
+   * - V4
+     - The raw resets' views carried a hold arc of the whole clock latency
+       (228.7 to 248.9 ps at SS), which a chip without the constraints'
+       hold exception would pad.
+     - minor
+     - The views stage sets the hold exception, and the resets carry no
+       hold arc.
+     - ``make liberty-check`` (reset hold rows untimed)
+   * - V5
+     - The routed ECO judged hold at the block's flat margin of 5 ps on the
+       views, which may be 2 ps optimistic.
+     - minor
+     - Its tree swaps keep 7 ps and its hold swaps take every endpoint
+       under 8 ps.
+     - ``make flat-timing``, run T21

@@ -23,19 +23,20 @@ provide and what it receives.
 they are missing and collects the views listed below under
 ``build/handoff/``, one folder a level. Its ``MANIFEST`` names the commit,
 the run and the size and SHA-256 checksum of every file. Nothing in the
-folder is kept in the repository. The chip's views come from release 1.1
-(commit ``d500349``), whose release run repeated runs S12 and T19; in that
-run's checkout it collected the 20 files listed below. Release
-1.0's views (commit ``369a537``, runs S10 and T12) are replaced, since the
-slices' insertion and the block's balance changed.
+folder is kept in the repository. The released views are those of
+release 1.1 (commit ``d500349``), whose release run repeated runs S12 and
+T19 and collected 20 files. Release 1.2 replaces its timing views by the
+early and late views listed below (development runs S12 and T21), and is
+made once its release run passes.
 
 =================  ===================================  ==========================================
 View               Files of each level                  Form
 =================  ===================================  ==========================================
 Layout             ``LEVEL.gds``                        GDS, the block's with the slice's merged in
 Abstract           ``LEVEL.lef``                        LEF of the routed level
-Timing             ``LEVEL_SS.lib``, ``_TT``, ``_FF``   Liberty, one session a corner, each with
-                                                        the level's extracted parasitics
+Timing             ``LEVEL_SS_early.lib``,              Liberty, an early and a late view for SS,
+                   ``LEVEL_SS_late.lib``, ``_TT_``,     TT and FF, measured on the routed level
+                   ``_FF_``                             (section 4.1)
 Netlist            ``LEVEL.v``                          Verilog with scan chains and clock trees,
                                                         fill and taps left out
 Power netlist      ``LEVEL_power.v``                    The same with the supply pins connected
@@ -108,10 +109,38 @@ stage), each kept only while the block's timing holds. In release 1.1
 294 ps at FF, the slices' registers at about 663 and 420 ps on average,
 the block's ``clk`` registers at 659 and 419 ps, and its ``axi_clk``
 registers at 657 and 414 ps, within the 20 ps that the design specification
-asks. Release 1.0 (run T12) had the slices' registers at about 679 and
-433 ps, so the chip's tree must be balanced again to release 1.1's views.
+asks. In run T21 the slice clock pins arrive at 429 to 438 ps at SS and
+276 to 293 ps at FF, the slices' registers at 649 to 659 ps and 412 to
+430 ps, and the block's ``clk`` and ``axi_clk`` registers at 659.0 and
+659.4 ps at SS on average. The chip's tree must be balanced to the views
+of the release that it takes.
 The block's timing views (``make top-views``) state the insertion delay of
-each clock as the clock-tree paths of its pin.
+each clock as the clock-tree paths of its pin (section 4.1).
+
+4.1 Timing views
+----------------
+
+Each corner has an early and a late view of one library name. The chip
+must read the early view with ``read_liberty -min`` and the late view with
+``read_liberty -max``, derate the block's cell like any other cell by the
+5% of the block's constraints, with no check derate (``-cell_check``), and
+balance its registers to each clock pin's arrival plus the midpoint of the
+pin's min and max clock tree paths at the pin's transition. The checks
+carry the block's own derates. The raw resets' setup arcs hold no clock
+latency and they carry no hold arc, for the constraints' maximum delay and
+hold exception. The midpoints at zero transition, from run T21, are listed
+below.
+
+=============  ============  ============
+Clock pin      SS (ps)       FF (ps)
+=============  ============  ============
+``clk``        637.4         410.5
+``axi_clk``    641.9         404.9
+=============  ============  ============
+
+The design specification derives the views, their index points and their
+bounds in section 10.9. ``make liberty-check`` compares them with flat
+timing of the routed block at SS, TT and FF in both modes.
 
 5 Resets
 ========
@@ -280,17 +309,17 @@ The views and the sign-off figures carry the limits listed below.
 - The kit's memory macros have a typical Liberty view only. Every path that
   starts or ends at a macro is timed on that view at every corner, with a
   10% derate, so its slack is an estimate.
-- The block's timing views hold scalar arcs, made at zero transition on
-  every pin. Under the chip's 5% delay derates they are optimistic at every
-  input, because the derates reach no setup or hold check: by 40.7 to
-  52.8 ps at SS and 24.9 to 32.0 ps at FF in release 1.1 (run T19). The
-  chip's constraints must allow for this.
-- Each output keeps one clock-to-output arc, the late one, so hold timing
-  at the outputs on the views is optimistic by up to 22.8 ps at SS
-  (``tap`` outputs, run T19). ``make liberty-check`` compares the views
-  with flat timing of the routed block in functional mode, within the
-  tolerances that the design specification derives in section 10.9. Scan
-  shift is not compared.
+- The timing views' checks carry the block's own 5% derates, so a chip
+  that derates the block otherwise must add the difference to the checks.
+  The views hold the block as its routed layout times it, and
+  ``make liberty-check`` reads every row of run T21 within 2 ps of flat
+  timing, except the ``l2fill_ready`` output on views made before a fault
+  of the view generator was fixed (design specification, section 10.9).
+- The views' clock tree paths are measured in functional mode. In scan
+  shift the timer passes no clock through a clock gate whose test enable is
+  held high, so the 5,120 ROB registers of each slice behind their entry
+  gates are unclocked in shift-mode timing, both in the views'
+  measurement and in flat timing. No port path starts or ends at them.
 - The kit has no LVS deck. The sign-off traces the GDS's metal and vias to
   the cells' pins and extracts no device.
 - The sign-off's DRC runs the kit's deck on a sample of windows (250 of the
@@ -302,6 +331,6 @@ The views and the sign-off figures carry the limits listed below.
   top's registers stood 10.4 ps from the slices' registers there. In
   release 1.1 the top's registers are balanced to the slices' mean register
   arrival, and flat timing of run T19 reads +7.2 ps of hold at FF, inside
-  the top, and +12.9 ps of setup at SS. The L2 side must therefore
+  the top, and +12.9 ps of setup at SS. Run T21 reads +6.8 and +14.3 ps. The L2 side must therefore
   hold ``l2fill_`` data for at least the minimum input delay of 0 ps after
   that mean arrival, as the constraints state.

@@ -362,23 +362,38 @@ before the tree is built and gets a BUFx12 of its own, driven from the
 parent of the leaf buffer nearest to it. Clock wires are routed on M4 to
 M6 and estimated as M5 (19.3 ohm/um, 0.172 fF/um).
 
-The plan and the tree that run S12 built from it are listed below. The
-tree-stage figures are estimates, and the clock power is the estimate at TT
-with the workload's activity (release 1.0 read 3.32 mW by the same
-estimate and 3.31 mW at sign-off).
+The plan, the tree that run S12 built from it and the routed slice of run
+S12 are listed below. The tree-stage figures are estimates, and the clock
+power there is the estimate at TT with the workload's activity (release 1.0
+read 3.32 mW by the same estimate and 3.31 mW at sign-off). The routed
+clock power is that of run S12's sign-off at TT.
 
-==================================  ================  ===================
-Item                                Plan              Run S12, tree stage
-==================================  ================  ===================
-Ungated leaves                      94 or more        99
-Buffers above the ungated leaves    about 10          26
-Gate buffers and gated leaves       32 and 256        32 and 256
-Macro clock buffers                 11                11
-Clock buffers in all                about 400         423
-Insertion at SS                     --                207 to 281 ps
-Skew at SS and FF                   under 80 ps       74 and 54 ps
-Clock power                         under 2.3 mW      1.95 mW
-==================================  ================  ===================
+==================================  ================  ===================  ===================
+Item                                Plan              Run S12, tree stage  Run S12, routed
+==================================  ================  ===================  ===================
+Ungated leaves                      94 or more        99                   --
+Buffers above the ungated leaves    about 10          26                   --
+Gate buffers and gated leaves       32 and 256        32 and 256           --
+Macro clock buffers                 11                11                   --
+Clock buffers in all                about 400         423                  423
+Insertion at SS                     --                207 to 281 ps        --
+Skew at SS and FF                   under 80 ps       74 and 54 ps         89.1 and 63.4 ps
+Clock power                         under 2.3 mW      1.95 mW              1.94 mW
+==================================  ================  ===================  ===================
+
+The skew is the flow's clock latency report, which takes the earliest
+register in the early analysis and the latest in the late one, with the
+constraints' 5% derates. About 24 ps of the routed 89.1 ps at SS is
+therefore derate. Without it, the routed register arrivals of run S12
+spread 53.4 ps at SS and 42.7 ps at FF (``make clock-check-slice``), from
+a register of the descriptor port to registers of ROB entries behind their
+gates. The rise from the tree stage comes from the gated leaves. Their
+registers span the ROB region, and routed they arrive 13.8 ps later than
+the ungated registers on average at SS (244.6 against 230.8 ps), where the
+tree stage had them 3.0 ps apart. The clock check of run S12 reads the
+port registers within 25.7 ps of the mean arrival at SS, inside the 30 ps
+bound of section 7. Run S12 ended in SIGNOFF PASS,
+as did the release 1.1 run that repeated it.
 
 7.2 Top clock tree
 ------------------
@@ -418,26 +433,30 @@ The delay chains mix BUFx12 (LVT and SLVT) and BUFx2 (RVT), whose delays
 scale apart between the corners, so that each chain follows the slice at
 both.
 
-The plan and the trees that runs T18 and T19 built from it are listed
-below. The tree-stage figures are estimates, and the clock power of the
+The plan and the trees that runs T18, T19 and T21 built from it are
+listed below. The tree-stage figures are estimates, and the clock power of the
 plan is sign-off's figure at TT with the workload's activity.
 
-==================================  ================  ===============  ===============
-Item                                Plan              Run T18          Run T19
-==================================  ================  ===============  ===============
-Register leaf size                  40 registers      50 registers     40 registers
-Register leaves                     about 63          51               73, 63 on BUFx8
-Clock buffers in all                about 130         110              130
-Clock pin slew at TT, estimated     under 40.5 ps     44.8 ps          37.3 ps
-Clock pin slew at TT, extracted     under 60 ps       66.3 ps          49.0 ps
-Register mean less slice registers  0 ps              +5.7 ps at FF    -1.2 ps at FF
-Slice clock pins, spread            under 20 ps       11.6 and 21.1 ps 12.3 and 15.4 ps
-Clock power                         under 1.8 mW      1.63 mW          1.75 mW
-==================================  ================  ===============  ===============
+==================================  ================  ================  ================  ================
+Item                                Plan              Run T18           Run T19           Run T21
+==================================  ================  ================  ================  ================
+Register leaf size                  40 registers      50 registers      40 registers      40 registers
+Register leaves                     about 63          51                73, 63 on BUFx8   --
+Clock buffers in all                about 130         110               130               130
+Clock pin slew at TT, estimated     under 40.5 ps     44.8 ps           37.3 ps           --
+Clock pin slew at TT, extracted     under 60 ps       66.3 ps           49.0 ps           44.3 ps
+Register mean less slice registers  0 ps              +5.7 ps at FF     -1.2 ps at FF     -2.7 ps at FF
+Slice clock pins, spread            under 20 ps       11.6, 21.1 ps     12.3, 15.4 ps     9.7, 17.8 ps
+Clock power                         under 1.8 mW      1.63 mW           1.75 mW           1.74 mW
+==================================  ================  ================  ================  ================
 
 Run T18's leaves of 50 registers were too long for the 60 ps limit. Run
 T19's leaves of 40 registers extract at 1.31 times their estimate, and its
-clock power of 1.75 mW lies 0.05 mW under the goal.
+clock power of 1.75 mW lies 0.05 mW under the goal. Run T21 balances the
+top's registers to the slices' insertion read at each slice pin's
+transition from the early and late views (section 10.9), about 6 ps at SS
+and 3 ps at FF above the zero-transition figure that runs T18 and T19 took,
+and its clock check takes the slice registers the same way.
 
 7.3 Hold margins
 ----------------
@@ -475,22 +494,15 @@ path against the slice registers' mean, which the top's registers meet
 within the balance of its tree stage (about 2 ps at FF). The top's margin
 is 5 + 2 + 3.3 = 10.3 ps, taken as 10 ps.
 
-A path from a slice output reads better on the views than flat, because a
-view keeps the late clock-to-output arc alone (section 10.9). On the routed
-top of run T18 the 58 top endpoints under 60 ps of hold at FF that a slice
-output launches, all from ``lane_out``, read 4.0 to 4.9 ps better on the
-views than flat, on arcs of about 178 ps before derating, and flat hold
-stood at +2.0 ps there. From run T19 on, the top's hold repair at the tree
-stage and the global route, and the routed ECO, read the slices' cells at
-an early derate of 0.92 in place of the constraints' 0.95. This takes
-5.4 ps from such an arc at FF, so the worst endpoint of run T18 reads
-+1.3 ps against +2.0 ps flat. The derate applies at SS too, where the top's
-hold stood above 20 ps in run T18. It does not cover an output with a wider
-spread, such as ``tap_ready`` (21.6 ps at FF), where 16 ps would stay
-uncovered. No such endpoint lay under 60 ps in run T18, and the routed ECO
-still takes every endpoint launched at a slice output under 6 + 21.6 ps on
-this reading. The ECO keeps each clock tree swap only while hold on this
-reading stays at 5 ps, the block's flat margin, or at its value before
+The top's hold repair at the tree stage and the global route, and its
+routed ECO, read each slice's early view in the early analysis and its late
+view in the late one (section 10.9). A path from a slice output is then
+timed on the early clock-to-output arc, as flat timing times it. Release 1.1
+had one view a corner, with the late arc alone, and read the slices' cells
+at an early derate of 0.92 in place of the constraints' 0.95 to make up for
+it (run T19). That derate and the ECO's extra 21.6 ps on paths from a slice
+output are gone from run T20 on. The ECO keeps each clock tree swap only
+while hold stays at 5 ps, the block's flat margin, or at its value before
 the ECO where that is lower.
 
 8 Floorplan
@@ -1003,7 +1015,10 @@ fill arbiter, where the views read 6.6 ps. Run T19 reads the slices'
 outputs at an early derate of 0.92 in its hold repair (section 7.3), and
 flat timing then reads +12.9 ps of setup at SS, on the scan path from one
 slice's last lockup latch into the next slice, and +7.2 ps of hold at FF,
-both above the block's margins of 10 and 5 ps.
+both above the block's margins of 10 and 5 ps. Run T21 reads the slices'
+early and late views in its repair (section 7.3), and flat timing reads
++14.3 ps of setup at SS and +6.8 ps of hold at FF, within 0.3 ps of the
+views at every corner.
 
 10.8 ROB depth
 --------------
@@ -1035,162 +1050,238 @@ tree and the hold buffers, which are added after placement.
 10.9 Block timing views
 -----------------------
 
-The chip times the block with its Liberty views ``dcr_top_SS``,
-``dcr_top_TT`` and ``dcr_top_FF`` (``make top-views``). Each view is written
-in its own session from the routed top with its extracted parasitics and
-the slices read as their own views, with propagated clocks and without
-drive, load, derate or budget. Each input carries one setup and one hold
-check to its clock, each output one clock-to-output arc per transition
-indexed by its load, and each clock pin its insertion as clock-tree paths.
-The checks are scalar, so the views hold the timing at zero transition on
-every pin, as do the slice views inside them.
+The chip times the block with the Liberty views of ``dcr_top``, and the top
+times its slices with the views of ``dcr_slice``. Both levels' views are made
+the same way, by ``make top-views`` and ``make slice-views``, and each must
+give the chip the timing that flat analysis of the routed block gives under
+the chip's own constraints.
 
-``make liberty-check`` compares the SS and FF views with flat timing of the
-routed block, which reads both netlists and both SPEF files. Both analyses
-read the functional constraints with their drive, load, uncertainty and 5%
-derates. In both, the budgets count from the clock pins, because a view
-holds no register whose mean arrival the constraints could take, so the
-slacks are no sign-off figures. For every port group, direction and check,
-the worst slack of each analysis is taken. The difference, flat less view,
-is reduced by the derate share below, and the rest must stay within the
-limit of its row. The allowances below were measured on run T9 on the
-slice of run S7, and the results come from run T12 on the slice of run S10,
-the release run (run T11 on the slice of run S9 gave the same rests).
+Form
+~~~~
 
-The port groups are listed below. ``clk`` and ``axi_clk`` are in no group,
-and neither is ``scan_en``, which functional mode holds low.
+Each corner (SS, TT and FF) has an early and a late view, which share one
+library name (``dcr_top_SS`` for example). The chip reads the early view
+with ``read_liberty -min`` and the late view with ``read_liberty -max``. A
+single view per corner cannot serve both analyses, because a Liberty arc has
+one delay per transition and the timer takes only the first of two arcs
+between the same pins. The views are listed below.
 
-=========  ==================================================  ===================
-Group      Ports                                               Untimed rows
-=========  ==================================================  ===================
-tap        ``tap_valid``, ``tap_data``, ``tap_ready``          --
-desc       ``desc_valid``, ``desc_data``, ``desc_ready``       --
-l1req      ``l1req_valid``, ``l1req_data``, ``l1req_ready``    --
-l1cmp      ``l1cmp_valid``, ``l1cmp_tag``                      --
-l2req      ``l2req_valid``, ``l2req_addr``, ``l2req_id``,      --
-           ``l2req_ready``
-l2fill     ``l2fill_*``                                        --
-s_axi      ``s_axi_*``                                         --
-scan       ``scan_in``, ``scan_out``                           Outputs
-reset      ``rst_n``, ``axi_rst_n``                            Hold
-=========  ==================================================  ===================
+==========================================  ==========================================
+File                                        Read for
+==========================================  ==========================================
+``LEVEL_SS_early.lib``, ``_TT_``, ``_FF_``  Early (hold) analysis, with ``-min``
+``LEVEL_SS_late.lib``, ``_TT_``, ``_FF_``   Late (setup) analysis, with ``-max``
+==========================================  ==========================================
 
-The untimed rows follow from the false paths of the constraints. Such a row
-fails if either analysis finds a path, and any other row fails if either
-finds none.
+The arcs of each pin are listed below.
 
-Derate share
+=============  ========================================  ===============================================
+Pin            Arcs                                      Content
+=============  ========================================  ===============================================
+Data input     Setup and hold to its clock, tables of    Setup from the late data path and the early
+               clock pin and data pin transition         capture clock, hold from the early data path
+                                                         and the late clock, with the block's own 5%
+                                                         derates
+Raw reset      Setup to its clock, same tables, and no   Data path and register check alone, without
+               hold                                      the clock latency inside the level
+Output         Clock-to-output and output transition,    Early view from the early analysis, late view
+               tables of clock pin transition and load   from the late one, without derate
+Clock          Min and max clock tree paths, tables of   Mean latency of the level's registers at their
+               clock pin transition                      active edge, early and late, without derate
+Scan enable    None                                      Held by case analysis in both modes
+=============  ========================================  ===============================================
+
+The chip's constraints derate the views' delay arcs like any cell's, by 5%
+early and late, and leave the check arcs alone (``set_timing_derate``
+without ``-cell_check``), as the constraints of both levels do. The checks
+therefore carry the block's own derates, and with them the constraints'
+5% on every cell and net inside the level and the 10% on the macros, which
+have a typical view only. The raw resets are bounded by a maximum delay
+that ignores clock latency, with no hold check, so their setup arcs hold
+no latency and they carry no hold arc. A hold arc would hold the whole
+clock latency (about 230 ps at SS in the slice), which a chip without the
+hold exception would pad.
+
+The clock tree paths give the mean latency at the registers' active edge,
+which is where the port budgets of both levels count from (section 10.7).
+The early view's min path and the late view's max path hold the early and
+late means. The chip must balance its registers to the clock pin's arrival
+plus the midpoint of the two, read at the pin's transition. The top does
+so for its slices (section 7.2), from a table of the midpoint against the
+clock transition that is written beside the views. At the slice pins'
+20 ps at SS the midpoint lies 6.1 ps above its value at zero transition
+(221.3 against 215.2 ps), which the top's balance took until run T20.
+
+Both modes are measured. An arc that is equal within 1 fs in functional and
+shift mode is written once, and any other carries the condition
+``!scan_en`` or ``scan_en``, which case analysis selects. The routed slice
+of run S12 gives equal arcs in both modes. The timer passes no clock
+through a clock gate whose test enable is held high, so in shift mode the
+5,120 ROB registers behind the entry gates are unclocked, both in flat
+timing and in the measurement. No port path of the slice starts or ends at
+them, and the clock tree paths are taken from functional mode.
+
+Index points
 ~~~~~~~~~~~~
 
-A view's setup or hold check folds the clock latency L inside the block and
-the data delay D from the pin into one constraint, which no delay derate
-reaches, while flat timing derates both. L is the capture clock's arrival at
-the register less its arrival at the view's clock pin, and D is the delay
-from the pin to the register, both as the flat analysis derates them. With
-the derate d of the constraints (0.05), the flat slack of an input row is
-lower by the share listed below. The clock-to-output arcs are delays and
-take the derate like any cell, so the output rows have no share.
+The tables reach the 320 ps transition limit of the constraints on both
+transition axes, because the timer extends a table along its last segment,
+and a hold check extended from 80 and 160 ps to 320 ps read up to 18.0 ps
+optimistic on the routed slice. The loads go to 80 fF, beyond which the
+extension stayed within 0.5 ps. The index points, and the ranges found on
+the routed top of run T19 on these views, are listed below.
 
-===========================================  ===============================
-Row                                          Share
-===========================================  ===============================
-Input, setup                                 L d / (1 - d) + D d / (1 + d)
-Input, hold                                  L d / (1 + d) + D d / (1 - d)
-Input bounded by a maximum delay (resets)    L / (1 - d) + D d / (1 + d)
-Output                                       0
-===========================================  ===============================
+=====================  ================================  ==========================================
+Axis                   Index points                      Range found
+=====================  ================================  ==========================================
+Clock pin transition   0, 10, 20, 40, 80, 160, 320 ps    9.9 to 19.7 ps at the slice pins, 26.9 ps
+                                                         at the block's pins (BUFx4 drive, SS)
+Data pin transition    5, 10, 20, 40, 80, 160, 320 ps    Up to 78.1 ps at the slice pins, 24.6 ps
+                                                         at the block's pins
+Output load            1, 2.5, 5, 10, 20, 40, 80 fF      Up to 17.2 fF on the slice outputs, 5 fF on
+                                                         the block's (``set_load``)
+=====================  ================================  ==========================================
 
-The raw resets are bounded by a maximum delay that ignores clock latency.
-The view's check holds that latency and cannot leave it out, so the whole
-latency enters the share. At the other inputs the share is 39.9 to 54.2 ps
-at SS and 25.0 to 32.6 ps at FF in run T12. The views are optimistic by that much at
-every input under derated timing, and the chip's constraints must allow
-for it.
+A tied slice input has no transition and falls below the first data index
+point. It carries no timing, so the extrapolation does not matter there.
 
-Allowances
+Generation
 ~~~~~~~~~~
 
-What remains after the share comes from the sources below. The chip's
-drive, a BUFx4 in the constraints, gives the clock pins a transition that
-the views do not see. It delays the first stages of the tree by 0.30 ps per
-ps of transition at SS and 0.24 ps at FF, as measured on the routed top with
-the transition set and cleared. The flat clock therefore arrives later,
-which raises the setup slack of the inputs, lowers that of the outputs, and
-moves hold the other way. The transition at a data pin delays its path by
-0.37 ps per ps at SS and 0.33 ps at FF. The slice views inside the block's
-views hold the same error at the slice pins.
+Each view is measured in OpenSTA on the level's final netlist and SPEF,
+with the top read flat with every slice's netlist and SPEF, one corner and
+one mode a session (a session with several corners gives the fast view the
+slow corner's clock-to-output). Every clock gets a period of 100 ns, each
+with its rising edge a quarter period after the one before, so that the
+window in which a check or an arrival falls names its clock and edge. At
+each index point the transitions and loads are set on every port. An
+input's checks are the period less its setup slack and the negated hold
+slack, with an input delay of zero. An output's arcs are its early and late
+arrivals, divided back by the derates, from the launching edge. The
+measurements go to ``flow/views/liberty.py``, which writes both views.
 
-The views also keep one clock-to-output arc per transition, the late one.
-The early analysis of the flat block reads the smaller of each cell pin's
-rise and fall capacitance, so its early arrival at an output lies below the
-late one. The spread reaches 47.4 ps at SS and 21.6 ps at FF (``tap_ready``,
-without derates), and a view's hold slack at an output can be optimistic by
-that much. Table interpolation at the 5 fF load and the difference between
-the parasitics extracted for the views and the final SPEF take less than
-1 ps.
+Expected error
+~~~~~~~~~~~~~~
 
-The allowances are listed below.
+The views are compared with flat timing by ``make liberty-check``, for both
+levels, both modes and both corners, as described below. The error expected from
+each source that remains is listed below.
 
-=========================================  ============  ==========  ==========  ========  ========
-Source                                     Rows          Transition  Transition  SS (ps)   FF (ps)
-                                                         SS (ps)     FF (ps)
-=========================================  ============  ==========  ==========  ========  ========
-Clock pin transition                       All           26.9        13.3        8.0       3.1
-Slice clock pin transition                 All           20.0        13.2        6.0       3.1
-Data pin transition                        Inputs        24.6        11.8        9.0       3.9
-Slice data pin transition                  Inputs        54.0        32.0        19.8      10.5
-Early and late spread at an output         Output hold   --          --          47.4      21.6
-Interpolation and extraction               All           --          --          1.0       1.0
-=========================================  ============  ==========  ==========  ========  ========
+=========================================  =========================================================
+Source                                     Expected error
+=========================================  =========================================================
+Interpolation between index points         Under 0.5 ps, because delay and check are nearly linear
+                                           in transition and load between neighbouring points
+Pin capacitance                            The view holds each input's net as a lumped load, so
+                                           the driver outside sees no wire resistance. Under 1 ps
+                                           on the short nets at the slice pins
+Clock pin net                              The same for the clock pin, whose net inside the slice
+                                           loads the top's BUFx24 with 8.2 fF. Under 1 ps
+Common clock path inside a slice           A path that leaves a slice and returns to it keeps its
+                                           clock tree inside the slice without credit. No such
+                                           path exists, since every slice port faces a top
+                                           register or a neighbouring slice
+Derate other than 5%                       The checks carry 5%. A chip that derates the block
+                                           otherwise must add the difference to the checks
+=========================================  =========================================================
 
-Limits
-~~~~~~
+The views must therefore be at most 2 ps optimistic and at most 10 ps
+pessimistic on every row of the comparison, and each clock tree path must
+lie within 2 ps of the flat mean latency. The top's routed ECO judges its
+hold on the views, so it keeps 2 ps more than the block's flat margin: its
+tree swaps keep 7 ps and its hold swaps take every endpoint under 8 ps.
 
-The clock and data transitions move an input row in opposite directions,
-so the limit of an input row takes the larger of the two sums. An output
-row has no data transition. The limits are listed below.
+Sign-off
+~~~~~~~~
 
-================  ==================================================  ========  ========
-Row               Rule                                                SS (ps)   FF (ps)
-================  ==================================================  ========  ========
-Input             Larger of the clock and the data allowances,        29.8      15.4
-                  each with its slice part, plus 1 ps
-Output, setup     Clock allowances plus 1 ps                          15.0      7.2
-Output, hold      Larger of the clock allowances and the spread,      48.4      22.6
-                  plus 1 ps
-================  ==================================================  ========  ========
+The sign-off command reads one Liberty a corner for the slice. It reads the
+late view at SS and TT, where setup binds, and the early view at FF, where
+hold binds. On these, hold at SS and TT on a path from a slice output reads the
+late clock-to-output, and setup at FF the early one, so both are
+optimistic there by the slice's early and late spread. On the routed
+slice of run S12 that spread reaches 28.8 ps at SS, 19.7 ps at TT and
+14.1 ps at FF (``bcast_out_data[6]``, at a 20 ps clock transition and
+5 fF). Flat timing of the block (``make flat-timing``) reads those paths in
+full at SS, TT and FF.
+
+Comparison
+~~~~~~~~~~
+
+``make liberty-check`` times the routed block three ways at SS, TT and FF
+in both modes, each under the top's constraints of the mode with their
+drive, load and 5% derates: flat, with both netlists and both SPEF files;
+as one instance of the block's views; and as the top's netlist on the
+slice's views. The budgets count from the clock pins in all three, because
+a view holds no register whose mean arrival the constraints could take,
+so the slacks are no sign-off figures. The rows are listed below.
+
+=====================  ====================================================  =========================
+Level                  Rows                                                  Against
+=====================  ====================================================  =========================
+Block                  Every port group, inputs (setup, hold), outputs       Block views
+                       (late, early), the raw resets' bound
+Slice                  Every pin group of the eight slices, paths that end   Top on the slice views
+                       at or pass through an input pin, and paths through
+                       an output pin, setup and hold
+Clock tree paths       Each view's min and max path at the flat transition   Flat mean latency
+                       of its pin, in functional mode
+=====================  ====================================================  =========================
+
+A row fails if its view slack lies more than 2 ps above the flat slack or
+more than 10 ps below it, or if either analysis finds no path where the
+constraints time one. The scan outputs are untimed in functional mode, the
+raw resets' hold in both, and the tied ``slice_id`` pins in both. The
+clock tree paths are judged in functional mode alone, whose registers
+they give.
 
 Results
 ~~~~~~~
 
-Run T19 on the slice of run S12 passes with the rests listed below. A
-negative rest means that the view is optimistic. Release 1.0 (run T12)
-passed with a largest rest of 20.7 ps (``tap`` out, hold at SS).
+The worst rows of each group and direction are listed below, before and
+after, as view slack less flat slack in ps, so that a positive figure is
+optimistic. Before is release 1.1's check on run T19, at SS in functional
+mode, before the derate share that it took off the inputs. After is run
+T21 on views made before the generator read the SPEF again for each load,
+over SS, TT and FF in both modes, with the corner, check and mode of each
+worst row.
 
-=============  ==========  ==========  ==========  ==========
-Group and      SS setup    SS hold     FF setup    FF hold
-direction      (ps)        (ps)        (ps)        (ps)
-=============  ==========  ==========  ==========  ==========
-tap in         -1.2        -1.3        -1.0        -1.0
-tap out        -12.1       -22.8       -5.0        -14.1
-desc in        -2.5        +0.0        -1.7        -0.4
-desc out       -12.2       -13.1       -5.2        -9.1
-l1req in       -3.8        +2.6        -3.7        +0.8
-l1req out      -13.1       -11.9       -6.5        -8.5
-l1cmp in       -3.8        +4.1        -6.8        +1.6
-l2req in       +1.2        -2.3        -0.2        -0.3
-l2req out      -8.0        -16.8       -2.8        -10.6
-l2fill in      +0.8        -1.8        -0.3        -0.0
-l2fill out     -9.1        -15.3       -3.6        -9.7
-s_axi in       +4.1        -4.8        +1.1        -1.4
-s_axi out      -9.8        -13.7       -3.7        -8.7
-scan in        +2.8        +3.5        +0.5        +1.0
-reset in       -4.5        --          -3.6        --
-=============  ==========  ==========  ==========  ==========
+==========================  ==================  ======================  =======================
+Level, group and direction  Before, setup/hold  After, most optimistic  After, most pessimistic
+==========================  ==================  ======================  =======================
+block desc in               +51.8/+43.9         +0.5 (setup FF shift)   -0.8 (hold SS func)
+block desc out              +12.2/+13.1         +0.1 (hold FF shift)    -0.6 (hold SS func)
+block l1cmp in              +50.1/+37.5         +0.5 (setup TT shift)   -0.8 (hold SS func)
+block l1req in              +50.6/+38.4         +0.6 (setup SS shift)   -0.8 (hold SS func)
+block l1req out             +13.1/+11.9         +1.0 (setup SS shift)   -1.3 (hold SS func)
+block l2fill in             +43.9/+42.5         +0.4 (setup SS shift)   -0.7 (hold SS func)
+block l2fill out            +9.1/+15.3          +7.6 (setup SS shift)   -7.1 (hold SS func)
+block l2req in              +43.0/+43.2         +0.6 (setup SS shift)   -0.8 (hold SS func)
+block l2req out             +8.0/+16.8          +0.9 (setup SS shift)   +0.2 (hold FF func)
+block reset in              +660.9/--           -0.0 (setup TT shift)   -0.1 (setup FF func)
+block s_axi in              +48.7/+50.3         +0.8 (setup TT shift)   -1.1 (hold SS func)
+block s_axi out             +9.8/+13.7          +1.9 (setup SS shift)   -0.5 (hold SS func)
+block scan in               +40.5/+39.4         +0.8 (setup TT func)    -1.1 (hold SS func)
+block scan out              --                  +0.4 (hold TT shift)    -0.6 (setup FF shift)
+block tap in                +53.5/+42.6         +0.6 (setup SS shift)   -0.8 (hold SS func)
+block tap out               +12.1/+22.8         +0.1 (hold TT shift)    -0.4 (setup FF func)
+slice bcast in              --                  +1.1 (setup SS shift)   -1.0 (hold SS func)
+slice bcast out             --                  +1.1 (setup SS shift)   -1.3 (hold SS func)
+slice lane in               --                  +0.8 (setup TT shift)   -1.1 (hold SS func)
+slice lane out              --                  +0.8 (setup TT shift)   +0.2 (hold FF func)
+slice slice_desc in         --                  +0.8 (setup SS shift)   -1.0 (hold SS func)
+slice slice_desc out        --                  +0.4 (setup TT shift)   -0.5 (hold SS func)
+slice slice_l1cmp in        --                  +0.7 (setup SS shift)   -1.0 (hold SS func)
+slice slice_l1req in        --                  +0.8 (setup SS shift)   -0.9 (hold SS func)
+slice slice_l1req out       --                  +1.2 (setup SS shift)   -1.6 (hold SS func)
+slice slice_reset in        --                  +0.0 (setup TT shift)   -0.0 (setup FF func)
+slice slice_scan in         --                  +0.3 (setup SS shift)   -1.0 (hold SS func)
+slice slice_scan out        --                  +0.3 (setup SS func)    -1.1 (setup SS shift)
+slice slice_tap in          --                  +0.8 (setup SS shift)   -1.0 (hold SS func)
+slice slice_tap out         --                  +1.0 (setup SS shift)   -1.2 (hold SS func)
+==========================  ==================  ======================  =======================
 
-The largest rest, 22.8 ps of hold at ``tap`` out at SS (20.7 ps in run
-T12), comes from the single clock-to-output arc, within its limit of
-48.4 ps. Run T9 gave rests within 0.9 ps of run T12's. A
-copy of run T9's SS view with the ``l2req`` clock-to-output 40 ps early
-fails at the ``l2req`` output setup with a rest of -50.0 ps against the
-limit of 15.0 ps.
+Every row of run T21 lies within +1.9 and -1.6 ps except the
+``l2fill_ready`` output, whose arcs at every load were those of 1 fF
+(+7.6 ps at SS). The clock tree paths lie within 1.1 ps of the flat mean
+latency.
+

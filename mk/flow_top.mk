@@ -11,50 +11,49 @@ TOP_OPENROAD_PY := openroad -python -exit -threads $(THREADS)
 TOP_NETLIST    ?= $(TOP_DIR)/1_synth.v
 SLICE_DB       ?= $(SLICE_DIR)/6_final.odb
 VIEWS_DIR      := $(BUILD)/slice_views
-# The top's stages to the detailed route read the views of SLICE_EARLY_DB.
-# By default that is the routed slice, so that the top is balanced to the
-# slice's extracted clock tree. The views of the globally routed slice
-# (SLICE_EARLY_DB=$(SLICE_DIR)/5_1_grt.odb, which lets the top start while
-# the slice routes) gave 212.0 to 247.6 ps of clock tree paths at SS against
-# 208.2 to 240.9 ps from the routed slice with its parasitics read (the
-# routed slice's views of runs S5 to T5 were written without them, and read
-# 158.0 to 185.3 ps).
+# The top's floorplan reads the abstract of SLICE_EARLY_DB, by default the
+# routed slice. The slice after its global route
+# (SLICE_EARLY_DB=$(SLICE_DIR)/5_1_grt.odb) lets the top's floorplan start
+# while the slice routes, and the ECO stage checks that both abstracts agree.
+# Every timing stage reads the routed slice's views.
 SLICE_EARLY_DB ?= $(SLICE_DIR)/6_final.odb
 EARLY_DIR      := $(BUILD)/slice_views_early
 
 place: top-place
 
 # ============================================================================
-# Slice views
+# Timing views
 # ============================================================================
 
-# Two sets of views. The early views, read by the top's stages to the
-# detailed route, come from SLICE_EARLY_DB: by default the routed slice, or
-# the slice after its global route (clock tree built, placement parasitics)
-# when the top is to be placed, balanced and routed while the slice routes.
-# The final views come from the routed slice; the top's ECO stage balances
-# its trees to them again, and its final stage, GDS and sign-off read them.
-# Both abstracts must block the same routing layers and keep the same pins,
-# which the ECO stage checks.
-SLICE_CLOCK_PROPAGATED ?= 1
+# Each level's port timing is measured on its final netlist and SPEF, a top
+# read flat with its slices, one corner and one mode a session, at the index
+# points below. The measurements of both modes make the early and the late
+# view of a corner. The index points span the transitions and loads that
+# the constraints allow (design specification, section 10.9).
+VIEW_CORNERS      := SS TT FF
+VIEW_MODES        := func scan_shift
+VIEW_CLOCK_SLEWS  := 0 10 20 40 80 160 320
+VIEW_DATA_SLEWS   := 5 10 20 40 80 160 320
+VIEW_LOADS        := 1 2.5 5 10 20 40 80
+VIEW_SETTINGS     := CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" DATA_SLEWS="$(VIEW_DATA_SLEWS)" LOADS="$(VIEW_LOADS)" \
+                     SCAN_ENABLE=scan_en
+VIEW_STA          := sta -no_init -no_splash -exit -threads $(THREADS)
+VIEW_NETLISTS     := $(BUILD)/netlists
 
-VIEWS_SDC        := flow/slice_views/dcr_slice_views.sdc
-SLICE_LEF        := $(VIEWS_DIR)/dcr_slice.lef
-EARLY_LEF        := $(EARLY_DIR)/dcr_slice.lef
-VIEW_CORNERS     := SS TT FF
-SLICE_LIBS       := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dcr_slice_$(corner).lib)
-EARLY_LIBS       := $(foreach corner,$(VIEW_CORNERS),$(EARLY_DIR)/dcr_slice_$(corner).lib)
-# Mean register insertion of each view, which the top balances to
-SLICE_INSERTIONS := $(SLICE_LIBS:.lib=.insertion)
-EARLY_INSERTIONS := $(EARLY_LIBS:.lib=.insertion)
+SLICE_LEF         := $(VIEWS_DIR)/dcr_slice.lef
+EARLY_LEF         := $(EARLY_DIR)/dcr_slice.lef
+SLICE_LIBS        := $(foreach corner,$(VIEW_CORNERS),$(foreach side,early late,$(VIEWS_DIR)/dcr_slice_$(corner)_$(side).lib))
+# Mean register insertion of each corner, which the top balances to
+SLICE_INSERTIONS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dcr_slice_$(corner).insertion)
 
 # $(call corner_libs,CORNER): the cell and macro Liberty files of one corner
 corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach family,SEQ INVBUF SIMPLE AO OA, \
                 $(wildcard $(PLATFORM_DIR)/lib/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib))) \
               $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro).lib)
+# A cell library of the corner, for the views' nominal conditions
+view_cells = $(wildcard $(PLATFORM_DIR)/lib/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_*.lib)
 
 slice-views: $(SLICE_LEF) $(SLICE_LIBS)
-slice-views-early: $(EARLY_LEF) $(EARLY_LIBS)
 
 # $(call abstract_rules,DIR,DB)
 define abstract_rules
@@ -67,28 +66,41 @@ $(1)/dcr_slice.lef: $(1)/abstract.stamp
 	@mv $$@.tmp $$@
 endef
 
-# $(call view_rules,CORNER,DIR,DB): one session a corner, because a session
-# with several corners gives every view the slow corner's clock-to-output
-define view_rules
-$(2)/dcr_slice_$(1).stamp: $(3) $(BUILD)/platform/asap7.ready FORCE
-	@$$(STAMP) $$@ PROPAGATED=$$(SLICE_CLOCK_PROPAGATED) \
-	  --files $(3) $$(VIEWS_SDC) flow/slice_views/views.tcl flow/common/extracted.tcl $$(PLATFORM_STAMP)
-
-$(2)/dcr_slice_$(1).lib: $(2)/dcr_slice_$(1).stamp
-	$$(call run_logged, env PLATFORM_DIR=$$(PLATFORM_DIR) SLICE_DB=$(3) VIEWS_SDC=$$(VIEWS_SDC) \
-	  SLICE_CLOCK_PROPAGATED=$$(SLICE_CLOCK_PROPAGATED) CORNER=$(1) LIBERTY="$$(call corner_libs,$(1))" \
-	  OUTPUT=$$@.tmp INSERTION=$(2)/dcr_slice_$(1).insertion.tmp \
-	  $$(TOP_OPENROAD) flow/slice_views/views.tcl, $(2)/logs/views_$(1).log)
-	@mv $(2)/dcr_slice_$(1).insertion.tmp $(2)/dcr_slice_$(1).insertion
-	@mv $$@.tmp $$@
-
-$(2)/dcr_slice_$(1).insertion: $(2)/dcr_slice_$(1).lib
-endef
-
 $(eval $(call abstract_rules,$(VIEWS_DIR),$(SLICE_DB)))
 $(eval $(call abstract_rules,$(EARLY_DIR),$(SLICE_EARLY_DB)))
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(corner),$(VIEWS_DIR),$(SLICE_DB))))
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(corner),$(EARLY_DIR),$(SLICE_EARLY_DB))))
+
+# $(call measure_rules,LEVEL,DIR,CORNER,MODE,NETLISTS,SPEF,INSTANCE_SPEF,CLOCKS,BOUNDED,DERATE_SDC)
+define measure_rules
+$(2)/measure/$(1)_$(3)_$(4).stamp: $(5) $(6) $(lastword $(subst =, ,$(7))) $(BUILD)/platform/asap7.ready FORCE
+	@mkdir -p $(2)/measure
+	@$$(STAMP) $$@ $$(VIEW_SETTINGS) CLOCKS="$(strip $(8))" BOUNDED="$(strip $(9))" \
+	  --files $(5) $(6) $(lastword $(subst =, ,$(7))) $(10) flow/views/measure.tcl /opt/signoff/sdc.tcl $$(PLATFORM_STAMP)
+
+$(2)/measure/$(1)_$(3)_$(4).tsv: $(2)/measure/$(1)_$(3)_$(4).stamp
+	$$(call run_logged, env $$(VIEW_SETTINGS) LEVEL=$(1) CORNER=$(3) MODE=$(4) \
+	  LIBERTY="$$(call corner_libs,$(3))" NETLISTS="$(strip $(5))" SPEF=$(strip $(6)) INSTANCE_SPEF="$(strip $(7))" \
+	  CLOCKS="$(strip $(8))" BOUNDED="$(strip $(9))" DERATE_SDC="$(strip $(10))" OUTPUT=$$@ \
+	  $$(VIEW_STA) flow/views/measure.tcl, $(2)/logs/measure_$(3)_$(4).log)
+endef
+
+# $(call liberty_rules,LEVEL,DIR,CORNER,LEF,INSERTION)
+define liberty_rules
+$(2)/$(1)_$(3)_late.lib: $(foreach mode,$(VIEW_MODES),$(2)/measure/$(1)_$(3)_$(mode).tsv) $(4) flow/views/liberty.py
+	$$(PYTHON) flow/views/liberty.py --level $(1) --corner $(3) \
+	  $(foreach mode,$(VIEW_MODES),--measure $(mode)=$(2)/measure/$(1)_$(3)_$(mode).tsv) \
+	  --lef $(4) --cells $$(call view_cells,$(3)) --scan-enable scan_en \
+	  --early $(2)/$(1)_$(3)_early.lib --late $$@ $(5)
+
+$(2)/$(1)_$(3)_early.lib: $(2)/$(1)_$(3)_late.lib
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES), \
+  $(eval $(call measure_rules,dcr_slice,$(VIEWS_DIR),$(corner),$(mode),$(VIEW_NETLISTS)/dcr_slice.v, \
+    $(SLICE_DIR)/6_final.spef,,clk,rst_n,$(SLICE_SDC)))))
+$(foreach corner,$(VIEW_CORNERS), \
+  $(eval $(call liberty_rules,dcr_slice,$(VIEWS_DIR),$(corner),$(SLICE_LEF), \
+    --insertion $(VIEWS_DIR)/dcr_slice_$(corner).insertion)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(VIEWS_DIR)/dcr_slice_$(corner).insertion: $(VIEWS_DIR)/dcr_slice_$(corner)_late.lib))
 
 # ============================================================================
 # Top floorplan
@@ -177,17 +189,16 @@ top-bumps-check: $(TOP_DIR)/4_pdn_bumps.toml
 TOP_SDC          := constraints/dcr_top_func.sdc
 TOP_DENSITY      := 0.70
 TOP_PLACE_SET    := TOP_DENSITY=$(TOP_DENSITY)
-TOP_PLACE_FILES  := flow/top/place.tcl flow/common/libraries.tcl flow/common/stage_checks.tcl \
+TOP_PLACE_FILES  := flow/top/place.tcl flow/top/clock_balance.tcl flow/common/libraries.tcl flow/common/stage_checks.tcl \
                     $(TOP_SDC) /opt/signoff/sdc.tcl
 
-$(TOP_DIR)/5_place.stamp: $(TOP_DIR)/4_pdn.odb $(EARLY_LIBS) top-bumps-check FORCE
+$(TOP_DIR)/5_place.stamp: $(TOP_DIR)/4_pdn.odb $(SLICE_LIBS) top-bumps-check FORCE
 	@$(STAMP) $@ $(TOP_PLACE_SET) \
-	  --files $(TOP_DIR)/4_pdn.odb $(EARLY_LIBS) $(TOP_PLACE_FILES) $(PLATFORM_STAMP)
+	  --files $(TOP_DIR)/4_pdn.odb $(SLICE_LIBS) $(TOP_PLACE_FILES) $(PLATFORM_STAMP)
 
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.stamp
 	$(call run_logged, env $(TOP_ENV) $(TOP_PLACE_SET) MACROS= INPUT=$(TOP_DIR)/4_pdn.odb \
-	  OUTPUT=$@.tmp SDC=$(TOP_SDC) SLICE_SLOW=$(EARLY_DIR)/dcr_slice_SS.lib \
-	  SLICE_FAST=$(EARLY_DIR)/dcr_slice_FF.lib REPORTS=$(TOP_DIR)/reports \
+	  OUTPUT=$@.tmp SDC=$(TOP_SDC) SLICE_VIEWS=$(VIEWS_DIR) REPORTS=$(TOP_DIR)/reports \
 	  IMAGE=$(TOP_DIR)/5_place.png QT_QPA_PLATFORM=offscreen \
 	  $(TOP_OPENROAD) flow/top/place.tcl, $(TOP_DIR)/logs/5_place.log)
 	flow/common/no_unmatched.sh $(TOP_DIR)/logs/5_place.log
@@ -217,16 +228,11 @@ channel-check-cases:
 
 .PHONY: top-scan top-cts top-grt top-route top-eco top-final top-gds top-stage-cases
 
-# Stages to the detailed route read the early views, the ECO and final
-# stages the final ones.
-TOP_STAGE_SET   := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) MACROS= SDC=$(TOP_SDC) \
-                   SLICE_SLOW=$(EARLY_DIR)/dcr_slice_SS.lib SLICE_FAST=$(EARLY_DIR)/dcr_slice_FF.lib
+TOP_STAGE_SET   := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) MACROS= SDC=$(TOP_SDC) SLICE_VIEWS=$(VIEWS_DIR)
 TOP_STAGE_FILES := flow/common/libraries.tcl flow/common/stage_checks.tcl flow/slice/stage_report.tcl \
-                   $(TOP_SDC) /opt/signoff/sdc.tcl $(EARLY_LIBS) $(EARLY_INSERTIONS) $(PLATFORM_STAMP)
-TOP_FINAL_SET   := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) MACROS= SDC=$(TOP_SDC) \
-                   SLICE_SLOW=$(VIEWS_DIR)/dcr_slice_SS.lib SLICE_FAST=$(VIEWS_DIR)/dcr_slice_FF.lib
-TOP_FINAL_FILES := flow/common/libraries.tcl flow/common/stage_checks.tcl flow/slice/stage_report.tcl \
                    $(TOP_SDC) /opt/signoff/sdc.tcl $(SLICE_LIBS) $(SLICE_INSERTIONS) $(PLATFORM_STAMP)
+TOP_FINAL_SET   := $(TOP_STAGE_SET)
+TOP_FINAL_FILES := $(TOP_STAGE_FILES)
 
 # Chain 8 through the top's own flops, the synchronizers left out
 $(TOP_DIR)/6_1_scan.stamp: $(TOP_DIR)/5_place.odb FORCE
@@ -248,12 +254,9 @@ TOP_LEAF_DIAMETER  := 40
 TOP_HOLD_MARGIN_PS := 10
 ROUTE_DRIFT_SS_PS  := 17
 ROUTE_DRIFT_FF_PS  := 15
-# Early derate of the slices' cells at the hold repair and the routed ECO,
-# in place of the constraints' 0.95 (flow/top/clock_balance.tcl)
-SLICE_EARLY_DERATE := 0.92
 TOP_TREE_SETTINGS  := LEAF_SIZE=$(TOP_LEAF_SIZE) LEAF_DIAMETER=$(TOP_LEAF_DIAMETER) \
                       HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) ROUTE_DRIFT_SS_PS=$(ROUTE_DRIFT_SS_PS) \
-                      ROUTE_DRIFT_FF_PS=$(ROUTE_DRIFT_FF_PS) SLICE_EARLY_DERATE=$(SLICE_EARLY_DERATE)
+                      ROUTE_DRIFT_FF_PS=$(ROUTE_DRIFT_FF_PS)
 
 $(TOP_DIR)/6_2_cts.stamp: $(TOP_DIR)/6_1_scan.odb FORCE
 	@$(STAMP) $@ BALANCE_LIMIT_PS=$(BALANCE_LIMIT_PS) $(TOP_TREE_SETTINGS) --files $(TOP_DIR)/6_1_scan.odb \
@@ -273,12 +276,12 @@ top-cts: $(TOP_DIR)/6_2_cts.odb
 
 # Global route, repair and antennas
 $(TOP_DIR)/6_3_grt.stamp: $(TOP_DIR)/6_2_cts.odb FORCE
-	@$(STAMP) $@ HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) SLICE_EARLY_DERATE=$(SLICE_EARLY_DERATE) --files $(TOP_DIR)/6_2_cts.odb flow/top/global_route.tcl \
+	@$(STAMP) $@ HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) --files $(TOP_DIR)/6_2_cts.odb flow/top/global_route.tcl \
 	  flow/top/clock_balance.tcl $(TOP_STAGE_FILES)
 
 $(TOP_DIR)/6_3_grt.odb: $(TOP_DIR)/6_3_grt.stamp
 	@mkdir -p $(TOP_DIR)/reports
-	$(call run_logged, env $(TOP_STAGE_SET) HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) SLICE_EARLY_DERATE=$(SLICE_EARLY_DERATE) INPUT=$(TOP_DIR)/6_2_cts.odb OUTPUT=$@.tmp \
+	$(call run_logged, env $(TOP_STAGE_SET) HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) INPUT=$(TOP_DIR)/6_2_cts.odb OUTPUT=$@.tmp \
 	  REPORT=$(TOP_DIR)/reports/6_3_grt.rpt CONGESTION=$(TOP_DIR)/reports/6_3_grt_congestion.rpt \
 	  $(TOP_OPENROAD) flow/top/global_route.tcl, $(TOP_DIR)/logs/6_3_grt.log)
 	flow/common/no_unmatched.sh $(TOP_DIR)/logs/6_3_grt.log
@@ -303,18 +306,18 @@ $(TOP_DIR)/6_4_route.odb: $(TOP_DIR)/6_4_route.stamp
 HOLD_SETUP_MARGIN_PS := 20
 # Each tree swap is kept only while setup at SS stays at this floor or
 # above and hold at FF and SS at the other (or at their start, if lower).
-# With the slices' early derate read, the hold floor is the block's flat
-# margin of 5 ps; it was 2 ps on the views alone to run T18.
+# The hold floor is the block's flat margin of 5 ps and the 2 ps by which
+# the views may be optimistic.
 TREE_SETUP_FLOOR_PS  := 5
-TREE_HOLD_FLOOR_PS   := 5
-# Hold swaps take every endpoint under 6 ps: the block's 5 ps and the
-# 0.5 ps by which flat timing reads the top worse (run T16), rounded up
-TOP_HOLD_FLOOR_PS    := 6
-SLICE_OUTPUT_SPREAD_PS := 21.6
+TREE_HOLD_FLOOR_PS   := 7
+# Hold swaps take every endpoint under 8 ps: the block's 5 ps, the 0.5 ps
+# by which flat timing read the top worse (run T16) and the views' 2 ps,
+# rounded up
+TOP_HOLD_FLOOR_PS    := 8
 
 $(TOP_DIR)/6_5_eco.stamp: $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) $(SLICE_LIBS) FORCE
 	@$(STAMP) $@ HOLD_SETUP_MARGIN_PS=$(HOLD_SETUP_MARGIN_PS) TREE_SETUP_FLOOR_PS=$(TREE_SETUP_FLOOR_PS) \
-	  TREE_HOLD_FLOOR_PS=$(TREE_HOLD_FLOOR_PS) HOLD_FLOOR_PS=$(TOP_HOLD_FLOOR_PS) SLICE_OUTPUT_SPREAD_PS=$(SLICE_OUTPUT_SPREAD_PS) SLICE_EARLY_DERATE=$(SLICE_EARLY_DERATE) --files $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) flow/top/eco.tcl \
+	  TREE_HOLD_FLOOR_PS=$(TREE_HOLD_FLOOR_PS) HOLD_FLOOR_PS=$(TOP_HOLD_FLOOR_PS) --files $(TOP_DIR)/6_4_route.odb $(SLICE_LEF) $(EARLY_LEF) flow/top/eco.tcl \
 	  flow/top/eco_apply.tcl flow/top/lef_same.py flow/top/clock_balance.tcl $(TOP_FINAL_FILES)
 
 $(TOP_DIR)/6_5_eco.odb: $(TOP_DIR)/6_5_eco.stamp
@@ -322,7 +325,7 @@ $(TOP_DIR)/6_5_eco.odb: $(TOP_DIR)/6_5_eco.stamp
 	$(PYTHON) flow/top/lef_same.py $(EARLY_LEF) $(SLICE_LEF)
 	$(call run_logged, env $(TOP_FINAL_SET) HOLD_SETUP_MARGIN_PS=$(HOLD_SETUP_MARGIN_PS) \
 	  TREE_SETUP_FLOOR_PS=$(TREE_SETUP_FLOOR_PS) TREE_HOLD_FLOOR_PS=$(TREE_HOLD_FLOOR_PS) \
-	  HOLD_FLOOR_PS=$(TOP_HOLD_FLOOR_PS) SLICE_OUTPUT_SPREAD_PS=$(SLICE_OUTPUT_SPREAD_PS) SLICE_EARLY_DERATE=$(SLICE_EARLY_DERATE) INPUT=$(TOP_DIR)/6_4_route.odb SWAPS=$(TOP_DIR)/6_5_eco.swaps \
+	  HOLD_FLOOR_PS=$(TOP_HOLD_FLOOR_PS) INPUT=$(TOP_DIR)/6_4_route.odb SWAPS=$(TOP_DIR)/6_5_eco.swaps \
 	  SPEF=$(TOP_DIR)/6_5_eco.spef REPORT=$(TOP_DIR)/reports/6_5_eco.rpt \
 	  $(TOP_OPENROAD) flow/top/eco.tcl, $(TOP_DIR)/logs/6_5_eco.log)
 	flow/common/no_unmatched.sh $(TOP_DIR)/logs/6_5_eco.log
@@ -388,8 +391,7 @@ top-stage-cases: $(TOP_DIR)/6_1_scan.odb $(TOP_DIR)/6_2_cts.odb
 .PHONY: top-views
 
 TOP_VIEWS_DIR := $(BUILD)/dcr_top_views
-TOP_VIEWS_SDC := flow/top/dcr_top_views.sdc
-TOP_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS_DIR)/dcr_top_$(corner).lib)
+TOP_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(foreach side,early late,$(TOP_VIEWS_DIR)/dcr_top_$(corner)_$(side).lib))
 
 top-views: $(TOP_VIEWS_DIR)/dcr_top.lef $(TOP_VIEW_LIBS)
 
@@ -401,18 +403,11 @@ $(TOP_VIEWS_DIR)/dcr_top.lef: $(TOP_VIEWS_DIR)/abstract.stamp
 	  $(TOP_OPENROAD) flow/slice_views/abstract.tcl, $(TOP_VIEWS_DIR)/logs/abstract.log)
 	@mv $@.tmp $@
 
-# One session a corner, as for the slice's views
-define top_view_rules
-$(TOP_VIEWS_DIR)/dcr_top_$(1).stamp: $(TOP_DIR)/6_final.odb $(VIEWS_DIR)/dcr_slice_$(1).lib FORCE
-	@$$(STAMP) $$@ --files $(TOP_DIR)/6_final.odb $(VIEWS_DIR)/dcr_slice_$(1).lib $$(TOP_VIEWS_SDC) \
-	  flow/top/views.tcl flow/common/extracted.tcl $$(PLATFORM_STAMP)
-
-$(TOP_VIEWS_DIR)/dcr_top_$(1).lib: $(TOP_VIEWS_DIR)/dcr_top_$(1).stamp
-	$$(call run_logged, env PLATFORM_DIR=$$(PLATFORM_DIR) TOP_DB=$(TOP_DIR)/6_final.odb \
-	  VIEWS_SDC=$$(TOP_VIEWS_SDC) CORNER=$(1) \
-	  LIBERTY="$$(call corner_libs,$(1)) $(VIEWS_DIR)/dcr_slice_$(1).lib" \
-	  OUTPUT=$$@.tmp $$(TOP_OPENROAD) flow/top/views.tcl, $(TOP_VIEWS_DIR)/logs/views_$(1).log)
-	@mv $$@.tmp $$@
-endef
-
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view_rules,$(corner))))
+# The block is measured flat, every slice with its own netlist and SPEF, and
+# its typical-only macros take the slice constraints' derate
+$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES), \
+  $(eval $(call measure_rules,dcr_top,$(TOP_VIEWS_DIR),$(corner),$(mode), \
+    $(VIEW_NETLISTS)/dcr_slice.v $(VIEW_NETLISTS)/dcr_top.v,$(TOP_DIR)/6_final.spef, \
+    dcr_slice=$(SLICE_DIR)/6_final.spef,clk axi_clk,rst_n axi_rst_n,$(TOP_SDC) $(SLICE_SDC)))))
+$(foreach corner,$(VIEW_CORNERS), \
+  $(eval $(call liberty_rules,dcr_top,$(TOP_VIEWS_DIR),$(corner),$(TOP_VIEWS_DIR)/dcr_top.lef,)))

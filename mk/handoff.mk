@@ -49,7 +49,7 @@ HANDOFF_SOURCES := $(SLICE_DIR)/6_final.gds $(TOP_DIR)/6_final.gds \
 # $(call handoff_files,LEVEL,FOLDER,VIEWS): DESTINATION=SOURCE pairs of one level
 handoff_files = $(1)/$(1).gds=$(2)/6_final.gds \
                 $(1)/$(1).lef=$(3)/$(1).lef \
-                $(foreach corner,$(VIEW_CORNERS),$(1)/$(1)_$(corner).lib=$(3)/$(1)_$(corner).lib) \
+                $(foreach corner,$(VIEW_CORNERS),$(foreach side,early late,$(1)/$(1)_$(corner)_$(side).lib=$(3)/$(1)_$(corner)_$(side).lib)) \
                 $(1)/$(1).v=$(NETLIST_DIR)/$(1).v \
                 $(1)/$(1)_power.v=$(NETLIST_DIR)/$(1)_power.v \
                 $(1)/$(1).spef=$(2)/6_final.spef \
@@ -65,20 +65,36 @@ handoff: $(HANDOFF_SOURCES)
 # Liberty check
 # ============================================================================
 
-# The block's Liberty against flat timing of the routed block, port group by
-# port group. The scan outputs and the raw resets' hold are left untimed by
-# the functional constraints.
+# The early and late views of both levels against flat timing of the routed
+# block, at every corner in both modes: the top's views at its port groups, the
+# slice's views at its pin groups with the top read on them, and the clock
+# tree paths of both. The scan outputs are untimed in functional mode, and
+# the raw resets' hold in both modes. The slice_id pins are tied off.
 LIBERTY_CHECK_DIR := $(SCRIPTS_DIR)/liberty
+LIBERTY_CORNERS   := SS TT FF
+LIBERTY_VIEWS      = $(foreach corner,$(LIBERTY_CORNERS),$(foreach side,early late, \
+                       $(TOP_VIEWS_DIR)/dcr_top_$(corner)_$(side).lib $(VIEWS_DIR)/dcr_slice_$(corner)_$(side).lib))
 LIBERTY_GROUPS    := --group "tap=tap_*" --group "desc=desc_*" --group "l1req=l1req_*" \
                      --group "l1cmp=l1cmp_*" --group "l2req=l2req_*" --group "l2fill=l2fill_*" \
                      --group "s_axi=s_axi_*" --group "scan=scan_in* scan_out*" \
                      --group "reset=rst_n axi_rst_n" --free clk --free axi_clk --free scan_en \
-                     --no-path reset:in:hold --no-path scan:out:setup --no-path scan:out:hold
+                     --slice-group "lane=lane_in* lane_out*" --slice-group "bcast=bcast_in_* bcast_out_*" \
+                     --slice-group "slice_tap=tap_*" --slice-group "slice_desc=desc_*" \
+                     --slice-group "slice_l1req=l1req_*" --slice-group "slice_l1cmp=l1cmp_*" \
+                     --slice-group "slice_scan=scan_in* scan_out*" --slice-group "slice_reset=rst_n" \
+                     --slice-group "slice_id=slice_id*" --slice-free clk --slice-free scan_en \
+                     --no-path reset:in:hold --no-path scan:out:setup:func --no-path scan:out:hold:func \
+                     --no-path slice_reset:in:hold --no-path slice_id:in:setup --no-path slice_id:in:hold
 
 liberty-check: $(NETLIST_DIR)/dcr_slice.v $(NETLIST_DIR)/dcr_top.v $(SLICE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb \
-               $(TOP_VIEWS_DIR)/dcr_top_SS.lib $(TOP_VIEWS_DIR)/dcr_top_FF.lib | $(BUILD)/platform/asap7.ready
+               $(LIBERTY_VIEWS) | $(BUILD)/platform/asap7.ready
 	$(call reported,liberty_check, $(PYTHON) checks/liberty_check.py --top-netlist $(NETLIST_DIR)/dcr_top.v \
 	  --slice-netlist $(NETLIST_DIR)/dcr_slice.v --top-spef $(TOP_DIR)/6_final.spef \
-	  --slice-spef $(SLICE_DIR)/6_final.spef --model SS=$(TOP_VIEWS_DIR)/dcr_top_SS.lib \
-	  --model FF=$(TOP_VIEWS_DIR)/dcr_top_FF.lib --sdc $(TOP_SDC) --platform-dir $(PLATFORM_DIR) \
-	  $(SCRIPTS_LIBS) $(LIBERTY_GROUPS) --jobs 2 --work $(LIBERTY_CHECK_DIR))
+	  --slice-spef $(SLICE_DIR)/6_final.spef \
+	  $(foreach corner,$(LIBERTY_CORNERS),--top-early $(corner)=$(TOP_VIEWS_DIR)/dcr_top_$(corner)_early.lib \
+	    --top-late $(corner)=$(TOP_VIEWS_DIR)/dcr_top_$(corner)_late.lib \
+	    --slice-early $(corner)=$(VIEWS_DIR)/dcr_slice_$(corner)_early.lib \
+	    --slice-late $(corner)=$(VIEWS_DIR)/dcr_slice_$(corner)_late.lib) \
+	  --sdc func=constraints/dcr_top_func.sdc --sdc scan_shift=constraints/dcr_top_scan_shift.sdc \
+	  --platform-dir $(PLATFORM_DIR) $(SCRIPTS_LIBS) $(LIBERTY_GROUPS) --jobs 2 --threads 2 \
+	  --work $(LIBERTY_CHECK_DIR))

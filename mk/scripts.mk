@@ -12,7 +12,9 @@
 SCRIPTS_DIR     := $(BUILD)/scripts
 SCRIPTS_THREADS ?= 3
 SCRIPTS_LIBS     = $(foreach macro,$(MACROS),--macro-liberty $(PLATFORM_DIR)/lib/$(macro).lib)
-SCRIPTS_VIEWS    = --view SS=$(VIEWS_DIR)/dcr_slice_SS.lib --view FF=$(VIEWS_DIR)/dcr_slice_FF.lib
+SCRIPTS_VIEWS    = $(foreach corner,SS TT FF,--view $(corner)=$(VIEWS_DIR)/dcr_slice_$(corner)_early.lib,$(VIEWS_DIR)/dcr_slice_$(corner)_late.lib)
+# The clock check reads the slice's clock pin alone, from its late view
+CLOCK_VIEWS      = $(foreach corner,SS FF,--view $(corner)=$(VIEWS_DIR)/dcr_slice_$(corner)_late.lib)
 SCRIPTS_OPENROAD = openroad -no_init -exit -threads $(SCRIPTS_THREADS)
 
 # $(call write_netlist,DATABASE,NETLIST)
@@ -59,7 +61,7 @@ clock-check-slice: | $(BUILD)/platform/asap7.ready
 
 clock-check-top: | $(BUILD)/platform/asap7.ready
 	$(call reported,clock_check_top, $(PYTHON) checks/clock_check.py --level top \
-	  --database $(CLOCK_TOP_DB) --spef "$(CLOCK_TOP_SPEF)" --sdc $(TOP_SDC) $(SCRIPTS_VIEWS) \
+	  --database $(CLOCK_TOP_DB) --spef "$(CLOCK_TOP_SPEF)" --sdc $(TOP_SDC) $(CLOCK_VIEWS) \
 	  --platform-dir $(PLATFORM_DIR) --threads $(SCRIPTS_THREADS) --work $(SCRIPTS_DIR)/clock_top)
 
 # ============================================================================
@@ -97,7 +99,7 @@ flat-timing-trial: | $(BUILD)/platform/asap7.ready
 	mkdir -p $(FLAT_TRIAL_DIR)
 	env DATABASE=$(FLAT_TRIAL_TOP_DB) NETLIST=$(FLAT_TRIAL_DIR)/dcr_top.v PLATFORM_DIR=$(PLATFORM_DIR) \
 	  ESTIMATED_SPEF=$(FLAT_TRIAL_DIR)/dcr_top.spef CLOCK_LAYER=M7 \
-	  LIBERTY="$(corner_cells) $(VIEWS_DIR)/dcr_slice_SS.lib" $(SCRIPTS_OPENROAD) checks/write_netlist.tcl
+	  LIBERTY="$(corner_cells) $(VIEWS_DIR)/dcr_slice_SS_late.lib" $(SCRIPTS_OPENROAD) checks/write_netlist.tcl
 	env DATABASE=$(FLAT_TRIAL_SLICE_DB) NETLIST=$(FLAT_TRIAL_DIR)/dcr_slice.v PLATFORM_DIR=$(PLATFORM_DIR) \
 	  ESTIMATED_SPEF=$(FLAT_TRIAL_DIR)/dcr_slice.spef CLOCK_LAYER=M5 \
 	  LIBERTY="$(corner_cells) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro).lib)" \

@@ -10,7 +10,7 @@ Each run that decided something is listed below with the stage that it
 reached. Slack is setup at SS and hold at FF, in ps, from the flow's own timing
 with ideal clocks before the clock tree. Overflow is from global routing where
 it was run. Run S3 has a clock tree and repaired hold, and its figures are
-after the global route. Runs S4 to S12, T3 to T12 and T16 to T19 are routed, and their slack
+after the global route. Runs S4 to S12, T3 to T12, T16 to T19 and T21 are routed, and their slack
 is from the extracted layout after fill. Their DRC count is that of the
 router. The top's slack is timed on the slice views; from run T4 on, it is
 taken after the ECO stage.
@@ -49,6 +49,8 @@ T16  dcr_top    32   final      +34.8   0    +5.4   0         0    16,333  --   
 T17  dcr_top    32   final      +30.3   0    +6.2   0         0    16,333  --         t13_t18_top.rst
 T18  dcr_top    32   final      +30.9   0    +6.5   0         0    16,276  --         t13_t18_top.rst
 T19  dcr_top    32   final      +36.8   0    +7.2   0         0    16,198  --         t19_top.rst
+T20  dcr_top    32   global rt  +5.0    0    +10.1  0         --   --      --         t20_t21_top.rst
+T21  dcr_top    32   final      +14.6   0    +6.9   0         0    16,310  --         t20_t21_top.rst
 ===  =========  ===  =========  ======  ===  =====  ========  ===  ======  =========  ===================
 
 The hold figures of the top are at FF (SS: -18.0 ps in run T3, +5.1 ps in
@@ -116,6 +118,15 @@ outputs at an early derate in its hold repair (``t19_top.rst``), at
 from +2.0 to +7.2 ps. The release 1.1 run, from a clean checkout of commit
 ``d500349``, repeats runs S12 and T19 exactly, and both levels end in
 SIGNOFF PASS (``release_1_1.rst``).
+
+Runs T20 and T21 read the slice's early and late timing views of release
+1.2 (design specification, section 10.9) in every top stage, in place of
+the early derate (``t20_t21_top.rst``). Run T20 was stopped in detailed
+routing when a review of the view plan found its tables too short and its
+insertion read at zero transition. Run T21 starts again from placement on
+the fixed views, at 8 threads in every stage, and its slack is timed on
+the early and late views, which read 22 ps less setup than release 1.1's
+views and agree with flat timing within 0.3 ps.
 
 Utilization is that of the placed design (cells, taps and macros over the
 core). The floorplan of both runs is sized at 53% (52.8% in S2). The overflow

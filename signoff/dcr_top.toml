@@ -34,7 +34,9 @@ sdc  = ["constraints/dcr_top_scan_shift.sdc"]
 name = "dcr_slice"
 lef  = "build/slice_views/dcr_slice.lef"
 gds  = "build/dcr_slice/6_final.gds"
-lib  = { slow = "build/slice_views/dcr_slice_SS.lib", typical = "build/slice_views/dcr_slice_TT.lib", fast = "build/slice_views/dcr_slice_FF.lib" }
+# One view a corner is read: the late view where setup binds and the early
+# view at the fast corner, where hold binds. Flat timing reads the rest.
+lib  = { slow = "build/slice_views/dcr_slice_SS_late.lib", typical = "build/slice_views/dcr_slice_TT_late.lib", fast = "build/slice_views/dcr_slice_FF_early.lib" }
 
 # ----------------------------------------------------------------------------
 # Macros inside the slice, each with the project's own model

@@ -83,6 +83,10 @@ with open(os.path.join(staging, "MANIFEST"), "w") as text:
                        "extraction rules\n")
         elif destination.endswith(".v"):
             text.write(f"note\t{destination}\twithout fill and tap cells\n")
+        elif destination.endswith("_early.lib"):
+            text.write(f"note\t{destination}\tearly view, read with read_liberty -min\n")
+        elif destination.endswith("_late.lib"):
+            text.write(f"note\t{destination}\tlate view, read with read_liberty -max\n")
     text.write("# file\tpath\tbytes\tsha256\n")
     for destination, size, digest in rows:
         text.write(f"file\t{destination}\t{size}\t{digest}\n")

@@ -1,15 +1,6 @@
 # ============================================================================
 # gated_trees.tcl   Clock trees behind the ROB entry clock gates
 # ============================================================================
-#
-# The flip-flops of one ROB entry are spread over the whole ROB region,
-# because placement keeps each descriptor bit beside the read multiplexer of
-# its column. The tree builder gives such a net an H-tree that stops at 15
-# sinks and buffers every branch, 21 buffers a gate. Here each gate drives
-# one buffer beside it, and that buffer drives the leaves: the entry's
-# flip-flops split by recursive bisection into groups of at most leaf_size,
-# each with a leaf buffer at its centroid. The tree builder then sees the
-# gates as sinks of the root and balances the register tree against them.
 
 namespace eval gated_trees {
   variable leaf_size   $::env(GATED_LEAF_SIZE)
@@ -64,7 +55,10 @@ proc gated_trees::clock_net {name} {
   return $net
 }
 
-# One gate: gate buffer beside the gate, leaves at the groups' centroids
+# One gate: gate buffer beside the gate, leaves at the groups' centroids.
+# Placement keeps an entry's flip-flops beside the read multiplexers all over
+# the ROB region, and the tree builder gives such a net an H-tree that stops
+# at 15 sinks and buffers every branch, 21 buffers a gate.
 proc gated_trees::build {gate index} {
   variable leaf_size
   variable leaf_buffer
@@ -112,6 +106,8 @@ proc gated_trees::build {gate index} {
   return $leaf
 }
 
+# The gates stay on the root net as sinks, so the tree builder balances
+# the register tree against these prebuilt trees.
 proc gated_trees::build_all {gates} {
   set leaves 0
   set index 0

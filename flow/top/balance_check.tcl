@@ -7,8 +7,7 @@ source flow/top/clock_balance.tcl
 
 read_db $::env(INPUT)
 source flow/common/libraries.tcl
-read_liberty -corner ss $::env(SLICE_SLOW)
-read_liberty -corner ff $::env(SLICE_FAST)
+clock_balance::read_slice_views
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 clock_balance::column_wire_rc
@@ -16,8 +15,8 @@ estimate_parasitics -placement
 start_report $::env(REPORT)
 
 set insertion {}
-foreach corner {ss ff} liberty [list $::env(SLICE_SLOW) $::env(SLICE_FAST)] {
-  dict set insertion $corner [lindex [clock_balance::slice_insertion $liberty] 2]
+foreach corner {ss ff} {
+  dict set insertion $corner [clock_balance::slice_insertion $corner]
 }
 clock_balance::figures $insertion
 puts "balance_check: every arrival within $clock_balance::limit_ps ps of the slice registers"

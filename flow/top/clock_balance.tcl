@@ -26,52 +26,64 @@ proc clock_balance::fail {message} {
 # Slice insertion from its timing views
 # ----------------------------------------------------------------------------
 
-# The view gives the earliest and the latest register of the slice as the
-# min and max clock tree paths of its clock pin, and the views stage writes
-# the mean over all its registers beside it. That mean is the slice's
-# insertion. A view written with an ideal clock has a min path of
-# zero, and its arcs then count from the pin, so its insertion is zero
-# whatever the max path of its unbuffered clock net says.
-proc clock_balance::slice_insertion {liberty} {
-  set stream [open $liberty]
-  set text [read $stream]
-  close $stream
-  set start [string first {pin("clk")} $text]
-  if {$start < 0} {
-    fail "no clk pin in $liberty"
-  }
-  set end [string first {pin(} $text [expr {$start + 1}]]
-  set body [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
-  set found {}
-  foreach group [lrange [split [string map {timing() \x01} $body] \x01] 1 end] {
-    if {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $group -> side]
-        && [regexp {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $group -> value]} {
-      dict set found $side $value
-    }
-  }
-  foreach side {min max} {
-    if {![dict exists $found $side]} {
-      fail "no ${side}_clock_tree_path on clk in $liberty"
-    }
-  }
-  set low [dict get $found min]
-  set high [dict get $found max]
-  if {$low == 0.0} {
-    return [list $low $high 0.0]
-  }
-
-  # The mean over the slice registers, written with the view
-  set path [file rootname $liberty].insertion
+# The slice's insertion is the mean over its registers, midway between the
+# early and the late view's clock tree paths. The views stage writes it
+# beside the views against the clock pin transition, and it is read at each
+# slice pin's transition and averaged over the slices.
+proc clock_balance::slice_insertion {corner} {
+  set path $::env(SLICE_VIEWS)/dcr_slice_[string toupper $corner].insertion
   if {![file exists $path]} {
-    fail "no mean register insertion $path beside $liberty"
+    fail "no mean register insertion $path"
   }
   set stream [open $path]
-  set mean [string trim [read $stream]]
-  close $stream
-  if {![string is double -strict $mean] || $mean < $low || $mean > $high} {
-    fail "mean register insertion '$mean' in $path lies outside the view's $low to $high ps"
+  set table {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^([-\d.]+)\t([-\d.]+)$} $line -> slew time]} {
+      fail "$path: line not understood: $line"
+    }
+    lappend table $slew $time
   }
-  return [list $low $high $mean]
+  close $stream
+  if {[llength $table] < 4} {
+    fail "$path holds no table"
+  }
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set pins [slice_pins]
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set text [$vertex slew_scenes_string rise [list [sta::find_scene $corner]] max 0 3]
+    if {![regexp {[-\d.]+} $text slew]} {
+      fail "no $corner transition at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + [interpolate $table $slew]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Linear in a table of x y pairs, and beyond its ends along the last segment
+proc clock_balance::interpolate {table x} {
+  set count [expr {[llength $table] / 2}]
+  for {set k 1} {$k < $count - 1} {incr k} {
+    if {$x <= [lindex $table [expr {2 * $k}]]} {
+      break
+    }
+  }
+  lassign [lrange $table [expr {2 * $k - 2}] [expr {2 * $k + 1}]] x0 y0 x1 y1
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+# Each corner reads the slice's early view for the early analysis and its
+# late view for the late one
+proc clock_balance::read_slice_views {} {
+  foreach corner {ss ff} {
+    set stem $::env(SLICE_VIEWS)/dcr_slice_[string toupper $corner]
+    read_liberty -corner $corner -min ${stem}_early.lib
+    read_liberty -corner $corner -max ${stem}_late.lib
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -684,31 +696,4 @@ proc clock_balance::figures {insertion {check 1} {prefix ""}} {
     fail "arrivals stray more than $limit_ps ps from the slice registers: [join $faults {, }]"
   }
   return $faults
-}
-
-# ----------------------------------------------------------------------------
-# Slice outputs at hold
-# ----------------------------------------------------------------------------
-
-# A slice view keeps one clock-to-output arc per transition, the late one
-# (design specification, section 10.9), so the early analysis on the views
-# reads a path from a slice output later than flat timing does. On the
-# routed top of run T18 the 58 top endpoints under 60 ps of hold at FF that
-# a slice output launches (all from lane_out) read 4.0 to 4.9 ps better on
-# the views than flat, on arcs of about 178 ps before derating. The hold
-# repair and the routed ECO therefore take the slices' cells at an early
-# derate of SLICE_EARLY_DERATE in place of the constraints' 0.95: 0.92 takes
-# 5.4 ps from such an arc at FF.
-proc clock_balance::slice_early_derate {} {
-  set slices [get_cells -filter "ref_name == dcr_slice" *]
-  if {[llength $slices] != 8} {
-    fail "[llength $slices] slices found for the early derate, expected 8"
-  }
-  set_timing_derate -early -cell_delay $::env(SLICE_EARLY_DERATE) $slices
-}
-
-# Back to the constraints' derates alone
-proc clock_balance::constraint_derates {} {
-  unset_timing_derate
-  read_sdc $::env(SDC)
 }

@@ -8,8 +8,7 @@ source flow/top/clock_balance.tcl
 
 read_db $::env(INPUT)
 source flow/common/libraries.tcl
-read_liberty -corner ss $::env(SLICE_SLOW)
-read_liberty -corner ff $::env(SLICE_FAST)
+clock_balance::read_slice_views
 read_sdc $::env(SDC)
 
 set_dont_use [get_lib_cells {*/DFFHQx4_* */*x1p*_ASAP7_* */*xp*_ASAP7_*}]
@@ -105,10 +104,9 @@ puts "cts: [clock_balance::space_column_nets] column nets held three tracks from
 # The delay mixes two buffers whose delays scale apart between the corners,
 # so that it follows the slice at both.
 set insertion {}
-foreach corner {ss ff} liberty [list $::env(SLICE_SLOW) $::env(SLICE_FAST)] {
-  lassign [clock_balance::slice_insertion $liberty] low high value
-  puts [format "cts: slice insertion at %s %.1f ps, from its clock tree paths of %.1f to %.1f ps" \
-    $corner $value $low $high]
+foreach corner {ss ff} {
+  set value [clock_balance::slice_insertion $corner]
+  puts [format "cts: slice insertion at %s %.1f ps" $corner $value]
   dict set insertion $corner $value
 }
 set slice_means [clock_balance::means [clock_balance::slice_pins]]
@@ -166,15 +164,11 @@ timing_figures unrepaired_
 # such a path still read -22.4 ps at the global route (run T15), so HB goes
 # only where 100 ps of setup remain, which every scan hop has, and BUFx2
 # serves the rest.
-# The slices' outputs take the early derate of
-# clock_balance::slice_early_derate for the hold repair.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-clock_balance::slice_early_derate
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 100 -max_buffer_percent 40
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 40
-clock_balance::constraint_derates
 detailed_placement
 check_placement -verbose
 global_connect

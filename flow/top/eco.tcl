@@ -25,15 +25,10 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 source flow/common/libraries.tcl
-read_liberty -corner ss $::env(SLICE_SLOW)
-read_liberty -corner ff $::env(SLICE_FAST)
+clock_balance::read_slice_views
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-# The slices' outputs are read with the early derate of the hold repair
-# (clock_balance::slice_early_derate), so this stage's hold figures lie
-# below the views' on paths from a slice, as flat timing's do.
-clock_balance::slice_early_derate
 start_report $::env(REPORT)
 
 # ----------------------------------------------------------------------------
@@ -48,8 +43,8 @@ read_spef -corner ss $::env(SPEF)
 read_spef -corner ff $::env(SPEF)
 
 set insertion {}
-foreach corner {ss ff} liberty [list $::env(SLICE_SLOW) $::env(SLICE_FAST)] {
-  dict set insertion $corner [lindex [clock_balance::slice_insertion $liberty] 2]
+foreach corner {ss ff} {
+  dict set insertion $corner [clock_balance::slice_insertion $corner]
 }
 timing_figures start_
 clock_balance::figures $insertion 0 start_
@@ -316,20 +311,6 @@ proc drives_clock {instance} {
   return 0
 }
 
-# A slice's view keeps the late clock-to-output arc alone, so a path from a
-# slice output reads up to SLICE_OUTPUT_SPREAD_PS better on the views than
-# flat (the early and late spread of design specification section 10.9;
-# 4.6 ps flat against the views from lane_out of u_slice0 in run T18). Such
-# paths take that much more.
-proc from_slice {end} {
-  set instance [[[$end path] start_path] pin]
-  set instance [$instance instance]
-  if {$instance eq "NULL" || $instance eq ""} {
-    return 0
-  }
-  return [expr {[get_property $instance ref_name] eq "dcr_slice"}]
-}
-
 # Endpoints under HOLD_FLOOR_PS are taken, because flat timing reads the
 # top's hold up to 0.5 ps worse than the views (run T16), and the block
 # must keep 5 ps there
@@ -341,13 +322,9 @@ for {set pass 0} {$pass < 10} {incr pass} {
   set cells {}
   foreach corner {ff ss} {
     set ends [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
-      -endpoint_path_count 1 -slack_max [expr {$::env(HOLD_FLOOR_PS) + $::env(SLICE_OUTPUT_SPREAD_PS)}]]
+      -endpoint_path_count 1 -slack_max $::env(HOLD_FLOOR_PS)]
     foreach end $ends {
-      set floor $::env(HOLD_FLOOR_PS)
-      if {[from_slice $end]} {
-        set floor [expr {$floor + $::env(SLICE_OUTPUT_SPREAD_PS)}]
-      }
-      if {[$end slack] * 1e12 < $floor} {
+      if {[$end slack] * 1e12 < $::env(HOLD_FLOOR_PS)} {
         incr count
         set cells [dict merge $cells [data_cells $end]]
       }

@@ -7,8 +7,7 @@ source flow/top/clock_balance.tcl
 
 read_db $::env(INPUT)
 source flow/common/libraries.tcl
-read_liberty -corner ss $::env(SLICE_SLOW)
-read_liberty -corner ff $::env(SLICE_FAST)
+clock_balance::read_slice_views
 start_report $::env(REPORT)
 
 # ----------------------------------------------------------------------------
@@ -53,8 +52,8 @@ cell_figures
 path_reports
 
 set insertion {}
-foreach corner {ss ff} liberty [list $::env(SLICE_SLOW) $::env(SLICE_FAST)] {
-  dict set insertion $corner [lindex [clock_balance::slice_insertion $liberty] 2]
+foreach corner {ss ff} {
+  dict set insertion $corner [clock_balance::slice_insertion $corner]
 }
 clock_balance::figures $insertion 0
 

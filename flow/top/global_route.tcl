@@ -8,8 +8,7 @@ source flow/top/clock_balance.tcl
 
 read_db $::env(INPUT)
 source flow/common/libraries.tcl
-read_liberty -corner ss $::env(SLICE_SLOW)
-read_liberty -corner ff $::env(SLICE_FAST)
+clock_balance::read_slice_views
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -61,14 +60,11 @@ repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
-# HB4xp67 only where 100 ps of setup remain, and the slices' early derate,
-# as at the tree stage
-clock_balance::slice_early_derate
+# HB4xp67 only where 100 ps of setup remain, as at the tree stage
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 100 -max_buffer_percent 40
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 40
-clock_balance::constraint_derates
 
 # Hold cells pile up beside the input ports, and packed HB4xp67 left one
 # M2 overflow at the incremental route of run T14. A site of padding on
@@ -110,8 +106,8 @@ path_reports
 
 # The balance is set at the tree and only reported here, on routed wires
 set insertion {}
-foreach corner {ss ff} liberty [list $::env(SLICE_SLOW) $::env(SLICE_FAST)] {
-  dict set insertion $corner [lindex [clock_balance::slice_insertion $liberty] 2]
+foreach corner {ss ff} {
+  dict set insertion $corner [clock_balance::slice_insertion $corner]
 }
 clock_balance::figures $insertion 0
 

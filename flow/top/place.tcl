@@ -3,11 +3,11 @@
 # ============================================================================
 
 source flow/common/stage_checks.tcl
+source flow/top/clock_balance.tcl
 
 read_db $::env(INPUT)
 source flow/common/libraries.tcl
-read_liberty -corner ss $::env(SLICE_SLOW)
-read_liberty -corner ff $::env(SLICE_FAST)
+clock_balance::read_slice_views
 read_sdc $::env(SDC)
 
 # Flops without a scan twin and the weak x1p and xp sizes stay out of repair

@@ -51,9 +51,5 @@ damage late_slice "$cts_db" openroad -no_init -exit flow/top/cases/late_slice.tc
 expect late_slice "clock_balance: arrivals stray more than" \
   env INPUT="$work/late_slice.odb" REPORT="$work/late_slice.rpt" openroad -no_init -exit flow/top/balance_check.tcl
 
-# Parasitics for the views read from a database with no wire
-expect unextracted "extracted: (no parasitics were extracted|[0-9]+ drivers without parasitics)" \
-  env INPUT="$cts_db" OUTPUT="$work/unextracted" openroad -no_init -exit flow/top/cases/unextracted.tcl
-
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 # ============================================================================
-# shift_arcs.py   Liberty copy with one port group's arcs shifted
+# shift_arcs.py   Liberty copy with some arcs shifted or dropped
 # ============================================================================
 
-"""usage: shift_arcs.py IN.lib OUT.lib --ports PATTERN --arcs clock_to_output|setup --shift PS"""
+"""usage: shift_arcs.py IN.lib OUT.lib --ports PATTERN --arcs clock_to_output|setup|hold (--shift PS | --drop)"""
 
 import argparse
 import fnmatch
@@ -13,52 +13,76 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("source")
 parser.add_argument("target")
-parser.add_argument("--ports", required=True, help="pattern of the pins to shift, for example l2req_*")
-parser.add_argument("--arcs", choices=("clock_to_output", "setup"), required=True)
-parser.add_argument("--shift", type=float, required=True, help="ps added to every value of those arcs")
+parser.add_argument("--ports", required=True, help="pattern of the pins to change, for example l2req_*")
+parser.add_argument("--arcs", choices=("clock_to_output", "setup", "hold"), required=True)
+action = parser.add_mutually_exclusive_group(required=True)
+action.add_argument("--shift", type=float, help="ps added to every value of those arcs")
+action.add_argument("--drop", action="store_true", help="remove those arcs")
 arguments = parser.parse_args()
 
-TIMING_TYPES = {"clock_to_output": ("rising_edge", "falling_edge"), "setup": ("setup_rising", "setup_falling")}
-TABLES = {"clock_to_output": ("cell_rise", "cell_fall"), "setup": ("rise_constraint", "fall_constraint")}
+TIMING_TYPES = {"clock_to_output": ("rising_edge", "falling_edge"), "setup": ("setup_rising", "setup_falling"),
+                "hold": ("hold_rising", "hold_falling")}
+TABLES = {"clock_to_output": ("cell_rise", "cell_fall"), "setup": ("rise_constraint", "fall_constraint"),
+          "hold": ("rise_constraint", "fall_constraint")}
 
 
-def shifted(match):
+def shift_numbers(match):
     numbers = [float(value) + arguments.shift for value in match.group(1).split(",")]
-    return 'values("' + ",".join(f"{number:.5f}" for number in numbers) + '")'
+    return '"' + ", ".join(f"{number:.3f}" for number in numbers) + '"'
 
 
+def shift_table(match):
+    if match.group(1) not in TABLES[arguments.arcs]:
+        return match.group(0)
+    body = re.sub(r"values\((.*?)\);", lambda values: re.sub(r'"([^"]*)"', shift_numbers, values.group(0)),
+                  match.group(2), flags=re.S)
+    return match.group(0).replace(match.group(2), body)
+
+
+# Timing groups are gathered whole, so that a table spread over several
+# lines is shifted and a dropped arc leaves no stray brace
 pin = None
-timing_type = None
-table = None
-tables = 0
+changed = 0
 lines = []
+group = None
+depth = 0
 with open(arguments.source) as text:
     for line in text:
-        found = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
-        if found:
-            pin = found.group(1)
-        if re.match(r"\s*timing\s*\(\s*\)", line):
-            timing_type = None
-        found = re.match(r"\s*timing_type\s*:\s*(\w+)", line)
-        if found:
-            timing_type = found.group(1)
-        found = re.match(r"\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|"
-                         r"fall_constraint)\s*\(", line)
-        if found:
-            table = found.group(1)
-        if ("values(" in line and pin is not None and fnmatch.fnmatchcase(pin, arguments.ports)
-                and timing_type in TIMING_TYPES[arguments.arcs] and table in TABLES[arguments.arcs]):
-            line = re.sub(r'values\("([^"]*)"\)', shifted, line)
-            tables += 1
-        lines.append(line)
+        if group is None:
+            found = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
+            if found:
+                pin = found.group(1)
+            if not re.match(r"\s*timing\s*\(\s*\)\s*\{", line):
+                lines.append(line)
+                continue
+            group, depth = [], 0
+        group.append(line)
+        depth += line.count("{") - line.count("}")
+        if depth > 0:
+            continue
+        body = "".join(group)
+        group = None
+        timing_type = re.search(r"timing_type\s*:\s*(\w+)", body)
+        chosen = (pin is not None and fnmatch.fnmatchcase(pin, arguments.ports) and timing_type is not None
+                  and timing_type.group(1) in TIMING_TYPES[arguments.arcs])
+        if not chosen:
+            lines.append(body)
+            continue
+        changed += 1
+        if arguments.shift is not None:
+            lines.append(re.sub(r"(\w+)\s*\(\s*\w*\s*\)\s*\{([^{}]*)\}", shift_table, body))
 
-if tables == 0:
-    sys.exit(f"shift_arcs.py: no {arguments.arcs} table on pins {arguments.ports} in {arguments.source}")
+if group is not None:
+    sys.exit(f"shift_arcs.py: {arguments.source} ends inside a timing group")
+if changed == 0:
+    sys.exit(f"shift_arcs.py: no {arguments.arcs} arc on pins {arguments.ports} in {arguments.source}")
 
 # The copy says what made it, after the library line
+done = "dropped" if arguments.drop else f"shifted by {arguments.shift:+.1f} ps"
+library = next(number for number, line in enumerate(lines) if re.match(r"\s*library\s*\(", line))
 with open(arguments.target, "w") as text:
-    text.write(lines[0])
+    text.writelines(lines[:library + 1])
     text.write(f"  /* Generated by tests/cases/liberty/shift_arcs.py from {arguments.source}: "
-               f"{arguments.arcs} arcs of {arguments.ports} shifted by {arguments.shift:+.1f} ps */\n")
-    text.writelines(lines[1:])
-print(f"shift_arcs: {tables} {arguments.arcs} tables of {arguments.ports} shifted by {arguments.shift:+.1f} ps")
+               f"{arguments.arcs} arcs of {arguments.ports} {done} */\n")
+    text.writelines(lines[library + 1:])
+print(f"shift_arcs: {changed} {arguments.arcs} arcs of {arguments.ports} {done}")

@@ -36,7 +36,11 @@ release are met:
 | `dcr_top` | `placed_cells` | at most 17,500 | 17,664 | 16,482 |
 
 Release 1.0 (commit `369a537`, tag `v1.0`) keeps its section below. It
-was not rebuilt after the changes of release 1.1. `signoff/pending` lists
+was not rebuilt after the changes of release 1.1.
+
+Release 1.2, which replaces the block's timing views, is under way and not
+yet made (section "Toward release 1.2" below). The figures of the status
+are those of release 1.1 unless a row names run T21. `signoff/pending` lists
 no item. `.ci/run` passes from clean checkouts of commits `d500349` and
 `5d007d3` with an empty HOME (`make ci`: 7 passed, 0 failed).
 
@@ -64,7 +68,7 @@ below.
 | Power | | 58.2 mW a slice and 470.9 mW for the block on the workload | `signoff` power |
 | Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | slice clock pins 12.3 ps apart at SS and 15.4 ps at FF; column and top registers within 17.4 ps; port registers within 7.1 ps at the top and 25.7 ps in the slice (all pass) | `make clock-check-top`, `make clock-check-slice` |
 | Clock pin slew | 60 ps at TT | slice 52.9 ps, top 49.0 ps | `signoff` clocks |
-| Block views | Liberty within the derived tolerance of flat timing at every port group | largest rest 22.8 ps (`tap` output hold at SS, limit 48.4 ps), passes | `make liberty-check` |
+| Block views | release 1.1: Liberty within the derived tolerance of flat timing at every port group; release 1.2: early and late views of both levels within 2 ps optimistic and 10 ps pessimistic of flat timing, clock tree paths within 2 ps | release 1.1: largest rest 22.8 ps (`tap` output hold at SS, limit 48.4 ps), passes; run T21: every row within +1.9 and -1.6 ps except the `l2fill_ready` output (+7.6 ps, a generator fault found and fixed after run T21) | `make liberty-check` |
 | Layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, top on M2-M7 | runs S12, T19 |
 | Scan | nine block chains, each flushed | 9 chains, 65,900 scan flip-flops, no mismatch | `make scan-flush-top` |
 
@@ -81,7 +85,8 @@ The open items are listed below. None of them fails a check.
 |---|---|---|---|
 | block | planned cell count | 229,582 cells against about 205,000 planned, at `ROB_DEPTH` 32 | Taps, port buffers, hold cells and clock buffers added after synthesis (design specification, section 10.1); the design is neither padded nor cut |
 | `dcr_top` | clock power margin | 1.75 mW against the goal of 1.8 mW | Leaves of 40 registers keep the clock pin slew at 49.0 ps; leaves of 50 gave 1.63 mW and broke the 60 ps limit (run T18). No tree between the two was tried |
-| block | views at slice outputs | the slice views keep the late clock-to-output arc alone | The top's hold repair reads slice outputs at an early derate of 0.92, measured on `lane_out` (4.0 to 4.9 ps). An output with a wider early and late spread, such as `tap_ready` (21.6 ps at FF), is not covered by it; flat timing of the routed block reads it |
+| block | release 1.2 not made | -- | The views, their check and run T21 are done; the slice's views changed after run T21 (section "Toward release 1.2"), so the top must run again from placement (run T22, with `--record`) before the release run |
+| `dcr_top` | record of run T21 | `runs/signoff.csv` holds run T21's figures | The release run's record check compares with it, so run T22 must record again |
 
 ## Sign-off
 
@@ -102,7 +107,44 @@ measure: the scan flush of every chain, clock skew and insertion at both
 levels, flat timing across the hierarchy, the SLVT share, the floorplan's
 utilization and channels, the rebank check, the nested slice GDS, and the
 block's Liberty against flat timing at its ports (`make liberty-check`).
-Each script fails on a bad input in `make check-tests` (29 cases).
+Each script fails on a bad input in `make check-tests` (31 cases).
+
+## Toward release 1.2
+
+Release 1.2 replaces the block's timing views at both levels with an early
+and a late Liberty view per corner, measured on the routed netlist and
+SPEF at index points that reach the constraints' limits, with the block's
+own derates in the checks (design specification, section 10.9, and
+integration notes, section 4.1). The top's hold repair and routed ECO read
+the slice's early and late views in place of release 1.1's early derate of
+0.92. A review of the view plan found five faults, all fixed (design
+review, section 7). Function, RTL, testbench, outline and the slice's
+layout are those of release 1.1.
+
+Run T21 (`runs/t20_t21_top.rst`) is the top on the slice of run S12 with
+these views. Its figures, from this commit's files except as noted:
+
+| Figure | Run T19 (release 1.1) | Run T21 |
+|---|---|---|
+| Setup at SS on the views / flat (ps) | +36.8 / +12.9 | +14.6 / +14.3 |
+| Hold at FF on the views / flat (ps) | +7.2 / +7.2 | +6.9 / +6.8 |
+| Hold at TT flat (ps) | -- | +13.2 |
+| Clock power (mW, goal 1.8) | 1.75 | 1.74 |
+| Placed cells (goal 17,500) | 16,482 | 16,594 |
+| Clock pin slew at TT (ps) | 49.0 | 44.3 |
+| `signoff` on `dcr_top` | PASS | 29 passed, record failed against run T19's figures |
+| `make liberty-check` | passes (release 1.1 tolerances) | fails on the `l2fill_ready` output rows alone (+7.6 ps at SS); every other row within +1.9 and -1.6 ps |
+
+The liberty-check's worst rows, before (release 1.1's views and check,
+run T19) and after (run T21), are in the design specification, section
+10.9. After run T21 a fault of the view generator was found: the timer
+kept an output net's reduced parasitics when only the load on its port
+changed, so each output's arcs at every load were those of 1 fF. The
+generator now reads the level's SPEF again for each load. The slice's
+views moved by up to 1.5 ps at 10 fF at FF, and the top's `l2fill_ready`
+by 8 ps. Run T21's top was built on the earlier slice views, so the next
+step is run T22 from placement on the corrected views, recorded with
+`--record`, and then the release run from a clean checkout.
 
 ## Release 1.1
 
@@ -195,10 +237,10 @@ The main targets are listed below.
 | `make model` | the Murphi protocol models |
 | `make slice-place`, `make top-place` | each level through placement under `build/` |
 | `make slice-gds`, `make top-gds` | each level through routing, fill and GDS |
-| `make slice-views` | the slice's abstract and timing views for the top, one session a corner |
-| `make top-views` | the block's abstract and timing views for the chip, one session a corner |
+| `make slice-views` | the slice's abstract and its early and late timing views, one session a corner and mode |
+| `make top-views` | the block's abstract and its early and late timing views for the chip, measured flat |
 | `make signoff-scripts` | the project's own sign-off scripts on the final databases |
-| `make liberty-check` | the block's Liberty at SS and FF against flat timing at its ports |
+| `make liberty-check` | the early and late views of both levels at SS, TT and FF in both modes against flat timing |
 | `make handoff HANDOFF_RUN=NAME` | the hand-off views of both levels with a manifest, under `build/handoff` |
 | `make pictures` | the layout picture `runs/layout.png` |
 | `make signoff` | both levels to GDS, `signoff` on the slice and then the top, and the project's scripts |
