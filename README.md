@@ -132,7 +132,7 @@ these views. Its figures, from this commit's files except as noted:
 | Clock power (mW, goal 1.8) | 1.75 | 1.74 |
 | Placed cells (goal 17,500) | 16,482 | 16,594 |
 | Clock pin slew at TT (ps) | 49.0 | 44.3 |
-| `signoff` on `dcr_top` | PASS | 29 passed, record failed against run T19's figures |
+| `signoff` on `dcr_top` | PASS | SIGNOFF PASS, 29 passed, recorded with `--record` (`runs/signoff_t21_top.txt`) |
 | `make liberty-check` | passes (release 1.1 tolerances) | fails on the `l2fill_ready` output rows alone (+7.6 ps at SS); every other row within +1.9 and -1.6 ps |
 
 The liberty-check's worst rows, before (release 1.1's views and check,
