@@ -7,6 +7,7 @@
 
 import glob
 import os
+import re
 import subprocess
 import sys
 
@@ -112,9 +113,49 @@ endmodule
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# One clock net a level, enough for the timer to take the files
-def spef(design, net, port, driver, loads):
-    pins = "\n".join(f"*I {pin} I" for pin in loads)
+# Every net of a level gets a lumped capacitance, since the view generator
+# refuses a level whose drivers lack parasitics. The clock net carries 1.5 fF
+# and every other net 0.5 fF; connectivity comes from the netlist above.
+OUTPUT_PINS = {"Y", "Q", "QN", "scan_out", "tap_ready"}
+
+
+def connectivity(netlist, module):
+    """net -> [driver, loads] of one module, as SPEF *CONN entries"""
+    text = netlist.split(f"module {module} ")[1].split("endmodule")[0]
+    nets = {}
+    for direction, width, name in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):0\]\s+)?(\w+);", text, re.M):
+        bits = [f"{name}[{bit}]" for bit in range(int(width) + 1)] if width else [name]
+        for bit in bits:
+            entry = nets.setdefault(bit, [None, []])
+            if direction == "input":
+                entry[0] = f"*P {bit} I"
+            else:
+                entry[1].append(f"*P {bit} O")
+    for instance, pins in re.findall(r"^\s*\w+\s+(\w+)\s*\((.*?)\);", text, re.M | re.S):
+        for pin, net in re.findall(r"\.(\w+)\(([^)]+)\)", pins):
+            entry = nets.setdefault(net.strip(), [None, []])
+            if pin in OUTPUT_PINS:
+                entry[0] = f"*I {instance}:{pin} O"
+            else:
+                entry[1].append(f"*I {instance}:{pin} I")
+    return nets
+
+
+def spef(design, netlist, clock_net):
+    nets = connectivity(netlist, design)
+    names = sorted(nets)
+    index = {net: number + 1 for number, net in enumerate(names)}
+    ports = []
+    body = []
+    for net in names:
+        driver, loads = nets[net]
+        if driver is None:
+            sys.exit(f"make_cases.py: net {net} of {design} has no driver")
+        ports += [entry[3:] for entry in [driver] + loads if entry.startswith("*P ")]
+        cap = 1.5 if net == clock_net else 0.5
+        node = f"*{index[net]}" if driver.startswith("*P ") else driver.split()[1]
+        body.append(f"*D_NET *{index[net]} {cap}\n*CONN\n{driver}\n" + "".join(f"{load}\n" for load in loads)
+                    + f"*CAP\n1 {node} {cap}\n*RES\n*END\n")
     return f"""*SPEF "IEEE 1481-1998"
 *DESIGN "{design}"
 *DATE "{banner}"
@@ -131,28 +172,17 @@ def spef(design, net, port, driver, loads):
 *L_UNIT 1 UH
 
 *NAME_MAP
-*1 {net}
-*2 {port}
-
-*PORTS
-{port} I
-
-*D_NET *1 1.5
-*CONN
-*I {driver} O
-{pins}
-*CAP
-1 {driver} 1.5
-*RES
-*END
-"""
+""" + "".join(f"*{index[net]} {net}\n" for net in names) + "\n*PORTS\n" + "".join(f"{port}\n" for port in ports) \
+        + "\n" + "\n".join(body)
 
 
-write("dcr_slice.spef", spef("dcr_slice", "slice_clock", "clk", "clock_buffer:Y",
-                             ["valid_flop:CLK", "ready_flop:CLK", "reset_flop:CLK", "lockup_latch:CLK"]))
-write("dcr_top.spef", spef("dcr_top", "clock_root", "clk", "clock_root_buffer:Y",
-                           ["u_slice0:clk", "u_slice1:clk", "request_flop:CLK", "reset_flop:CLK",
-                            "lockup_latch:CLK"]))
+def read(name):
+    with open(os.path.join(work, name)) as stream:
+        return stream.read()
+
+
+write("dcr_slice.spef", spef("dcr_slice", read("dcr_slice.v"), "slice_clock"))
+write("dcr_top.spef", spef("dcr_top", read("dcr_top.v"), "clock_root"))
 
 # ----------------------------------------------------------------------------
 # Constraints
