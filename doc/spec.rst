@@ -502,8 +502,14 @@ had one view a corner, with the late arc alone, and read the slices' cells
 at an early derate of 0.92 in place of the constraints' 0.95 to make up for
 it (run T19). That derate and the ECO's extra 21.6 ps on paths from a slice
 output are gone from run T20 on. The ECO keeps each clock tree swap only
-while hold stays at 5 ps, the block's flat margin, or at its value before
-the ECO where that is lower.
+while hold stays at 7 ps (the block's flat margin of 5 ps and the 2 ps by
+which the views may be optimistic), or at its value before the ECO where
+that is lower. From run T23 on, a refused swap is dropped and the next one
+is chosen again from the arrivals as they then stand, and the ECO's error
+counts the spread of the slice registers and both register trees' means
+together, as the clock check does. In run T22 the third of three swaps
+chosen in advance was refused (hold 6.7 ps), and the slice clock pins
+stayed 20.8 ps apart at FF, over the 20 ps of section 7.1.
 
 8 Floorplan
 ===========

@@ -120,11 +120,13 @@ proc measure {} {
 }
 
 # The slice pins count by their spread, which the design specification
-# bounds at 20 ps. The register trees' offsets at FF count double. There
-# the top's register mean is the reference of every input's hold budget,
-# and flat timing takes it from the slice registers, so an offset reads
-# straight into the flat hold slack of the inputs (the l2fill inputs of
-# release 1.0).
+# bounds at 20 ps, and so do the slice registers (each pin plus the view's
+# insertion) together with the two register trees' means, which the clock
+# check bounds the same way. The register trees' offsets at FF count
+# double. There the top's register mean is the reference of every input's
+# hold budget, and flat timing takes it from the slice registers, so an
+# offset reads straight into the flat hold slack of the inputs (the l2fill
+# inputs of release 1.0).
 proc tree_error {values} {
   global insertion
   set worst 0.0
@@ -134,7 +136,9 @@ proc tree_error {values} {
     set target [expr {[clock_balance::mean $pins] + $inside}]
     set clk [lindex $values [expr {$start + 8}]]
     set axi [lindex $values [expr {$start + 9}]]
+    set registers [concat [lmap pin $pins {expr {$pin + $inside}}] $clk $axi]
     set worst [expr {max($worst, [tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins], \
+      [tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers], \
       $weight * abs($clk - $target), $weight * abs($axi - $target), abs($clk - $axi))}]
   }
   return $worst
@@ -161,8 +165,8 @@ foreach {clock patterns} $trees {
 }
 
 # Each swap is tried once and its change of the arrivals kept. A swap moves
-# little but its own buffer's delay, so the changes add up, and the set of
-# swaps is chosen on the sums: one swap at a time, the one that leaves the
+# little but its own buffer's delay, so the changes add up, and the swaps
+# are chosen on the sums: one swap at a time, the one that leaves the
 # smallest error, while the error falls by more than half a picosecond.
 set base [measure]
 set start [tree_error $base]
@@ -179,39 +183,16 @@ foreach inst $buffers {
   }
 }
 
-set predicted $base
-set chosen {}
-set error $start
-while {1} {
-  set best ""
-  set best_error $error
-  foreach move $moves {
-    lassign $move inst cell delta
-    if {[dict exists $chosen $inst]} {
-      continue
-    }
-    set trial [tree_error [add_lists $predicted $delta]]
-    if {$trial < $best_error - 0.5} {
-      set best $move
-      set best_error $trial
-    }
-  }
-  if {$best eq ""} {
-    break
-  }
-  lassign $best inst cell delta
-  dict set chosen $inst $cell
-  set predicted [add_lists $predicted $delta]
-  set error $best_error
-}
-
-# The swaps are made in the order chosen, and each is kept only while the
-# block's timing holds: setup at SS at least TREE_SETUP_FLOOR_PS (or its
-# start, if lower) and hold at FF and SS at least TREE_HOLD_FLOOR_PS (or
-# its start). In run T7 the trees stood 62.4 ps apart at the start with
-# setup +15.2 ps and hold +8.6 ps met, and all 16 chosen swaps took setup
-# to -55.9 ps; sign-off judges the slack, and the balance is the design
-# specification's own target, which stays open where timing forbids it.
+# Each chosen swap is made and kept only while the block's timing holds:
+# setup at SS at least TREE_SETUP_FLOOR_PS (or its start, if lower) and
+# hold at FF and SS at least TREE_HOLD_FLOOR_PS (or its start). In run T7
+# the trees stood 62.4 ps apart at the start with setup +15.2 ps and hold
+# +8.6 ps met, and all 16 chosen swaps took setup to -55.9 ps; sign-off
+# judges the slack, and the balance is the design specification's own
+# target, which stays open where timing forbids it. A refused swap is
+# dropped and the next one is chosen again from the arrivals as they stand:
+# in run T22 the third of three swaps, chosen in advance, was refused on
+# hold (6.7 ps) and the slice clock pins stayed 20.8 ps apart at FF.
 proc timing_now {} {
   return [list [sta::worst_slack -max -corner ss] \
     [expr {min([sta::worst_slack -min -corner ff], [sta::worst_slack -min -corner ss])}]]
@@ -221,26 +202,53 @@ set setup_floor [expr {min($setup_start, $::env(TREE_SETUP_FLOOR_PS))}]
 set hold_floor  [expr {min($hold_start, $::env(TREE_HOLD_FLOOR_PS))}]
 set kept 0
 set refused 0
-dict for {inst cell} $chosen {
+set chosen {}
+set dropped {}
+set current $base
+set error $start
+while {1} {
+  set best ""
+  set best_error $error
+  foreach move $moves {
+    lassign $move inst cell delta
+    if {[dict exists $chosen [get_full_name $inst]] || [dict exists $dropped "[get_full_name $inst] $cell"]} {
+      continue
+    }
+    set trial [tree_error [add_lists $current $delta]]
+    if {$trial < $best_error - 0.5} {
+      set best $move
+      set best_error $trial
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  lassign $best inst cell delta
   set old [cell_of $inst]
   swap $inst $cell
   lassign [timing_now] setup hold
   if {$setup < $setup_floor || $hold < $hold_floor} {
     swap $inst $old
+    dict set dropped "[get_full_name $inst] $cell" 1
     incr refused
     puts [format "eco: swap of %s to %s refused, setup %.1f ps, hold %.1f ps" \
       [get_full_name $inst] $cell $setup $hold]
-  } else {
-    incr kept
+    continue
   }
+  dict set chosen [get_full_name $inst] $cell
+  incr kept
+  set current [measure]
+  set error [tree_error $current]
+  puts [format "eco: swap of %s to %s kept, trees %.1f ps apart, setup %.1f ps, hold %.1f ps" \
+    [get_full_name $inst] $cell $error $setup $hold]
 }
 set error [tree_error [measure]]
 figure tree_swaps          $kept
 figure tree_swaps_refused  $refused
 figure tree_error_start_ps [format %.1f $start]
 figure tree_error_ps       [format %.1f $error]
-puts [format "eco: trees %.1f ps from the slices and each other, %.1f ps predicted for %d swaps, %.1f ps after the %d kept" \
-  $start [tree_error $predicted] [dict size $chosen] $error $kept]
+puts [format "eco: trees %.1f ps from the slices and each other, %.1f ps after %d swaps kept and %d refused" \
+  $start $error $kept $refused]
 
 # ----------------------------------------------------------------------------
 # Hold by Vt swaps
