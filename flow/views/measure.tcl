@@ -35,18 +35,26 @@ foreach netlist $::env(NETLISTS) {
   read_verilog $netlist
 }
 link_design $level
-read_spef $::env(SPEF)
-# INSTANCE_SPEF: MASTER=SPEF pairs, one SPEF for every instance of MASTER
-foreach pair $::env(INSTANCE_SPEF) {
-  lassign [split $pair =] master spef
-  set instances [get_cells -quiet -hierarchical -filter "ref_name == $master" *]
-  if {![llength $instances]} {
-    fail "$level holds no instance of $master"
-  }
-  foreach instance $instances {
-    read_spef -path [get_full_name $instance] $spef
+# INSTANCE_SPEF: MASTER=SPEF pairs, one SPEF for every instance of MASTER.
+# The level's SPEF and the instances' are read together each time: read
+# again alone, the level's SPEF leaves each net that crosses into an
+# instance without the instance's part of its wire (the top's slice ports
+# read up to 44.8 ps off in run T22's views).
+proc read_parasitics {} {
+  global level
+  read_spef $::env(SPEF)
+  foreach pair $::env(INSTANCE_SPEF) {
+    lassign [split $pair =] master spef
+    set instances [get_cells -quiet -hierarchical -filter "ref_name == $master" *]
+    if {![llength $instances]} {
+      fail "$level holds no instance of $master"
+    }
+    foreach instance $instances {
+      read_spef -path [get_full_name $instance] $spef
+    }
   }
 }
+read_parasitics
 sta::with_output_to_variable annotation {report_parasitic_annotation}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   fail "no parasitic annotation report"
@@ -268,10 +276,10 @@ if {![llength $registers]} {
 
 # The timer keeps an output net's reduced parasitics when only the load on
 # its port changes (l2fill_ready read the same at 1, 2.5 and 5 fF), so the
-# level's SPEF is read again for each load.
+# parasitics are read again for each load.
 for {set j 0} {$j < [llength $data_slews]} {incr j} {
   if {$j > 0} {
-    read_spef $::env(SPEF)
+    read_parasitics
   }
   set_input_transition [lindex $data_slews $j] $inputs
   set_load [lindex $loads $j] $outputs
