@@ -26,7 +26,7 @@ the run and the size and SHA-256 checksum of every file. Nothing in the
 folder is kept in the repository. The released views are those of
 release 1.1 (commit ``d500349``), whose release run repeated runs S12 and
 T19 and collected 20 files. Release 1.2 replaces its timing views by the
-early and late views listed below (development runs S12 and T21), and is
+early and late views listed below (development runs S12 and T23), and is
 made once its release run passes.
 
 =================  ===================================  ==========================================
@@ -109,10 +109,10 @@ stage), each kept only while the block's timing holds. In release 1.1
 294 ps at FF, the slices' registers at about 663 and 420 ps on average,
 the block's ``clk`` registers at 659 and 419 ps, and its ``axi_clk``
 registers at 657 and 414 ps, within the 20 ps that the design specification
-asks. In run T21 the slice clock pins arrive at 429 to 438 ps at SS and
-276 to 293 ps at FF, the slices' registers at 649 to 659 ps and 412 to
-430 ps, and the block's ``clk`` and ``axi_clk`` registers at 659.0 and
-659.4 ps at SS on average. The chip's tree must be balanced to the views
+asks. In run T23 the slice clock pins arrive at 433 to 449 ps at SS and
+276 to 294 ps at FF, the slices' registers at 653 to 669 ps and 412 to
+430 ps, and the block's ``clk`` and ``axi_clk`` registers at 659.3 and
+658.4 ps at SS and 415.5 and 411.2 ps at FF on average. The chip's tree must be balanced to the views
 of the release that it takes.
 The block's timing views (``make top-views``) state the insertion delay of
 each clock as the clock-tree paths of its pin (section 4.1).
@@ -128,14 +128,14 @@ balance its registers to each clock pin's arrival plus the midpoint of the
 pin's min and max clock tree paths at the pin's transition. The checks
 carry the block's own derates. The raw resets' setup arcs hold no clock
 latency and they carry no hold arc, for the constraints' maximum delay and
-hold exception. The midpoints at zero transition, from run T21, are listed
-below.
+hold exception. The midpoints at zero transition, from the views of run
+T23, are listed below.
 
 =============  ============  ============
 Clock pin      SS (ps)       FF (ps)
 =============  ============  ============
-``clk``        637.4         410.5
-``axi_clk``    641.9         404.9
+``clk``        642.8         412.4
+``axi_clk``    640.8         404.0
 =============  ============  ============
 
 The design specification derives the views, their index points and their
@@ -312,9 +312,12 @@ The views and the sign-off figures carry the limits listed below.
 - The timing views' checks carry the block's own 5% derates, so a chip
   that derates the block otherwise must add the difference to the checks.
   The views hold the block as its routed layout times it, and
-  ``make liberty-check`` reads every row of run T21 within 2 ps of flat
-  timing, except the ``l2fill_ready`` output on views made before a fault
-  of the view generator was fixed (design specification, section 10.9).
+  ``make liberty-check`` reads every row of run T23's views within +0.9
+  and -1.2 ps of flat timing, and their clock tree paths within 1.5 ps of
+  the flat mean latency (design specification, section 10.9). The check
+  times each port at the drive and load of the block's constraints; at
+  other drives and loads the chip reads the tables between their measured
+  index points, which the check does not compare.
 - The views' clock tree paths are measured in functional mode. In scan
   shift the timer passes no clock through a clock gate whose test enable is
   held high, so the 5,120 ROB registers of each slice behind their entry
@@ -331,6 +334,6 @@ The views and the sign-off figures carry the limits listed below.
   top's registers stood 10.4 ps from the slices' registers there. In
   release 1.1 the top's registers are balanced to the slices' mean register
   arrival, and flat timing of run T19 reads +7.2 ps of hold at FF, inside
-  the top, and +12.9 ps of setup at SS. Run T21 reads +6.8 and +14.3 ps. The L2 side must therefore
+  the top, and +12.9 ps of setup at SS. Run T23 reads +6.6 and +10.7 ps. The L2 side must therefore
   hold ``l2fill_`` data for at least the minimum input delay of 0 ps after
   that mean arrival, as the constraints state.

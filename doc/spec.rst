@@ -433,22 +433,22 @@ The delay chains mix BUFx12 (LVT and SLVT) and BUFx2 (RVT), whose delays
 scale apart between the corners, so that each chain follows the slice at
 both.
 
-The plan and the trees that runs T18, T19 and T21 built from it are
+The plan and the trees that runs T18, T19, T21 and T23 built from it are
 listed below. The tree-stage figures are estimates, and the clock power of the
 plan is sign-off's figure at TT with the workload's activity.
 
-==================================  ================  ================  ================  ================
-Item                                Plan              Run T18           Run T19           Run T21
-==================================  ================  ================  ================  ================
-Register leaf size                  40 registers      50 registers      40 registers      40 registers
-Register leaves                     about 63          51                73, 63 on BUFx8   --
-Clock buffers in all                about 130         110               130               130
-Clock pin slew at TT, estimated     under 40.5 ps     44.8 ps           37.3 ps           --
-Clock pin slew at TT, extracted     under 60 ps       66.3 ps           49.0 ps           44.3 ps
-Register mean less slice registers  0 ps              +5.7 ps at FF     -1.2 ps at FF     -2.7 ps at FF
-Slice clock pins, spread            under 20 ps       11.6, 21.1 ps     12.3, 15.4 ps     9.7, 17.8 ps
-Clock power                         under 1.8 mW      1.63 mW           1.75 mW           1.74 mW
-==================================  ================  ================  ================  ================
+==================================  ================  ================  ================  ================  ================
+Item                                Plan              Run T18           Run T19           Run T21           Run T23
+==================================  ================  ================  ================  ================  ================
+Register leaf size                  40 registers      50 registers      40 registers      40 registers      40 registers
+Register leaves                     about 63          51                73, 63 on BUFx8   --                --
+Clock buffers in all                about 130         110               130               130               130
+Clock pin slew at TT, estimated     under 40.5 ps     44.8 ps           37.3 ps           --                --
+Clock pin slew at TT, extracted     under 60 ps       66.3 ps           49.0 ps           44.3 ps           47.8 ps
+Register mean less slice registers  0 ps              +5.7 ps at FF     -1.2 ps at FF     -2.7 ps at FF     -4.5 ps at FF
+Slice clock pins, spread            under 20 ps       11.6, 21.1 ps     12.3, 15.4 ps     9.7, 17.8 ps      15.8, 18.1 ps
+Clock power                         under 1.8 mW      1.63 mW           1.75 mW           1.74 mW           1.73 mW
+==================================  ================  ================  ================  ================  ================
 
 Run T18's leaves of 50 registers were too long for the 60 ps limit. Run
 T19's leaves of 40 registers extract at 1.31 times their estimate, and its
@@ -456,7 +456,10 @@ clock power of 1.75 mW lies 0.05 mW under the goal. Run T21 balances the
 top's registers to the slices' insertion read at each slice pin's
 transition from the early and late views (section 10.9), about 6 ps at SS
 and 3 ps at FF above the zero-transition figure that runs T18 and T19 took,
-and its clock check takes the slice registers the same way.
+and its clock check takes the slice registers the same way. In run T23 the
+slice clock pins stand 4.2 ps apart at FF after the tree stage and 24.0 ps
+once routed, and the routed ECO's swaps bring them to 18.1 ps, 1.9 ps
+inside the limit (section 7.3).
 
 7.3 Hold margins
 ----------------
@@ -1024,7 +1027,9 @@ slice's last lockup latch into the next slice, and +7.2 ps of hold at FF,
 both above the block's margins of 10 and 5 ps. Run T21 reads the slices'
 early and late views in its repair (section 7.3), and flat timing reads
 +14.3 ps of setup at SS and +6.8 ps of hold at FF, within 0.3 ps of the
-views at every corner.
+views at every corner. Run T23, on the views that the generator makes
+since, reads +10.7 ps of setup at SS and +6.6 ps of hold at FF, within
+0.8 ps of the views at every corner.
 
 10.8 ROB depth
 --------------
@@ -1247,47 +1252,53 @@ The worst rows of each group and direction are listed below, before and
 after, as view slack less flat slack in ps, so that a positive figure is
 optimistic. Before is release 1.1's check on run T19, at SS in functional
 mode, before the derate share that it took off the inputs. After is run
-T21 on views made before the generator read the SPEF again for each load,
-over SS, TT and FF in both modes, with the corner, check and mode of each
-worst row.
+T23, over SS, TT and FF in both modes, with the corner, check and mode of
+each worst row.
 
 ==========================  ==================  ======================  =======================
 Level, group and direction  Before, setup/hold  After, most optimistic  After, most pessimistic
 ==========================  ==================  ======================  =======================
-block desc in               +51.8/+43.9         +0.5 (setup FF shift)   -0.8 (hold SS func)
-block desc out              +12.2/+13.1         +0.1 (hold FF shift)    -0.6 (hold SS func)
+block desc in               +51.8/+43.9         +0.5 (setup TT shift)   -0.8 (hold SS func)
+block desc out              +12.2/+13.1         +0.7 (hold SS shift)    -0.8 (setup SS func)
 block l1cmp in              +50.1/+37.5         +0.5 (setup TT shift)   -0.8 (hold SS func)
-block l1req in              +50.6/+38.4         +0.6 (setup SS shift)   -0.8 (hold SS func)
-block l1req out             +13.1/+11.9         +1.0 (setup SS shift)   -1.3 (hold SS func)
-block l2fill in             +43.9/+42.5         +0.4 (setup SS shift)   -0.7 (hold SS func)
-block l2fill out            +9.1/+15.3          +7.6 (setup SS shift)   -7.1 (hold SS func)
+block l1req in              +50.6/+38.4         +0.5 (setup SS shift)   -0.8 (hold SS func)
+block l1req out             +13.1/+11.9         +0.7 (hold SS shift)    -0.8 (setup SS func)
+block l2fill in             +43.9/+42.5         +0.4 (setup TT shift)   -0.7 (hold SS func)
+block l2fill out            +9.1/+15.3          +0.7 (hold SS shift)    -0.8 (setup SS func)
 block l2req in              +43.0/+43.2         +0.6 (setup SS shift)   -0.8 (hold SS func)
-block l2req out             +8.0/+16.8          +0.9 (setup SS shift)   +0.2 (hold FF func)
-block reset in              +660.9/--           -0.0 (setup TT shift)   -0.1 (setup FF func)
+block l2req out             +8.0/+16.8          +0.7 (hold SS shift)    -0.8 (setup SS func)
+block reset in              +660.9/--           -0.1 (setup TT shift)   -0.1 (setup FF func)
 block s_axi in              +48.7/+50.3         +0.8 (setup TT shift)   -1.1 (hold SS func)
-block s_axi out             +9.8/+13.7          +1.9 (setup SS shift)   -0.5 (hold SS func)
-block scan in               +40.5/+39.4         +0.8 (setup TT func)    -1.1 (hold SS func)
-block scan out              --                  +0.4 (hold TT shift)    -0.6 (setup FF shift)
+block s_axi out             +9.8/+13.7          +0.9 (hold SS shift)    -1.1 (setup SS func)
+block scan in               +40.5/+39.4         +0.7 (setup TT shift)   -1.1 (hold SS func)
+block scan out              --                  +0.8 (hold SS shift)    -0.9 (setup SS shift)
 block tap in                +53.5/+42.6         +0.6 (setup SS shift)   -0.8 (hold SS func)
-block tap out               +12.1/+22.8         +0.1 (hold TT shift)    -0.4 (setup FF func)
-slice bcast in              --                  +1.1 (setup SS shift)   -1.0 (hold SS func)
-slice bcast out             --                  +1.1 (setup SS shift)   -1.3 (hold SS func)
-slice lane in               --                  +0.8 (setup TT shift)   -1.1 (hold SS func)
-slice lane out              --                  +0.8 (setup TT shift)   +0.2 (hold FF func)
+block tap out               +12.1/+22.8         +0.7 (hold SS shift)    -0.8 (setup SS func)
+slice bcast in              --                  +0.1 (setup SS func)    -1.0 (hold SS func)
+slice bcast out             --                  +0.1 (setup SS func)    -0.5 (hold SS func)
+slice lane in               --                  -0.0 (setup FF shift)   -0.2 (hold SS func)
+slice lane out              --                  +0.8 (hold SS shift)    -0.1 (setup SS func)
 slice slice_desc in         --                  +0.8 (setup SS shift)   -1.0 (hold SS func)
-slice slice_desc out        --                  +0.4 (setup TT shift)   -0.5 (hold SS func)
+slice slice_desc out        --                  +0.6 (hold SS shift)    -0.9 (setup SS func)
 slice slice_l1cmp in        --                  +0.7 (setup SS shift)   -1.0 (hold SS func)
-slice slice_l1req in        --                  +0.8 (setup SS shift)   -0.9 (hold SS func)
-slice slice_l1req out       --                  +1.2 (setup SS shift)   -1.6 (hold SS func)
+slice slice_l1req in        --                  +0.8 (setup SS shift)   -1.0 (hold SS func)
+slice slice_l1req out       --                  +0.6 (hold SS shift)    -1.2 (setup SS func)
 slice slice_reset in        --                  +0.0 (setup TT shift)   -0.0 (setup FF func)
-slice slice_scan in         --                  +0.3 (setup SS shift)   -1.0 (hold SS func)
-slice slice_scan out        --                  +0.3 (setup SS func)    -1.1 (setup SS shift)
+slice slice_scan in         --                  -0.1 (setup TT shift)   -1.0 (hold SS func)
+slice slice_scan out        --                  +0.0 (hold FF shift)    -1.1 (setup SS shift)
 slice slice_tap in          --                  +0.8 (setup SS shift)   -1.0 (hold SS func)
-slice slice_tap out         --                  +1.0 (setup SS shift)   -1.2 (hold SS func)
+slice slice_tap out         --                  +0.6 (hold SS shift)    -0.7 (setup SS func)
 ==========================  ==================  ======================  =======================
 
-Every row of run T21 lies within +1.9 and -1.6 ps except the
-``l2fill_ready`` output, whose arcs at every load were those of 1 fF
-(+7.6 ps at SS). The clock tree paths lie within 1.1 ps of the flat mean
-latency.
+Every row of run T23 lies within +0.9 and -1.2 ps, and its clock tree
+paths within +0.5 and +1.5 ps of the flat mean latency. Two faults of the
+generator were found on the way. In run T21's views every output's arcs
+at each load were those of 1 fF, since the timer kept a net's reduced
+parasitics when only the load on its port changed (``l2fill_ready``,
++7.6 ps at SS); the generator then read the level's SPEF again for each
+load. In run T22's views that left each net crossing into a slice without
+the slice's part of its wire, and 70 rows of the block's slice-facing
+ports and resets lay up to +44.8 ps and -26.3 ps off; the generator now
+reads the slices' SPEF again with the top's. The slice's views, which have
+no instance SPEF, passed in both runs.
 

@@ -10,7 +10,7 @@ Each run that decided something is listed below with the stage that it
 reached. Slack is setup at SS and hold at FF, in ps, from the flow's own timing
 with ideal clocks before the clock tree. Overflow is from global routing where
 it was run. Run S3 has a clock tree and repaired hold, and its figures are
-after the global route. Runs S4 to S12, T3 to T12, T16 to T19 and T21 are routed, and their slack
+after the global route. Runs S4 to S12, T3 to T12, T16 to T19 and T21 to T23 are routed, and their slack
 is from the extracted layout after fill. Their DRC count is that of the
 router. The top's slack is timed on the slice views; from run T4 on, it is
 taken after the ECO stage.
@@ -51,6 +51,8 @@ T18  dcr_top    32   final      +30.9   0    +6.5   0         0    16,276  --   
 T19  dcr_top    32   final      +36.8   0    +7.2   0         0    16,198  --         t19_top.rst
 T20  dcr_top    32   global rt  +5.0    0    +10.1  0         --   --      --         t20_t21_top.rst
 T21  dcr_top    32   final      +14.6   0    +6.9   0         0    16,310  --         t20_t21_top.rst
+T22  dcr_top    32   final      +10.7   0    +7.0   0         0    16,306  --         t22_t23_top.rst
+T23  dcr_top    32   final      +10.7   0    +7.1   0         0    16,306  --         t22_t23_top.rst
 ===  =========  ===  =========  ======  ===  =====  ========  ===  ======  =========  ===================
 
 The hold figures of the top are at FF (SS: -18.0 ps in run T3, +5.1 ps in
@@ -127,6 +129,16 @@ insertion read at zero transition. Run T21 starts again from placement on
 the fixed views, at 8 threads in every stage, and its slack is timed on
 the early and late views, which read 22 ps less setup than release 1.1's
 views and agree with flat timing within 0.3 ps.
+
+Run T22 is the top of the intended release run of release 1.2, from a
+clean checkout of commit ``ab17730`` with an empty build folder, on the
+slice views made after the generator's first fix; its slice repeats run
+S12 exactly. Both levels end in SIGNOFF PASS, but the clock check fails at
+FF (slice clock pins 20.8 ps apart, against 20 ps) and the Liberty check
+fails on the block's views, whose slice-facing ports a second fault of the
+generator put up to 44.8 ps off. Run T23 is run T22 from its routed
+database with the ECO that chooses its tree swaps again after a refusal
+(``t22_t23_top.rst``).
 
 Utilization is that of the placed design (cells, taps and macros over the
 core). The floorplan of both runs is sized at 53% (52.8% in S2). The overflow

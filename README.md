@@ -15,7 +15,7 @@ a 4-way metadata cache, and returns one descriptor per tap in tap order,
 answering cleared blocks from its clear table and fetching all others through
 the texture L1.
 
-![Routed slice of run S12 (left) and the routed block of run T19 (right)](runs/layout.png)
+![Routed slice of run S12 (left) and the routed block of run T23 (right)](runs/layout.png)
 
 ## Status
 
@@ -38,11 +38,22 @@ release are met:
 Release 1.0 (commit `369a537`, tag `v1.0`) keeps its section below. It
 was not rebuilt after the changes of release 1.1.
 
-Release 1.2, which replaces the block's timing views, is under way and not
-yet made (section "Toward release 1.2" below). The figures of the status
-are those of release 1.1 unless a row names run T21. `signoff/pending` lists
-no item. `.ci/run` passes from clean checkouts of commits `d500349` and
-`5d007d3` with an empty HOME (`make ci`: 7 passed, 0 failed).
+Release 1.2, which replaces the block's timing views, is not yet made.
+Its release run, one `make signoff THREADS=8 SIGNOFF_CORES=8` from a clean
+checkout of commit `ab17730` with an empty build folder (runs S12 and
+T22, `runs/t22_t23_top.rst`), ended with both levels in **SIGNOFF PASS**
+(29 and 30 passed), and `signoff run --release` on the slice passed as
+well, but two of the eleven project scripts failed (`9 passed, 2 failed`):
+the clock check at FF, where the slice clock pins stood 20.8 ps apart
+against 20 ps, and the Liberty check, on the block's views only, where a
+fault of the view generator put the slice-facing ports up to 44.8 ps off.
+Both causes are fixed, and run T23 is the top with both fixes (section
+"Toward release 1.2"). The release run must be made again from a clean
+checkout. The figures of the status are those of release 1.1 unless a row
+names run T23. `signoff/pending` lists no item. `.ci/run` passes from a
+clean checkout of commit `ab17730` with an empty HOME (`make ci`: 7
+passed, 0 failed), and from clean checkouts of commits `d500349` and
+`5d007d3`.
 
 RTL freeze is declared at commit `f266eb6`, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a failing
@@ -53,7 +64,7 @@ below.
 
 | Target | Value | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | slice setup +16.3 ps at SS, hold +8.1 ps at FF (`signoff`, passes); top on the slice views setup +36.8 ps at SS, hold +7.2 ps at FF (`signoff`, passes); flat setup +12.9 ps at SS, hold +7.2 ps at FF, above the block's margins of 10 and 5 ps | runs S12, T19, `signoff`, `make flat-timing` |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | slice setup +16.3 ps at SS, hold +8.1 ps at FF (`signoff`, passes); top on the slice views setup +36.8 ps at SS, hold +7.2 ps at FF (`signoff`, passes); flat setup +12.9 ps at SS, hold +7.2 ps at FF, above the block's margins of 10 and 5 ps; run T23: top setup +11.0 ps, hold +7.1 ps, flat +10.7 and +6.6 ps | runs S12, T19, T23, `signoff`, `make flat-timing` |
 | Throughput, all hits | 8 taps per clock | 8.000 | bench `tap_rate` |
 | Throughput, fetched, R = 23 | 8 taps per clock | 8.000 (7.760 at R = 24) | bench `tap_rate_fetch` |
 | Hit latency, cleared or constant | 12 cycles at most | 9 | bench `hit_latency` |
@@ -66,9 +77,9 @@ below.
 | Outline | about 1:6 | 134.784 x 886.68 um, 1:6.58 | run T19 |
 | IR drop | 0.5% slice, 2.5% top | slice 0.31%; top 2.17% on the worst rail (both pass) | `signoff` ir |
 | Power | | 58.2 mW a slice and 470.9 mW for the block on the workload | `signoff` power |
-| Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | slice clock pins 12.3 ps apart at SS and 15.4 ps at FF; column and top registers within 17.4 ps; port registers within 7.1 ps at the top and 25.7 ps in the slice (all pass) | `make clock-check-top`, `make clock-check-slice` |
+| Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | slice clock pins 12.3 ps apart at SS and 15.4 ps at FF; column and top registers within 17.4 ps; port registers within 7.1 ps at the top and 25.7 ps in the slice (all pass); run T23: slice clock pins 15.8 ps apart at SS and 18.1 ps at FF, column and top registers within 18.6 ps (pass) | `make clock-check-top`, `make clock-check-slice` |
 | Clock pin slew | 60 ps at TT | slice 52.9 ps, top 49.0 ps | `signoff` clocks |
-| Block views | release 1.1: Liberty within the derived tolerance of flat timing at every port group; release 1.2: early and late views of both levels within 2 ps optimistic and 10 ps pessimistic of flat timing, clock tree paths within 2 ps | release 1.1: largest rest 22.8 ps (`tap` output hold at SS, limit 48.4 ps), passes; run T21: every row within +1.9 and -1.6 ps except the `l2fill_ready` output (+7.6 ps, a generator fault found and fixed after run T21) | `make liberty-check` |
+| Block views | release 1.1: Liberty within the derived tolerance of flat timing at every port group; release 1.2: early and late views of both levels within 2 ps optimistic and 10 ps pessimistic of flat timing, clock tree paths within 2 ps | release 1.1: largest rest 22.8 ps (`tap` output hold at SS, limit 48.4 ps), passes; run T23: 342 rows within +0.9 and -1.2 ps, clock tree paths within +0.5 and +1.5 ps, passes | `make liberty-check` |
 | Layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, top on M2-M7 | runs S12, T19 |
 | Scan | nine block chains, each flushed | 9 chains, 65,900 scan flip-flops, no mismatch | `make scan-flush-top` |
 
@@ -85,8 +96,8 @@ The open items are listed below. None of them fails a check.
 |---|---|---|---|
 | block | planned cell count | 229,582 cells against about 205,000 planned, at `ROB_DEPTH` 32 | Taps, port buffers, hold cells and clock buffers added after synthesis (design specification, section 10.1); the design is neither padded nor cut |
 | `dcr_top` | clock power margin | 1.75 mW against the goal of 1.8 mW | Leaves of 40 registers keep the clock pin slew at 49.0 ps; leaves of 50 gave 1.63 mW and broke the 60 ps limit (run T18). No tree between the two was tried |
-| block | release 1.2 not made | -- | The views, their check and run T21 are done; the slice's views changed after run T21 (section "Toward release 1.2"), so the top must run again from placement (run T22, with `--record`) before the release run |
-| `dcr_top` | record of run T21 | `runs/signoff.csv` holds run T21's figures | The release run's record check compares with it, so run T22 must record again |
+| block | release 1.2 not made | -- | The release run from commit `ab17730` failed two project scripts; both causes are fixed and run T23 passes them (section "Toward release 1.2"). The release run must be made again from a clean checkout |
+| `dcr_top` | thin clock balance margin | slice clock pins 18.1 ps apart at FF in run T23, against 20 ps | The routed drift of the pins (4.2 ps after the tree stage, 24.0 ps routed) is trimmed by the ECO's threshold-flavour swaps alone, within the hold floor of 7 ps |
 
 ## Sign-off
 
@@ -95,8 +106,8 @@ configured in `signoff/` for `dcr_slice` and `dcr_top`. Only a run that ends
 in SIGNOFF PASS at every level is signed off. The sign-off runs of the
 release 1.1 run are kept under `runs/` (`signoff_dcr_slice.txt`,
 `signoff_dcr_top.txt`). `runs/signoff.csv` holds the recorded figures of
-runs S12 and T19, written by a whole run of each level with `--record`
-before the release run, and the release run's record check compares with
+run S12 and, for the top, of run T23, each written by a whole run of its
+level with `--record`, and a release run's record check compares with
 them. CI runs the function checks (lock, design, bench, coverage, mutants)
 and the early check of the constraints and taps on each level.
 `signoff/pending` lists no item.
@@ -121,30 +132,47 @@ the slice's early and late views in place of release 1.1's early derate of
 review, section 7). Function, RTL, testbench, outline and the slice's
 layout are those of release 1.1.
 
-Run T21 (`runs/t20_t21_top.rst`) is the top on the slice of run S12 with
-these views. Its figures, from this commit's files except as noted:
+The release run from commit `ab17730` (runs S12 and T22,
+`runs/t22_t23_top.rst`) rebuilt the slice, which repeated run S12
+exactly, and the top from synthesis. Both levels ended in SIGNOFF PASS,
+and `signoff run --release` on the slice passed, but two project scripts
+failed:
 
-| Figure | Run T19 (release 1.1) | Run T21 |
-|---|---|---|
-| Setup at SS on the views / flat (ps) | +36.8 / +12.9 | +14.6 / +14.3 |
-| Hold at FF on the views / flat (ps) | +7.2 / +7.2 | +6.9 / +6.8 |
-| Hold at TT flat (ps) | -- | +13.2 |
-| Clock power (mW, goal 1.8) | 1.75 | 1.74 |
-| Placed cells (goal 17,500) | 16,482 | 16,594 |
-| Clock pin slew at TT (ps) | 49.0 | 44.3 |
-| `signoff` on `dcr_top` | PASS | SIGNOFF PASS, 29 passed, recorded with `--record` (`runs/signoff_t21_top.txt`) |
-| `make liberty-check` | passes (release 1.1 tolerances) | fails on the `l2fill_ready` output rows alone (+7.6 ps at SS); every other row within +1.9 and -1.6 ps |
+- `make clock-check-top`: at FF the slice clock pins stood 20.8 ps apart
+  and the slice and top registers 21.5 ps, against 20 ps. The routed ECO
+  chose its clock tree swaps in advance and tried no other after one was
+  refused on hold. It now chooses each swap again from the arrivals as they
+  stand, and counts the joint spread that the check bounds (commit
+  `4711142`).
+- `make liberty-check`: 70 rows of the block's views, at the ports whose
+  paths cross a slice's edge, lay up to +44.8 ps and -26.3 ps off. The
+  generator's first fix, reading the level's SPEF again for each load,
+  left each net that crosses into a slice without the slice's part of its
+  wire. It now reads the slices' SPEF again with the top's (commit
+  `bd949e0`). The slice's views, and the top's own ports, were within
+  +0.9 and -1.2 ps already.
+
+Run T23 is run T22 from its routed database with the new ECO, in a
+development build folder, with views from the fixed generator. Its
+figures, from the files of commit `bd949e0`:
+
+| Figure | Run T19 (release 1.1) | Run T22 | Run T23 |
+|---|---|---|---|
+| Setup at SS on the views / flat (ps) | +36.8 / +12.9 | +11.0 / +10.7 | +11.0 / +10.7 |
+| Hold at FF on the views / flat (ps) | +7.2 / +7.2 | +7.0 / +6.5 | +7.1 / +6.6 |
+| Hold at TT flat (ps) | -- | +12.8 | +12.8 |
+| Slice clock pins apart at FF (ps, limit 20) | 15.4 | 20.8 | 18.1 |
+| Clock power (mW, goal 1.8) | 1.75 | 1.73 | 1.73 |
+| Placed cells (goal 17,500) | 16,482 | 16,590 | 16,590 |
+| `signoff` on `dcr_top` | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed, recorded with `--record` (`runs/signoff_t23_top.txt`) |
+| `make liberty-check` | passes (release 1.1 tolerances) | fails on 70 block rows | passes: 342 rows within +0.9 and -1.2 ps, clock tree paths within 1.5 ps |
+| Project scripts | 11 passed | 9 passed, 2 failed | 11 passed, each run alone |
 
 The liberty-check's worst rows, before (release 1.1's views and check,
-run T19) and after (run T21), are in the design specification, section
-10.9. After run T21 a fault of the view generator was found: the timer
-kept an output net's reduced parasitics when only the load on its port
-changed, so each output's arcs at every load were those of 1 fF. The
-generator now reads the level's SPEF again for each load. The slice's
-views moved by up to 1.5 ps at 10 fF at FF, and the top's `l2fill_ready`
-by 8 ps. Run T21's top was built on the earlier slice views, so the next
-step is run T22 from placement on the corrected views, recorded with
-`--record`, and then the release run from a clean checkout.
+run T19) and after (run T23), are in the design specification, section
+10.9. The next step is the release run from a clean checkout of the
+commit that holds these fixes, then `signoff run --release` on both
+levels and `make handoff`.
 
 ## Release 1.1
 
