@@ -97,6 +97,7 @@ The open items are listed below. None of them fails a check.
 | block | planned cell count | 229,582 cells against about 205,000 planned, at `ROB_DEPTH` 32 | Taps, port buffers, hold cells and clock buffers added after synthesis (design specification, section 10.1); the design is neither padded nor cut |
 | `dcr_top` | clock power margin | 1.75 mW against the goal of 1.8 mW | Leaves of 40 registers keep the clock pin slew at 49.0 ps; leaves of 50 gave 1.63 mW and broke the 60 ps limit (run T18). No tree between the two was tried |
 | block | release 1.2 not made | -- | The release run from commit `ab17730` failed two project scripts; both causes are fixed and run T23 passes them (section "Toward release 1.2"). The release run must be made again from a clean checkout |
+| block | view generator's parasitic reading has no check of its own | -- | `make liberty-check` caught both faults of the reading against flat timing (runs T21 and T22); the Liberty cases' small block, whose nets crossing into a slice carry under 1 fF, shows neither by a figure |
 | `dcr_top` | thin clock balance margin | slice clock pins 18.1 ps apart at FF in run T23, against 20 ps | The routed drift of the pins (4.2 ps after the tree stage, 24.0 ps routed) is trimmed by the ECO's threshold-flavour swaps alone, within the hold floor of 7 ps |
 
 ## Sign-off
