@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= $(THREADS)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: pictures ci ci-xcheck ci-cases ci-function-top ci-function-slice ci-slice-gpl ci-early-slice ci-early-top \
-        signoff signoff-slice signoff-top
+        signoff signoff-slice signoff-top signoff-views
 
 # ----------------------------------------------------------------------------
 # CI: every step runs, and the last line counts them
@@ -56,8 +56,18 @@ ci-early-top:
 # ----------------------------------------------------------------------------
 
 # Each level is built to its GDS first. A level that ends OPEN lets the next
-# one run, and its open items stand in signoff/pending.
-signoff: signoff-slice signoff-top signoff-scripts
+# one run, and its open items stand in signoff/pending. The top's timing
+# views are measured before the scripts, VIEW_JOBS sessions side by side
+# with VIEW_JOB_THREADS threads each: one after another, each of the six
+# reading the slices' SPEF again for every load, they took most of an hour
+# more (run T23's views took 46 minutes as six sessions of one thread).
+VIEW_JOBS        ?= 6
+VIEW_JOB_THREADS ?= 2
+
+signoff: signoff-slice signoff-top signoff-views signoff-scripts
+
+signoff-views: signoff-top
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) top-views THREADS=$(VIEW_JOB_THREADS)
 
 signoff-slice: $(SLICE_DIR)/6_final.gds
 	$(SIGNOFF) run signoff/dcr_slice.toml -j $(SIGNOFF_CORES)

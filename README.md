@@ -272,11 +272,13 @@ The main targets are listed below.
 | `make liberty-check` | the early and late views of both levels at SS, TT and FF in both modes against flat timing |
 | `make handoff HANDOFF_RUN=NAME` | the hand-off views of both levels with a manifest, under `build/handoff` |
 | `make pictures` | the layout picture `runs/layout.png` |
-| `make signoff` | both levels to GDS, `signoff` on the slice and then the top, and the project's scripts |
+| `make signoff` | both levels to GDS, `signoff` on the slice and then the top, the top's timing views (six sessions of two threads side by side), and the project's scripts |
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the
-content of its inputs changes. A run repeats exactly at the same thread
-count: release 1.1 (runs S12 and T19) was made with `make signoff
+content of its inputs changes. The timing views do not depend on the
+thread count: the slice's views measured at one thread a session equalled,
+byte for byte, those of the release run of commit `ab17730` at eight. A
+run repeats exactly at the same thread count: release 1.1 (runs S12 and T19) was made with `make signoff
 THREADS=8 SIGNOFF_CORES=8` from an empty build folder, and release 1.0
 (runs S10 and T12) with `THREADS=10 SIGNOFF_CORES=10`.
 
