@@ -165,7 +165,7 @@ figures, from the files of commit `bd949e0`:
 | Slice clock pins apart at FF (ps, limit 20) | 15.4 | 20.8 | 18.1 |
 | Clock power (mW, goal 1.8) | 1.75 | 1.73 | 1.73 |
 | Placed cells (goal 17,500) | 16,482 | 16,590 | 16,590 |
-| `signoff` on `dcr_top` | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed, recorded with `--record` (`runs/signoff_t23_top.txt`) |
+| `signoff` on `dcr_top` | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed, with `--record`, which writes the record in place of comparing it (`runs/signoff_t23_top.txt`) |
 | `make liberty-check` | passes (release 1.1 tolerances) | fails on 70 block rows | passes: 342 rows within +0.9 and -1.2 ps, clock tree paths within 1.5 ps |
 | Project scripts | 11 passed | 9 passed, 2 failed | 11 passed, each run alone |
 
@@ -173,7 +173,10 @@ The liberty-check's worst rows, before (release 1.1's views and check,
 run T19) and after (run T23), are in the design specification, section
 10.9. The next step is the release run from a clean checkout of the
 commit that holds these fixes, then `signoff run --release` on both
-levels and `make handoff`.
+levels and `make handoff`. Since commit `ec6a7c9` the release run
+measures the top's views as six sessions side by side; in the run of
+commit `ab17730` they were measured side by side by hand
+(`runs/t22_t23_top.rst`).
 
 ## Release 1.1
 
