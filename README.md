@@ -50,10 +50,10 @@ fault of the view generator put the slice-facing ports up to 44.8 ps off.
 Both causes are fixed, and run T23 is the top with both fixes (section
 "Toward release 1.2"). The release run must be made again from a clean
 checkout. The figures of the status are those of release 1.1 unless a row
-names run T23. `signoff/pending` lists no item. `.ci/run` passes from a
-clean checkout of commit `ab17730` with an empty HOME (`make ci`: 7
-passed, 0 failed), and from clean checkouts of commits `d500349` and
-`5d007d3`.
+names run T23. `signoff/pending` lists no item. `.ci/run` passes from
+clean checkouts of commits `ab17730`, `672f34b` and `47a4f44` with an
+empty HOME (`make ci`: 7 passed, 0 failed), as it did from commits
+`d500349` and `5d007d3`.
 
 RTL freeze is declared at commit `f266eb6`, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a failing
