@@ -151,6 +151,14 @@ static drop on the worst rail.
 
     SIGNOFF PASS dcr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+``signoff run --release`` on run T23, in the same development build
+folder and after the record was written, also ended in SIGNOFF PASS, its
+record check comparing with run T23's own figures:
+
+::
+
+    SIGNOFF PASS dcr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 ``make liberty-check`` on run T22's views failed on 70 rows, all of the
 block's views and all at ports whose paths cross a slice's edge (``desc``,
 ``l1req``, ``l1cmp``, ``tap``, and the resets), up to +44.8 ps

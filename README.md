@@ -165,7 +165,7 @@ figures, from the files of commit `bd949e0`:
 | Slice clock pins apart at FF (ps, limit 20) | 15.4 | 20.8 | 18.1 |
 | Clock power (mW, goal 1.8) | 1.75 | 1.73 | 1.73 |
 | Placed cells (goal 17,500) | 16,482 | 16,590 | 16,590 |
-| `signoff` on `dcr_top` | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed, with `--record`, which writes the record in place of comparing it (`runs/signoff_t23_top.txt`) |
+| `signoff` on `dcr_top` | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed, with `--record`, which writes the record in place of comparing it; then `--release` in the same build folder: SIGNOFF PASS, 30 passed (`runs/signoff_t23_top.txt`) |
 | `make liberty-check` | passes (release 1.1 tolerances) | fails on 70 block rows | passes: 342 rows within +0.9 and -1.2 ps, clock tree paths within 1.5 ps |
 | Project scripts | 11 passed | 9 passed, 2 failed | 11 passed, each run alone |
 
