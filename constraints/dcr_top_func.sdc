@@ -111,10 +111,17 @@ set_port_budget $register_clock 500 [get_ports axi_rst_n] {}
 
 # The raw resets are asserted asynchronously and released through the reset
 # synchronizers of the top and of every slice. Their paths are bounded by a
-# maximum delay in place of a clock edge, and no hold check applies. Every
-# flop must see the reset within four clk edges and the synchronizers take
-# two of them, so the raw reset has two cycles to reach the farthest slice.
-set_max_delay 2000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+# maximum delay in place of a clock edge, and no hold check applies. Each
+# bound counts from the port budget of 500 ps above. A synchronizer acts at
+# the third edge after the raw reset reaches it: two aligning stages, then
+# the domain's registers. A fall just before an edge must therefore arrive
+# before the next edge, for every flop to enter reset within four edges, and
+# a rise just after an edge before the next one, for tap_ready to rise after
+# the fifth edge. rst_n thus has one clk cycle, 1.0 ns less the recovery
+# time, from the pin to every synchronizer. axi_rst_n keeps its four edges
+# with 1.5 ns less the recovery time, inside its 2.0 ns cycle.
+set_max_delay 1500 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
 # Scan outputs carry no functional data, and the lockup latch ahead of each

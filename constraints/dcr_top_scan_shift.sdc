@@ -86,8 +86,9 @@ set_input_delay  {*}$register_clock -min 0    [get_ports axi_rst_n]
 
 # The raw resets are asserted asynchronously and released through the reset
 # synchronizers of the top and of every slice. Their paths are bounded by a
-# maximum delay in place of a clock edge, and no hold check applies. The
-# bound leaves the wire the same 1.5 ns beyond the port budget as in
-# functional mode.
-set_max_delay 3500 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+# maximum delay in place of a clock edge, and no hold check applies. Each
+# bound leaves the wire the same time beyond the port budget as in
+# functional mode: 1.0 ns for rst_n and 1.5 ns for axi_rst_n.
+set_max_delay 3000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 3500 -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -5,6 +5,7 @@
 module dcr_axi_engine (
   input  logic        axi_clk,
   input  logic        axi_reset,
+  input  logic        axi_reset_asserted,
   input  logic        core_reset,
 
   input  logic        s_axi_awvalid,
@@ -224,8 +225,18 @@ module dcr_axi_engine (
   // ==========================================================================
 
   // The incoming ready is used only as the clear of its valid register.
+  // The valids are cleared from the first edge after axi_rst_n falls, by the
+  // synchronizer's output, and held low until the engine leaves its reset.
+  // The engine's own reset follows two edges later, and a response that
+  // arrives in between is dropped: the master was reset with the port and
+  // has abandoned the access. A master released after a short pulse thus
+  // never sees the response of an access from before its reset.
+  logic response_clear;
+
+  assign response_clear = axi_reset | axi_reset_asserted;
+
   always_ff @(posedge axi_clk) begin
-    if (axi_reset) begin
+    if (response_clear) begin
       s_axi_bvalid <= 1'b0;
     end else if (write_done) begin
       s_axi_bvalid <= 1'b1;
@@ -235,7 +246,7 @@ module dcr_axi_engine (
   end
 
   always_ff @(posedge axi_clk) begin
-    if (axi_reset) begin
+    if (response_clear) begin
       s_axi_rvalid <= 1'b0;
     end else if (read_done) begin
       s_axi_rvalid <= 1'b1;

@@ -155,6 +155,19 @@ module dcr_miss_control
   // Pseudo-LRU and previous-fill state
   // ==========================================================================
 
+  // A lookup registered at the edge at which an invalidate acts was made on
+  // the valid bits from before it. Its hit touch and failed flag would land
+  // on the state that the invalidate has just cleared, so they are dropped.
+  logic lookup_before_invalidate;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_before_invalidate <= 1'b0;
+    end else begin
+      lookup_before_invalidate <= invalidate;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || invalidate) begin
       lru_tree        <= '0;
@@ -164,7 +177,7 @@ module dcr_miss_control
       lru_tree[install_set]        <= lru_touch(lru_tree[install_set], victim);
       previous_way[install_set]    <= victim;
       previous_failed[install_set] <= 1'b0;
-    end else if (stage3_valid) begin
+    end else if (stage3_valid && !lookup_before_invalidate) begin
       if (stage3_hit) begin
         lru_tree[stage3_set] <= lru_touch(lru_tree[stage3_set], stage3_way);
       end

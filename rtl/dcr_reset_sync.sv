@@ -5,7 +5,8 @@
 module dcr_reset_sync (
   input  logic clk,
   input  logic rst_n_raw,
-  output logic reset
+  output logic reset,
+  output logic asserted
 );
 
   logic [1:0] sync_stage;
@@ -27,5 +28,11 @@ module dcr_reset_sync (
   end
 
   assign reset = align_stage[1];
+
+  // The synchronizer's output, high from the fall of the raw reset until two
+  // edges after its rise. It is asserted asynchronously, so a flip-flop that
+  // samples it may go metastable at the edge of the fall: only flip-flops
+  // whose value is void during a reset may use it.
+  assign asserted = ~sync_stage[1];
 
 endmodule

@@ -149,7 +149,8 @@ module dcr_slice
   dcr_reset_sync u_reset_sync (
     .clk       (clk),
     .rst_n_raw (rst_n),
-    .reset     (core_reset)
+    .reset     (core_reset),
+    .asserted  ()
   );
 
   always_ff @(posedge clk) begin

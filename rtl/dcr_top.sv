@@ -69,17 +69,20 @@ module dcr_top
 
   logic core_reset;
   logic axi_reset;
+  logic axi_reset_asserted;
 
   dcr_reset_sync u_core_reset_sync (
     .clk       (clk),
     .rst_n_raw (rst_n),
-    .reset     (core_reset)
+    .reset     (core_reset),
+    .asserted  ()
   );
 
   dcr_reset_sync u_axi_reset_sync (
     .clk       (axi_clk),
     .rst_n_raw (axi_rst_n),
-    .reset     (axi_reset)
+    .reset     (axi_reset),
+    .asserted  (axi_reset_asserted)
   );
 
   // ==========================================================================
@@ -98,6 +101,7 @@ module dcr_top
   dcr_axi_engine u_axi_engine (
     .axi_clk          (axi_clk),
     .axi_reset        (axi_reset),
+    .axi_reset_asserted (axi_reset_asserted),
     .core_reset       (core_reset),
     .s_axi_awvalid    (s_axi_awvalid),
     .s_axi_awready    (s_axi_awready),
