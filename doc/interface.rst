@@ -392,10 +392,13 @@ accesses are served.
 -----------------------
 
 ``axi_rst_n`` resets the AXI4-Lite engine alone. It is asserted
-asynchronously, and the engine enters reset within four ``axi_clk`` edges
-after ``axi_rst_n`` falls. While the engine is in reset,
-``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-``s_axi_rvalid`` are low. They resume within 8 ``axi_clk`` cycles after
+asynchronously. From the first ``axi_clk`` edge after ``axi_rst_n`` falls,
+``s_axi_bvalid`` and ``s_axi_rvalid`` are low, and no response is given for
+an access that was open at the fall. The engine enters reset within four
+``axi_clk`` edges after the fall. Until then ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` keep working, and a transfer that
+they take in those edges is served after the reset. While the engine is in
+reset, all five are low. They resume within 8 ``axi_clk`` cycles after
 ``axi_rst_n`` rises. An access that had already passed to the core domain
 completes there, and its response is dropped. The next access after the reset
 gets its own response.

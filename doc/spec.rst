@@ -289,6 +289,14 @@ arbitrary time, and a toggle could be cleared one edge before its reset flag
 is set. Every other flip-flop has a synchronous reset or none, so that each
 one can take a scan flip-flop.
 
+The engine's two response valids are the exception. They are cleared by the
+synchronizer's output itself, from the first ``axi_clk`` edge after the fall
+of ``axi_rst_n``, and held low until the engine leaves its reset. A response
+that reaches the engine in the edges before its reset takes effect is
+dropped, so a master released after a short pulse never takes it as the
+answer to a later access. A valid may go metastable at the edge of the fall,
+while the master is in reset and ignores it.
+
 7 Clocks, modes and test
 ========================
 
@@ -1010,8 +1018,10 @@ Broadcast and lanes out           500 ps     470 ps     500 ps     +62.7       +
 The broadcast and lane ports take half the cycle on each side, because both
 ends are registers in neighbouring slices. The AXI4-Lite budget is taken
 from the 2.0 ns period of ``axi_clk``, and the scan budget from the 10 ns
-shift period. ``rst_n`` and ``axi_rst_n`` are bounded only by a maximum delay
-of 1.0 ns to their synchronizers. The L2 ports leave the least room, because
+shift period. The raw resets are bounded only by a maximum delay from the
+pin to their synchronizers, less the recovery time: 1.0 ns for ``rst_n``,
+which keeps the reset and release edge counts of the interface, and 1.5 ns
+for ``axi_rst_n`` within its 2.0 ns cycle. The L2 ports leave the least room, because
 the top's port registers are clocked at the slices' register arrival. Their
 arrival at the north pins, which includes that clock latency, was estimated
 at about 350 ps against the 420 ps inside. In flat timing of the release
