@@ -66,7 +66,7 @@ below.
 |---|---|---|---|
 | Clock | 1.0 GHz at SS, 0.63 V, 100 C | slice setup +16.3 ps at SS, hold +8.1 ps at FF (`signoff`, passes); top on the slice views setup +36.8 ps at SS, hold +7.2 ps at FF (`signoff`, passes); flat setup +12.9 ps at SS, hold +7.2 ps at FF, above the block's margins of 10 and 5 ps; run T23: top setup +11.0 ps, hold +7.1 ps, flat +10.7 and +6.6 ps | runs S12, T19, T23, `signoff`, `make flat-timing` |
 | Throughput, all hits | 8 taps per clock | 8.000 | bench `tap_rate` |
-| Throughput, fetched, R = 23 | 8 taps per clock | 8.000 (7.760 at R = 24) | bench `tap_rate_fetch` |
+| Throughput, fetched, L1 round trip R up to `ROB_DEPTH` - 1 (31 at 32 entries) | 8 taps per clock | 8.000 up to R = 23, 7.760 at R = 24, 6.400 at R = 31 (**missed** above R = 23) | bench `tap_rate_fetch` (R = 23), `tap_rate_fetch_beyond` (R = 24); R = 31 measured once, `runs/fetch_rate.rst` |
 | Hit latency, cleared or constant | 12 cycles at most | 9 | bench `hit_latency` |
 | Rebank | no file names the withdrawn shape; bench latency equals the model's | none found; equal on 40 taps | `make rebank-check`, bench |
 | Cells | about 24,000 a slice, 205,000 placed in all | 24,044 synthesized and 26,673 routed a slice; 16,198 routed at the top; 229,582 in all | runs S12, T19 |
@@ -86,14 +86,21 @@ below.
 The block misses its planned cell count at the smallest accepted ROB depth
 (32 entries): a slice routes at 26,673 cells against about 24,000, and the
 block holds 229,582 against 205,000 (design specification, section 10.1).
-Release 1.1's trees took it down from release 1.0's 246,316. With 32
-entries the rate of eight taps per clock holds while the L1 round trip is
-at most 23 cycles. See `runs/s1_s2_rob_depth.rst`.
+Release 1.1's trees took it down from release 1.0's 246,316. See
+`runs/s1_s2_rob_depth.rst`.
 
-The open items are listed below. None of them fails a check.
+The block also misses the fetched tap rate. The requirement holds eight
+taps per clock while the fetch round trip stays under the reorder depth,
+so up to R = 31 with the 32 entries built. An entry is held for R + 8
+cycles (design specification, section 3.3), so one tap per clock a slice
+holds only up to R = 23, the bound that the interface specification gives
+in section 5.1. At R = 31 the block takes 6.400 taps per clock.
+
+The open items are listed below. None of them fails a sign-off check.
 
 | Level | Item | Figure | Cause and state |
 |---|---|---|---|
+| block | fetched tap rate below the reorder depth | 6.400 taps per clock at R = 31 against 8; 7.760 at R = 24; 8.000 up to R = 23 | An entry lives R + 8 cycles from its allocation to the acceptance of its descriptor, so 32 entries carry one tap per clock only up to R = 23. Meeting R = 31 needs 40 entries, which the planned cell count already misses at 32 |
 | block | planned cell count | 229,582 cells against about 205,000 planned, at `ROB_DEPTH` 32 | Taps, port buffers, hold cells and clock buffers added after synthesis (design specification, section 10.1); the design is neither padded nor cut |
 | `dcr_top` | clock power margin | 1.75 mW against the goal of 1.8 mW | Leaves of 40 registers keep the clock pin slew at 49.0 ps; leaves of 50 gave 1.63 mW and broke the 60 ps limit (run T18). No tree between the two was tried |
 | block | release 1.2 not made | -- | The release run from commit `ab17730` failed two project scripts; both causes are fixed and run T23 passes them (section "Toward release 1.2"). The release run must be made again from a clean checkout |
