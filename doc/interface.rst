@@ -108,9 +108,10 @@ Bits        Field     Meaning
 ==========  ========  ======================================================
 
 The payload of a clear descriptor is the 128-bit clear color. The payload of a
-constant or compressed descriptor holds the fetch tag in bits 38:32 and zero
-elsewhere. The payload of an error descriptor holds the cause in bits 33:32
-(1 surface entry not valid, 2 reserved code) and zero elsewhere.
+constant or compressed descriptor holds the fetch tag in descriptor bits 38:32
+and zero elsewhere. The payload of an error descriptor holds the cause in
+descriptor bits 33:32 (1 surface entry not valid, 2 reserved code) and zero
+elsewhere.
 
 3.3 Fetch request and completion
 --------------------------------
@@ -172,9 +173,10 @@ It makes no lookup and no fetch.
 ====================
 
 A slice that misses in its metadata cache sends one fill request, which leaves
-the block on ``l2req_`` with the slice number as ``l2req_id``. Requests from
-different slices are granted round robin. Each slice has at most one request
-outstanding.
+the block on ``l2req_`` with the slice number as ``l2req_id``. Requests are
+granted round robin from the slice after the last one granted, and up to three
+granted requests wait in grant order while ``l2req_ready`` is low. Each slice
+has at most one request outstanding.
 
 L2 must answer every request with exactly one fill return carrying the same id
 and address. Returns may come in any order across slices. ``l2fill_ready`` is
@@ -197,10 +199,11 @@ for at least 8 ``clk`` cycles.
 --------
 
 Each slice accepts one tap per clock and releases one descriptor per clock
-while all taps hit, ``desc_ready`` is high and ``l1req_ready`` is high. With
-fetched blocks the rate also depends on the L1 round trip R, counted in clock
-edges from the edge that takes the request on ``l1req_`` to the edge that
-samples its completion. The rate of one tap per clock holds while
+while every tap hits or finds its surface entry not valid, ``desc_ready`` is
+high and ``l1req_ready`` is high. With fetched blocks the rate also depends on
+the L1 round trip R, counted in clock edges from the edge that takes the
+request on ``l1req_`` to the edge that samples its completion. The rate of one
+tap per clock holds while
 
     R <= ROB_DEPTH - 9   (R <= 23 with the 32 entries built)
 
@@ -227,7 +230,8 @@ Constant or compressed, round trip R        8 + R
 ==========================================  =======
 
 A surface-table write that reaches the slice while a tap waits for its
-surface read delays that tap by one cycle.
+surface read delays that tap by one cycle. A CLEAR write or an invalidate
+adds no cycle to a tap that hits.
 
 6 Register port
 ===============
@@ -236,10 +240,10 @@ surface read delays that tap by one cycle.
 ----------------
 
 The register port handles one access at a time. A write is taken once both
-its address and its data have arrived, in either order. When a read and a
-write are both waiting, the write is taken first. Every register is 32 bits
-wide and is written whole: a write whose ``s_axi_wstrb`` is not 0xF changes
-nothing and answers SLVERR.
+its address and its data have arrived, in either order. A read and a write
+that wait together are served in either order. Every register is 32 bits wide
+and is written whole: a write whose ``s_axi_wstrb`` is not 0xF changes nothing
+and answers SLVERR.
 
 The responses are listed below.
 
@@ -256,7 +260,8 @@ Any access while the core domain is in reset            SLVERR
 6.2 Register map
 ----------------
 
-Addresses are byte addresses. The registers are listed below.
+Addresses are byte addresses. Bits that the map does not name are ignored on
+write. The registers are listed below.
 
 ==========================  =======  ====  ============================================
 Address                     Name     Type  Function
@@ -280,7 +285,8 @@ A write to CONTROL with bit 0 set invalidates every line of every slice's
 metadata cache and loads the error-injection mask from bits 7:4. While bit w of
 the mask is set, every line that a fill installs into way w is written with
 check bit 0 inverted, so that its next lookup fails the check. A write with
-bit 1 set clears every event counter. Both bits may be set together.
+bit 1 set clears every event counter before its response is sent. Both bits
+may be set together.
 
 The response to a SURFACE, CLEAR or invalidating CONTROL write is sent once the
 change has reached every slice. Taps accepted after that response see the
@@ -326,14 +332,17 @@ Check bit  Tag mask
 
 A way hits when its valid bit is set, its stored tag equals the code
 address's tag and its stored check bits equal those computed from its stored
-tag. A way that fails the check is treated as a miss on that way.
+tag. A way that fails the check is treated as a miss on that way. Only valid
+ways are checked.
 
 8 Where requests meet
 =====================
 
 The outcome for each case in which two requests meet on one address or
 resource is listed below. "Either" means that each tap sees the old or the new
-state as a whole, never a mix.
+state as a whole, never a mix. A tap sees each write at its own step: a
+SURFACE write at its surface read, an invalidate at its lookup and a CLEAR
+write at its clear-table read, which for a miss comes after the fill.
 
 =================================================  ===================================================
 Case                                               Outcome
@@ -348,8 +357,10 @@ Fill return and a tap on the same line             Only the waiting tap takes th
                                                    taps look the line up again.
 Two misses in different slices on one line         Each slice requests and installs its own copy
 Completion for an entry not waiting                Dropped and counted in CMP_ERROR.
-                                                   This includes an entry that is
-                                                   allocated but not yet written.
+                                                   This includes an entry that is allocated but not
+                                                   yet written, which it is for a completion sampled
+                                                   before the sixth edge after the edge that takes
+                                                   its tap.
 Completion for a tag at or above ``ROB_DEPTH``     Dropped and counted in CMP_ERROR
 Fill return for a slice not waiting for it         Dropped and counted in FILL_DROP
 CONTROL write clearing counters during traffic     Events before the write may or may not be counted
@@ -385,8 +396,8 @@ after the top's core reset ends meets no waiting slice, and is dropped and
 counted in FILL_DROP. The texture L1 must be reset with ``rst_n``, since a
 completion for a request issued before the reset would mark a new entry done.
 An access on the register port during a core reset answers SLVERR. So may an
-access that starts within 8 ``axi_clk`` cycles after ``rst_n`` rises. Later
-accesses are served.
+access whose first valid is sampled within 8 ``axi_clk`` cycles after
+``rst_n`` rises. Later accesses are served.
 
 9.2 Register-port reset
 -----------------------

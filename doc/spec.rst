@@ -72,6 +72,11 @@ Kind  Name            ``addr``               ``data``
 3     invalidate      Zero                   Error-injection way mask in bits 3:0
 ====  ==============  =====================  ==========================================
 
+A surface, clear or invalidate beat acts at the edge after the one that
+registers it: a surface read due at that edge waits a cycle and reads the new
+entry, a clear-table read of that index gets the new color, and a lookup
+registered at that edge was made on the old state.
+
 2.3 Lanes
 ---------
 

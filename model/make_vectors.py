@@ -159,7 +159,7 @@ class Scenario:
                  rallow=allow or {response}, expect=value or 0, compare=compare, upper=upper)
 
     def write_read(self, waddr, value, raddr):
-        """Write and read offered in one cycle; the write must be taken first."""
+        """Write and read offered in one cycle, served in either order."""
         self.before_change(waddr, value, 0xF)
         wresponse = self.model.write(waddr, value)
         rresponse, rvalue = self.model.read(raddr)
@@ -911,7 +911,7 @@ def registers(scenario):
     scenario.write(0x02C, 1)
     scenario.read(REG_ID)
 
-    # A write and a read offered together: the write goes first
+    # A write and a read offered together, served in either order
     scenario.write_read(REG_DATA[2], 0xA5A55A5A, REG_DATA[2])
     scenario.write_read(REG_DATA[3], 0x0F0F1234, REG_ID)
 
