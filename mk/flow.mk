@@ -275,18 +275,23 @@ $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_2_route.stamp
 	@grep "^detail_route:" $(SLICE_DIR)/logs/5_2_route.log
 	@mv $@.tmp $@
 
-# Hold margin at FF by threshold-flavour swaps on the routed slice. The
-# swaps are chosen on extracted parasitics and made on the routed database,
-# whose wires stand.
-HOLD_FLOOR_PS := 8
+# Setup, clock pin and hold margins by threshold-flavour swaps on the routed
+# slice. The swaps are chosen on extracted parasitics and made on the routed
+# database, whose wires stand. The bounds are derived in flow/slice/hold_eco.tcl.
+HOLD_FLOOR_PS  := 8
+SETUP_FLOOR_PS := 20
+CLOCK_SLEW_PS  := 66
+EARLY_PS       := 50
+ECO_SETTINGS   := HOLD_FLOOR_PS=$(HOLD_FLOOR_PS) SETUP_FLOOR_PS=$(SETUP_FLOOR_PS) \
+                  CLOCK_SLEW_PS=$(CLOCK_SLEW_PS) EARLY_PS=$(EARLY_PS)
 
 $(SLICE_DIR)/5_3_eco.stamp: $(SLICE_DIR)/5_2_route.odb FORCE
-	@$(STAMP) $@ HOLD_FLOOR_PS=$(HOLD_FLOOR_PS) --files $< flow/slice/hold_eco.tcl flow/top/eco_apply.tcl \
+	@$(STAMP) $@ $(ECO_SETTINGS) --files $< flow/slice/hold_eco.tcl flow/top/eco_apply.tcl \
 	  flow/common/stage_checks.tcl $(STAGE_FILES)
 
 $(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/5_3_eco.stamp
 	$(call run_logged, env $(SLICE_ENV) IN=$(SLICE_DIR)/5_2_route.odb SDC=$(SLICE_SDC) \
-	  HOLD_FLOOR_PS=$(HOLD_FLOOR_PS) SPEF=$(SLICE_DIR)/5_3_eco.spef SWAPS=$(SLICE_DIR)/reports/5_3_eco_swaps.txt \
+	  $(ECO_SETTINGS) SPEF=$(SLICE_DIR)/5_3_eco.spef SWAPS=$(SLICE_DIR)/reports/5_3_eco_swaps.txt \
 	  REPORT=$(SLICE_DIR)/reports/5_3_eco.rpt $(FLOW_OPENROAD) flow/slice/hold_eco.tcl, \
 	  $(SLICE_DIR)/logs/5_3_eco.log)
 	$(call run_logged, env INPUT=$(SLICE_DIR)/5_2_route.odb SWAPS=$(SLICE_DIR)/reports/5_3_eco_swaps.txt \
