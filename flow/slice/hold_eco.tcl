@@ -93,10 +93,10 @@ foreach setup_path $setup_paths {
       continue
     }
     set inst [get_cells -of_objects $pin]
-    if {[get_property $inst is_sequential] || [dict exists $swaps [[sta::sta_to_db_inst $inst] getName]]} {
+    set cell [get_property $inst ref_name]
+    if {[regexp {^(SDF|DFF|DLL|ICG)} $cell] || [dict exists $swaps [[sta::sta_to_db_inst $inst] getName]]} {
       continue
     }
-    set cell [get_property $inst ref_name]
     lassign [flavour_of $cell] stem flavour
     if {$flavour eq "" || $flavour eq "SL"} {
       continue
