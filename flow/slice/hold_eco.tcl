@@ -130,8 +130,9 @@ figure eco_setup_swaps $setup_swaps
 # leaf is clocked early and sees a long branch wire (run S13: one port
 # register 62 ps before the mean arrival, and one clock pin at 72 ps of slew
 # at SS, 62 ps at TT in sign-off). The branch buffer of a clock pin over
-# CLOCK_SLEW_PS at SS takes the faster flavour. That of a register more than
-# EARLY_PS before the mean arrival at SS takes the slower one. Sign-off
+# CLOCK_SLEW_PS at SS takes the faster flavour. Then that of a register more
+# than EARLY_PS before the mean arrival at SS takes the slower one, unless
+# it was swapped for slew. Sign-off
 # measures the arrival of the early side, about 0.89 times the figure here.
 set clock_pins [all_registers -clock_pins]
 set total 0
@@ -185,6 +186,18 @@ foreach pin $clock_pins {
 figure eco_clock_slew_pins [llength $slew_pins]
 figure eco_clock_early_pins [llength $early_pins]
 
+foreach pin $slew_pins {
+  set inst [clock_driver $pin]
+  set flavour ""
+  if {$inst ne ""} {
+    lassign [flavour_of [get_property $inst ref_name]] stem flavour
+  }
+  if {$flavour eq "" || $flavour eq "SL" || [dict exists $swaps [[sta::sta_to_db_inst $inst] getName]]} {
+    puts "clock_eco: [get_full_name $pin] slew, driver left"
+    continue
+  }
+  clock_swap $pin $inst $stem[dict get $faster $flavour] slew_max lower
+}
 foreach pin $early_pins {
   set inst [clock_driver $pin]
   set flavour ""
@@ -198,18 +211,6 @@ foreach pin $early_pins {
   clock_swap $pin $inst $stem[dict get $slower_flavour $flavour] arrival_max_rise higher
 }
 
-foreach pin $slew_pins {
-  set inst [clock_driver $pin]
-  set flavour ""
-  if {$inst ne ""} {
-    lassign [flavour_of [get_property $inst ref_name]] stem flavour
-  }
-  if {$flavour eq "" || $flavour eq "SL" || [dict exists $swaps [[sta::sta_to_db_inst $inst] getName]]} {
-    puts "clock_eco: [get_full_name $pin] slew, driver left"
-    continue
-  }
-  clock_swap $pin $inst $stem[dict get $faster $flavour] slew_max lower
-}
 figure eco_clock_swaps [expr {[dict size $swaps] - $setup_swaps}]
 
 # ----------------------------------------------------------------------------
