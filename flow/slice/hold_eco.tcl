@@ -220,10 +220,11 @@ figure eco_clock_swaps [expr {[dict size $swaps] - $setup_swaps}]
 # Hold is repaired with a 10 ps margin at the global route, and the routed,
 # extracted slice keeps less at a few endpoints (run S9: +4.7 ps at FF on a
 # scan hop with no cell between the flops). The top's flat timing reads
-# hold inside a slice up to 6 ps worse than the slice alone, so the driver
-# of each endpoint under HOLD_FLOOR_PS at FF is swapped to a slower
-# flavour. A swap is kept only if the endpoint gains and the setup WNS at SS
-# stays where it was.
+# hold inside a slice up to 6 ps worse than the slice alone, so the cells of
+# the worst path to each endpoint under HOLD_FLOOR_PS at FF take a slower
+# flavour, from the endpoint back, until it reaches the floor. A driver at
+# RVT already passes the step to the cell ahead of it. A swap is kept only
+# if the endpoint gains and the setup WNS at SS stays where it was.
 set slower {SL L L R}
 set setup_start [sta::worst_slack -max -corner ss]
 figure eco_setup_wns_ss_start_ps [format %.1f $setup_start]
@@ -233,37 +234,47 @@ set ends [find_timing_paths -path_delay min -corner ff -group_path_count 1000 \
 figure eco_hold_endpoints [llength $ends]
 
 # A swap updates the timing, which frees the path ends, so their pins and
-# slacks are taken first
-set endpoints [lmap end $ends {list [$end pin] [picoseconds [$end slack]]}]
+# paths are taken first
+set hold_paths [lmap end $ends {list [$end pin] [lreverse [lmap pin [[$end path] pins] {get_full_name $pin}]]}]
 
-foreach endpoint $endpoints {
-  lassign $endpoint pin before
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  if {[llength $driver] != 1} {
-    puts "hold_eco: [get_full_name $pin] has no single driver, left"
-    continue
+foreach hold_path $hold_paths {
+  lassign $hold_path end_pin pins
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set cell [get_property $inst ref_name]
+    if {[regexp {^(SDF|DFF|DLL|ICG)} $cell]} {
+      break
+    }
+    if {[dict exists $swaps [[sta::sta_to_db_inst $inst] getName]]} {
+      continue
+    }
+    lassign [flavour_of $cell] stem flavour
+    if {$flavour eq "" || $flavour eq "R"} {
+      continue
+    }
+    set before [hold_slack $end_pin]
+    if {$before >= $floor} {
+      break
+    }
+    set next $stem[dict get $slower $flavour]
+    swap_cell $inst $next
+    set after [hold_slack $end_pin]
+    set setup [sta::worst_slack -max -corner ss]
+    if {$after > $before && $setup >= $setup_start} {
+      keep_swap $inst $next
+      puts "hold_eco: [get_full_name $end_pin] [format %.1f $before] to [format %.1f $after] ps, $name $cell to $next"
+    } else {
+      swap_cell $inst $cell
+      puts "hold_eco: [get_full_name $end_pin] [format %.1f $before] ps, $name to $next refused\
+        (hold [format %.1f $after] ps, setup WNS at SS [format %.1f $setup] ps)"
+    }
   }
-  set inst [get_cells -of_objects $driver]
-  set name [[sta::sta_to_db_inst $inst] getName]
-  if {[dict exists $swaps $name]} {
-    continue
-  }
-  set cell [get_property $inst ref_name]
-  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $cell -> stem flavour] || $flavour eq "R"} {
-    puts "hold_eco: [get_full_name $pin] at [format %.1f $before] ps, driver $name ($cell) has no slower flavour"
-    continue
-  }
-  set next [dict get $slower $flavour]
-  replace_cell $inst [lindex [get_lib_cells */$stem$next] 0]
-  set after [hold_slack $pin]
-  set setup [sta::worst_slack -max -corner ss]
-  if {$after > $before && $setup >= $setup_start} {
-    dict set swaps $name $stem$next
-    puts "hold_eco: [get_full_name $pin] [format %.1f $before] to [format %.1f $after] ps, $name $cell to $stem$next"
-  } else {
-    replace_cell $inst [lindex [get_lib_cells */$cell] 0]
-    puts "hold_eco: [get_full_name $pin] [format %.1f $before] ps, $name to $stem$next refused\
-      (hold [format %.1f $after] ps, setup WNS at SS [format %.1f $setup] ps)"
+  if {[hold_slack $end_pin] < $floor} {
+    puts "hold_eco: [get_full_name $end_pin] left at [format %.1f [hold_slack $end_pin]] ps"
   }
 }
 
