@@ -222,8 +222,9 @@ figure eco_clock_swaps [expr {[dict size $swaps] - $setup_swaps}]
 # scan hop with no cell between the flops). The top's flat timing reads
 # hold inside a slice up to 6 ps worse than the slice alone, so the cells of
 # the worst path to each endpoint under HOLD_FLOOR_PS at FF take a slower
-# flavour, from the endpoint back, until it reaches the floor. A driver at
-# RVT already passes the step to the cell ahead of it. A swap is kept only
+# flavour, from the endpoint back to the launching register, until it
+# reaches the floor. A cell at RVT already passes the step to the cell ahead
+# of it. A swap is kept only
 # if the endpoint gains and the setup WNS at SS stays where it was.
 set slower {SL L L R}
 set setup_start [sta::worst_slack -max -corner ss]
@@ -246,10 +247,7 @@ foreach hold_path $hold_paths {
     }
     set inst [get_cells -of_objects $pin]
     set cell [get_property $inst ref_name]
-    if {[regexp {^(SDF|DFF|DLL|ICG)} $cell]} {
-      break
-    }
-    if {[dict exists $swaps [[sta::sta_to_db_inst $inst] getName]]} {
+    if {[regexp {^ICG} $cell] || [dict exists $swaps [[sta::sta_to_db_inst $inst] getName]]} {
       continue
     }
     lassign [flavour_of $cell] stem flavour
