@@ -230,60 +230,55 @@ set slower {SL L L R}
 set setup_start [sta::worst_slack -max -corner ss]
 figure eco_setup_wns_ss_start_ps [format %.1f $setup_start]
 
-# A register's flavours load its clock pin differently, so a swap can move
-# its leaf's arrival. A second round takes the endpoints that the first one
-# left or moved under the floor.
-foreach round {1 2} {
-  set ends [find_timing_paths -path_delay min -corner ff -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $floor]
-  figure eco_hold_endpoints_$round [llength $ends]
+set ends [find_timing_paths -path_delay min -corner ff -group_path_count 1000 \
+  -endpoint_path_count 1 -slack_max $floor]
+figure eco_hold_endpoints [llength $ends]
 
-  # A swap updates the timing, which frees the path ends, so their pins and
-  # paths are taken first
-  set hold_paths [lmap end $ends {list [$end pin] [lreverse [lmap pin [[$end path] pins] {get_full_name $pin}]]}]
+# A swap updates the timing, which frees the path ends, so their pins and
+# paths are taken first
+set hold_paths [lmap end $ends {list [$end pin] [lreverse [lmap pin [[$end path] pins] {get_full_name $pin}]]}]
 
-  foreach hold_path $hold_paths {
-    lassign $hold_path end_pin pins
-    foreach name $pins {
-      set pin [get_pins -quiet $name]
-      if {$pin eq "" || [get_property $pin direction] ne "output"} {
-        continue
-      }
-      set inst [get_cells -of_objects $pin]
-      set cell [get_property $inst ref_name]
-      if {[regexp {^ICG} $cell] || [dict exists $swaps [[sta::sta_to_db_inst $inst] getName]]} {
-        continue
-      }
-      lassign [flavour_of $cell] stem flavour
-      if {$flavour eq "" || $flavour eq "R"} {
-        continue
-      }
-      set before [hold_slack $end_pin]
-      if {$before >= $floor} {
-        break
-      }
-      set next $stem[dict get $slower $flavour]
-      swap_cell $inst $next
-      set after [hold_slack $end_pin]
-      set setup [sta::worst_slack -max -corner ss]
-      if {$after > $before && $setup >= $setup_start} {
-        keep_swap $inst $next
-        puts "hold_eco: [get_full_name $end_pin] [format %.1f $before] to [format %.1f $after] ps, $name $cell to $next"
-      } else {
-        swap_cell $inst $cell
-        puts "hold_eco: [get_full_name $end_pin] [format %.1f $before] ps, $name to $next refused\
-          (hold [format %.1f $after] ps, setup WNS at SS [format %.1f $setup] ps)"
-      }
+foreach hold_path $hold_paths {
+  lassign $hold_path end_pin pins
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+      continue
     }
-    if {[hold_slack $end_pin] < $floor} {
-      puts "hold_eco: [get_full_name $end_pin] left at [format %.1f [hold_slack $end_pin]] ps"
+    set inst [get_cells -of_objects $pin]
+    set cell [get_property $inst ref_name]
+    if {[regexp {^ICG} $cell] || [dict exists $swaps [[sta::sta_to_db_inst $inst] getName]]} {
+      continue
+    }
+    lassign [flavour_of $cell] stem flavour
+    if {$flavour eq "" || $flavour eq "R"} {
+      continue
+    }
+    set before [hold_slack $end_pin]
+    if {$before >= $floor} {
+      break
+    }
+    set next $stem[dict get $slower $flavour]
+    swap_cell $inst $next
+    set after [hold_slack $end_pin]
+    set setup [sta::worst_slack -max -corner ss]
+    if {$after > $before && $setup >= $setup_start} {
+      keep_swap $inst $next
+      puts "hold_eco: [get_full_name $end_pin] [format %.1f $before] to [format %.1f $after] ps, $name $cell to $next"
+    } else {
+      swap_cell $inst $cell
+      puts "hold_eco: [get_full_name $end_pin] [format %.1f $before] ps, $name to $next refused\
+        (hold [format %.1f $after] ps, setup WNS at SS [format %.1f $setup] ps)"
     }
   }
+  if {[hold_slack $end_pin] < $floor} {
+    puts "hold_eco: [get_full_name $end_pin] left at [format %.1f [hold_slack $end_pin]] ps"
   }
+}
 
-  set file [open $::env(SWAPS) w]
-  dict for {name cell} $swaps {
-    puts $file "$name $cell"
+set file [open $::env(SWAPS) w]
+dict for {name cell} $swaps {
+  puts $file "$name $cell"
 }
 close $file
 figure eco_swaps [dict size $swaps]
