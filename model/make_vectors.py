@@ -60,6 +60,9 @@ SLOT_BASE  = 4096
 DRAIN_WAIT = 20000
 SETTLE     = 40
 
+PULSE_OFFSETS = 48
+PULSE_FILLS   = (0, 32)
+
 ACCESS_WRITE = 1
 ACCESS_READ  = 2
 ACCESS_BOTH  = 3
@@ -1240,6 +1243,51 @@ def axi_reset(scenario):
     scenario.check_counters()
 
 
+def axi_reset_pulse(scenario):
+    rng = scenario.rng
+    bases = {10: 0x00A00000}
+    clears = [21]
+    lines = pick_lines(rng, 24)
+    contents = start(scenario, bases, clears, lines, clears)
+    staged = rng.getrandbits(32)
+    scenario.write(REG_DATA[3], staged)
+    scenario.write(REG_DATA[2], staged ^ MASK32)
+
+    # Read of DATA3 cut short at every offset. DATA2 holds a different value, so a
+    # stale DATA3 answer to the next read is seen.
+    for width in (1, 2):
+        for delay in range(PULSE_OFFSETS):
+            scenario.read(REG_DATA[3], background=True, allow={OKAY, ABORTED})
+            scenario.wait(delay)
+            scenario.axi_reset_pulse(width)
+            scenario.axi_wait()
+            scenario.read(REG_DATA[2])
+
+    # Invalidate held behind fill returns to every slice, cut short at every offset.
+    # The returns meet no miss, because the model cannot follow an invalidate with
+    # lookups in flight. Each one holds the broadcast back for one clk cycle.
+    for fills in PULSE_FILLS:
+        for width in (1, 2):
+            for delay in range(PULSE_OFFSETS + fills):
+                for number in range(fills):
+                    line = lines[number % len(lines)]
+                    scenario.inject_fill(number % SLICES, line, contents[line])
+                scenario.write(REG_CONTROL, 1, background=True, allow={OKAY, ABORTED})
+                scenario.wait(delay)
+                scenario.axi_reset_pulse(width)
+                scenario.axi_wait()
+                scenario.read(REG_DATA[3])
+                scenario.wait(fills)
+
+    # Port and slices in order afterwards
+    scenario.invalidate(0)
+    for slice_index in range(SLICES):
+        stream(scenario, slice_index, lines, 10, 30, bases[10])
+    scenario.release_all()
+    scenario.settle()
+    scenario.check_counters()
+
+
 def cache(scenario):
     rng = scenario.rng
     base = 0x00C00000
@@ -1290,17 +1338,18 @@ def cache(scenario):
 
 
 TESTS = {
-    "workload":     (workload, 11),
-    "fetch_inside": (fetch_inside, 12),
-    "fetch_beyond": (fetch_beyond, 13),
-    "misses":       (misses, 14),
-    "errors":       (errors, 15),
-    "registers":    (registers, 16),
-    "tables":       (tables, 17),
-    "stalls":       (stalls, 18),
-    "core_reset":   (core_reset, 19),
-    "axi_reset":    (axi_reset, 20),
-    "cache":        (cache, 21),
+    "workload":        (workload, 11),
+    "fetch_inside":    (fetch_inside, 12),
+    "fetch_beyond":    (fetch_beyond, 13),
+    "misses":          (misses, 14),
+    "errors":          (errors, 15),
+    "registers":       (registers, 16),
+    "tables":          (tables, 17),
+    "stalls":          (stalls, 18),
+    "core_reset":      (core_reset, 19),
+    "axi_reset":       (axi_reset, 20),
+    "axi_reset_pulse": (axi_reset_pulse, 22),
+    "cache":           (cache, 21),
 }
 
 
@@ -1318,7 +1367,7 @@ def main():
         scenario.finish()
         scenario.write_files(options.out)
         taps = sum(len(stream) for stream in scenario.taps)
-        print("%-13s %5d commands %6d taps" % (name, len(scenario.commands), taps))
+        print("%-15s %5d commands %6d taps" % (name, len(scenario.commands), taps))
 
 
 if __name__ == "__main__":
