@@ -255,6 +255,28 @@ class Scenario:
             raise ModelError("more than two outcomes for one tap")
         record["alt"] = new
 
+    def invalidate_in_stream(self, slice_index, block, slot, count, lead, mask=0):
+        """Taps on one block, one a clock, with an invalidate written as they are released.
+        The model applies the invalidate after the first lead taps."""
+        if any(self.knobs[k] != 100 for k in (KNOB_TAP_RATE, KNOB_DESC_READY)) \
+                or not 0 < lead < count - 2:
+            raise ModelError("invalidate in a stream needs a full tap rate and taps after it")
+
+        # The invalidate is applied early in the model, because the tap it meets in the RTL
+        # depends on the crossing. That is safe while it lands at tap lead or later. Every
+        # tap of one block gives the same descriptor whether it hits or misses, the event
+        # counts do not depend on the tap, and the bench matches each fill request with the
+        # oldest model miss among the taps already taken.
+        for number in range(count):
+            if number == lead:
+                self.model.write(REG_CONTROL, 1 | (mask << 4))
+            index = self.tap(slice_index, block, slot)
+            outcome = self.records[slice_index][index]["outcome"]
+            if number < lead and not outcome.hit:
+                raise ModelError("tap ahead of the invalidate misses")
+        self.release(slice_index)
+        self.axi(ACCESS_WRITE, waddr=REG_CONTROL, wdata=1 | (mask << 4), wallow={OKAY})
+
     # Taps
     def tap(self, slice_index, block, slot, tag=None):
         tag = self.rng.getrandbits(27) if tag is None else tag
@@ -1337,19 +1359,55 @@ def cache(scenario):
     scenario.check_counters()
 
 
+def invalidate_lookup(scenario):
+    rng = scenario.rng
+    base = 0x00D00000
+    clears = [14, 29]
+    rounds = [(0, 0x0B), (3, 0x25), (5, 0x31), (7, 0x3E)]
+    sets = {index: [((0x2800 + 0x123 * number) << 6) | index for number in range(3)]
+            for _, index in rounds}
+    start(scenario, {0: base}, clears, [line for lines in sets.values() for line in lines],
+          clears)
+
+    for slice_index, index in rounds:
+        first, second, third = sets[index]
+
+        # Three lines of one set with way 0 injected. The second is placed in way 1 and
+        # the third, in way 0, is the previous fill.
+        scenario.settle()
+        scenario.invalidate(0x1)
+        for line in (first, second, third):
+            scenario.tap(slice_index, block_for(base, line, rng.randrange(16)), 0)
+            scenario.release(slice_index)
+            scenario.drain()
+        entry = scenario.model.slices[slice_index].cache.sets[index]
+        if entry.valid != [True, True, False, False] or entry.previous_way != 0 \
+                or entry.previous_failed:
+            raise ModelError("set %d not built as planned" % index)
+
+        # Hits on B set the failed flag until the invalidate, which must clear it again.
+        # The write needs more cycles to cross to the core and down the broadcast column
+        # than four taps need to reach the tag stage.
+        scenario.invalidate_in_stream(slice_index, block_for(base, second, rng.randrange(16)),
+                                      0, 48, 4, mask=0x1)
+        scenario.settle()
+        scenario.check_counters()
+
+
 TESTS = {
-    "workload":        (workload, 11),
-    "fetch_inside":    (fetch_inside, 12),
-    "fetch_beyond":    (fetch_beyond, 13),
-    "misses":          (misses, 14),
-    "errors":          (errors, 15),
-    "registers":       (registers, 16),
-    "tables":          (tables, 17),
-    "stalls":          (stalls, 18),
-    "core_reset":      (core_reset, 19),
-    "axi_reset":       (axi_reset, 20),
-    "axi_reset_pulse": (axi_reset_pulse, 22),
-    "cache":           (cache, 21),
+    "workload":          (workload, 11),
+    "fetch_inside":      (fetch_inside, 12),
+    "fetch_beyond":      (fetch_beyond, 13),
+    "misses":            (misses, 14),
+    "errors":            (errors, 15),
+    "registers":         (registers, 16),
+    "tables":            (tables, 17),
+    "stalls":            (stalls, 18),
+    "core_reset":        (core_reset, 19),
+    "axi_reset":         (axi_reset, 20),
+    "cache":             (cache, 21),
+    "axi_reset_pulse":   (axi_reset_pulse, 22),
+    "invalidate_lookup": (invalidate_lookup, 23),
 }
 
 
