@@ -57,7 +57,7 @@
       "+test=fetch_inside",
       "+test=fetch_beyond",
       "+test=misses +seed=1",
-      "+test=misses +seed=2",
+      "+test=misses_edges +seed=2",
       "+test=errors",
       "+test=registers",
       "+test=tables",

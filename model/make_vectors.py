@@ -1191,6 +1191,48 @@ def core_reset(scenario):
     scenario.check_counters()
 
 
+def core_reset_partial(scenario):
+    rng = scenario.rng
+    base = 0x00740000
+    clears = [9, 33]
+    lines = pick_lines(rng, 12)
+    cached, missing = lines[:8], lines[8]
+    start(scenario, {0: base}, clears, lines, clears)
+
+    # Warm-up, so the ROB entries of every slice continue from 8
+    for slice_index in range(SLICES):
+        warm(scenario, slice_index, cached, 0, base)
+    scenario.release_all()
+    scenario.drain()
+
+    # Hits kept in the ROB by a low desc_ready, then a miss whose fill is held
+    scenario.hold(missing)
+    scenario.set(KNOB_DESC_READY, ready(70, 200))
+    for slice_index in range(SLICES):
+        stream(scenario, slice_index, cached, 0, 20, base)
+        scenario.tap(slice_index, block_for(base, missing, rng.randrange(16)), 0)
+        stream(scenario, slice_index, cached, 0, 4, base)
+    scenario.release_all()
+    scenario.wait_miss(0, missing)
+    scenario.wait(20)
+    scenario.core_reset_begin()
+    scenario.wait(12)
+    scenario.core_reset_end()
+
+    # Fewer taps than ROB_DEPTH after the reset, then idle. Entries from each
+    # slice's count upwards still hold done states from before the reset, which
+    # the head reaches once the new taps have left.
+    scenario.wait(24)
+    scenario.set(KNOB_DESC_READY, ready(70))
+    scenario.set_surface(0, base)
+    for slice_index in range(SLICES):
+        stream(scenario, slice_index, lines, 0, 12 + 2 * slice_index, base)
+    scenario.release_all()
+    scenario.drain()
+    scenario.wait(120)
+    scenario.check_counters()
+
+
 def axi_reset(scenario):
     rng = scenario.rng
     bases = {9: 0x00900000}
@@ -1394,20 +1436,29 @@ def invalidate_lookup(scenario):
         scenario.check_counters()
 
 
+# The sign-off bench takes twelve runs at most. The misses scenario and the
+# three edge cases therefore share one run, each drawn from its own seed, so
+# that its opening commands equal those of the misses run.
+def misses_edges(scenario):
+    for build, seed in ((misses, 14), (invalidate_lookup, 23), (axi_reset_pulse, 22),
+                        (core_reset_partial, 24)):
+        scenario.rng = random.Random(seed)
+        build(scenario)
+
+
 TESTS = {
-    "workload":          (workload, 11),
-    "fetch_inside":      (fetch_inside, 12),
-    "fetch_beyond":      (fetch_beyond, 13),
-    "misses":            (misses, 14),
-    "errors":            (errors, 15),
-    "registers":         (registers, 16),
-    "tables":            (tables, 17),
-    "stalls":            (stalls, 18),
-    "core_reset":        (core_reset, 19),
-    "axi_reset":         (axi_reset, 20),
-    "cache":             (cache, 21),
-    "axi_reset_pulse":   (axi_reset_pulse, 22),
-    "invalidate_lookup": (invalidate_lookup, 23),
+    "workload":           (workload, 11),
+    "fetch_inside":       (fetch_inside, 12),
+    "fetch_beyond":       (fetch_beyond, 13),
+    "misses":             (misses, 14),
+    "errors":             (errors, 15),
+    "registers":          (registers, 16),
+    "tables":             (tables, 17),
+    "stalls":             (stalls, 18),
+    "core_reset":         (core_reset, 19),
+    "axi_reset":          (axi_reset, 20),
+    "cache":              (cache, 21),
+    "misses_edges":       (misses_edges, 14),
 }
 
 
@@ -1425,7 +1476,7 @@ def main():
         scenario.finish()
         scenario.write_files(options.out)
         taps = sum(len(stream) for stream in scenario.taps)
-        print("%-15s %5d commands %6d taps" % (name, len(scenario.commands), taps))
+        print("%-18s %5d commands %6d taps" % (name, len(scenario.commands), taps))
 
 
 if __name__ == "__main__":
