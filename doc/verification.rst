@@ -13,9 +13,17 @@ One testbench (``tb/dcr_tb.sv``) serves both levels. It replays vectors
 that the reference model writes (``model/make_vectors.py``, ``make
 vectors``) and compares every descriptor, fetch request, fill request,
 register read and event count with the model's. The twelve runs are listed
-in the designs' bench entries; each run is a scenario of the model
-(workload, fetches inside and beyond the round-trip window, misses with two
-seeds, errors, registers, tables, stalls, core reset, AXI reset, cache).
+in the designs' bench entries. Each run is a scenario of the model:
+workload, fetches inside and beyond the round-trip window, misses, errors,
+registers, tables, stalls, core reset, AXI reset and cache. The twelfth run
+(``misses_edges``) replays the misses scenario under a second bench seed and
+then three edge cases, because the sign-off command takes twelve runs at
+most. The edge cases are an invalidate acted on at the edge that registers
+a hit's lookup, in four slices, ``axi_rst_n`` pulses of one and two cycles at
+every offset behind an open read or invalidating write, and a core reset with
+done ROB entries followed by fewer taps than ``ROB_DEPTH``. The run fails on
+the RTL before the mends of the register-port reset and the invalidate edge,
+and with the ROB entry state's reset removed.
 The same bench runs on the synthesized and the final netlists from random
 power-up states (sign-off's gatesim).
 
@@ -67,3 +75,22 @@ The core-reset run that catches the top's spare-word mutant checks that
 ``desc_data`` holds from the third edge of a core reset, as the resets
 section of the Rancagua-DCR design specification gives. A deeper reset synchronizer
 would make that check fail on correct RTL.
+
+4 Known weaknesses
+==================
+
+The weaknesses of the bench that are known are listed below.
+
+- The registers run offers a write and a read of one DATA register together
+  and expects the read to return the written value. The interface serves
+  such a pair in either order, so the check holds only while the read's
+  ready pulse comes after the write's in this run's timing. The case files
+  are locked, so the check stands as written.
+- The invalidate-edge case checks the event counts, the fill requests and
+  their lines, not which tap of the stream misses first. The model places
+  the invalidate after the fourth tap of each stream, and the RTL acts on
+  it some taps later. The counts do not depend on that place.
+- The register-port pulse cases sweep fixed offsets. The window in which a
+  response meets the reset lies inside the sweep with margin at the bench's
+  timing, but a change of the engine's or the broadcast's latency would move
+  it.
