@@ -31,7 +31,9 @@ power-up states (sign-off's gatesim).
 ======================
 
 The figures below were measured by the sign-off command's coverage and
-mutants checks on commit ``5fd3aa8``, in runs of those checks alone.
+mutants checks on commit ``582b93f``, the first with the twelfth run as it
+stands: coverage in the slice's sign-off run S13 and the top's run T24, and
+mutants in runs of the design, bench and mutants checks alone.
 
 =========================  ============  ============
 Figure                     Slice         Top
@@ -39,7 +41,7 @@ Figure                     Slice         Top
 Line coverage              100%          100%
 Branch coverage            100%          99.6%
 Mutants caught, all        30 of 30      26 of 30
-Mutants caught, control    18 of 20      19 of 20
+Mutants caught, control    19 of 20      19 of 20
 =========================  ============  ============
 
 3 Surviving mutants
@@ -48,8 +50,14 @@ Mutants caught, control    18 of 20      19 of 20
 The mutants below survive. Each was traced through the RTL, and no legal
 input sequence after reset was found under which it changes a port. These
 are arguments, not proofs: the check's own proof did not decide them, so
-they stay survivors. Monitors on the unchanged RTL over the twelve runs saw
-none of the conditions that each would need.
+they stay survivors. Monitors on the RTL over the earlier twelve runs saw
+none of the conditions that the top's four counter and stage mutants would
+need.
+
+The core reset with done ROB entries in the twelfth run catches the mutant
+that leaves every entry's state out of the reset (slice 0 offers a
+descriptor with no tap waiting). It was run as a patch on a copy of the RTL,
+since the check's draws 91 and 93 change the allocation of one entry only.
 
 ==========  ==========================================  =====================================================
 Draw        Mutant                                      Reason it cannot reach a port
@@ -63,12 +71,12 @@ top 10      ``bcast_out_kind[0]`` stuck at 0 in the     A surface write then loo
 top 15      Fetch output stage ``count[0]`` stuck at 0  ``tap_ready`` could only differ with a credit demand
                                                         of 8 while the stage holds one request, which the
                                                         replay queue's free-space rule excludes.
-top 91,     ROB entry state after release or on reset   Free and allocated states give the same waiting and
-slice 93    (allocation write lost, or not blocked by   done flags, and every later write overwrites the
-            reset)                                      state, so the difference never leaves the ROB.
-slice 103   Pseudo-LRU update ignores ``stage3_valid``  A stage-3 hit without valid occurs only at the first
-                                                        edge of an internal reset, which is cleared at the
-                                                        next edge.
+top 91      Allocation write of ROB entry 26 of         The entry is free whenever it is allocated. Free and
+            slice 3 lost                                allocated states give the same waiting and done
+                                                        flags, and the write at edge 6 overwrites the state.
+slice 93    Allocation of ROB entry 23 not blocked by   The tap port shares the ROB's reset, so an allocation
+            the reset                                   can meet only the first edge of a reset, which lasts
+                                                        at least eight edges. The next one frees the entry.
 ==========  ==========================================  =====================================================
 
 The core-reset run that catches the top's spare-word mutant checks that
