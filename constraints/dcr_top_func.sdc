@@ -101,9 +101,12 @@ set_port_budget $core_clock 500 \
     [get_ports {scan_in[*]}] \
     [get_ports {scan_out[*]}]
 
-# Raw resets
-set_port_budget $core_clock     500 [get_ports rst_n]     {}
-set_port_budget $register_clock 500 [get_ports axi_rst_n] {}
+# Raw resets. Their budgets count from the clock edge at its pin, not from
+# the registers' mean arrival, because the bound below is a time from the pin.
+set_input_delay -clock clk     -max 500 [get_ports rst_n]
+set_input_delay -clock clk     -min 0   [get_ports rst_n]
+set_input_delay -clock axi_clk -max 500 [get_ports axi_rst_n]
+set_input_delay -clock axi_clk -min 0   [get_ports axi_rst_n]
 
 # ----------------------------------------------------------------------------
 # Exceptions

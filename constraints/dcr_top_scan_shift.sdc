@@ -74,11 +74,11 @@ set_input_delay  {*}$register_clock -min 0    $register_inputs
 set_output_delay {*}$register_clock -max 2000 $register_outputs
 set_output_delay {*}$register_clock -min 0    $register_outputs
 
-# Raw resets
-set_input_delay  {*}$core_clock     -max 2000 [get_ports rst_n]
-set_input_delay  {*}$core_clock     -min 0    [get_ports rst_n]
-set_input_delay  {*}$register_clock -max 2000 [get_ports axi_rst_n]
-set_input_delay  {*}$register_clock -min 0    [get_ports axi_rst_n]
+# Raw resets, from the clock edge at its pin as in functional mode
+set_input_delay  -clock clk     -max 2000 [get_ports rst_n]
+set_input_delay  -clock clk     -min 0    [get_ports rst_n]
+set_input_delay  -clock axi_clk -max 2000 [get_ports axi_rst_n]
+set_input_delay  -clock axi_clk -min 0    [get_ports axi_rst_n]
 
 # ----------------------------------------------------------------------------
 # Exceptions
