@@ -42,9 +42,19 @@ Netlist            ``LEVEL.v``                          Verilog with scan chains
 Power netlist      ``LEVEL_power.v``                    The same with the supply pins connected
 Parasitics         ``LEVEL.spef``                       SPEF from the kit's one set of extraction
                                                         rules, which serves every corner
-Constraints        ``LEVEL_func.sdc``,                  SDC of both modes
-                   ``LEVEL_scan_shift.sdc``
+Constraints        ``LEVEL_func.sdc``,                  Plain SDC of both modes, port budgets
+                   ``LEVEL_scan_shift.sdc``             against the clock ports
 =================  ===================================  ==========================================
+
+The constraints are plain SDC that a timer reads with the level's netlist
+and Liberty alone, and they hold the clocks, modes, derates, bounds and
+exceptions that sign-off checked. Sign-off counts each port budget from the
+clock arrival at a reference register inside the level, so every ``-max``
+value in the hand-off holds that register's late clock network delay at SS,
+and every ``-min`` value its early delay at FF, added on inputs and taken
+off outputs. Each file's header lists these delays. ``make handoff`` reads
+each file alone in OpenSTA and requires the arrival and slack of sign-off's
+session at every port within 0.01 ps, for ``-max`` at SS and ``-min`` at FF.
 
 The memory map is section 9 below. The macros inside the slices have a
 typical Liberty view only, which the slice's constraints use at every corner

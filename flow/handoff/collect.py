@@ -87,6 +87,9 @@ with open(os.path.join(staging, "MANIFEST"), "w") as text:
             text.write(f"note\t{destination}\tearly view, read with read_liberty -min\n")
         elif destination.endswith("_late.lib"):
             text.write(f"note\t{destination}\tlate view, read with read_liberty -max\n")
+        elif destination.endswith(".sdc"):
+            text.write(f"note\t{destination}\tplain SDC, port budgets against the clock ports, -max from SS "
+                       "and -min from FF\n")
     text.write("# file\tpath\tbytes\tsha256\n")
     for destination, size, digest in rows:
         text.write(f"file\t{destination}\t{size}\t{digest}\n")

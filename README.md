@@ -274,6 +274,8 @@ The main targets are listed below.
 | `make signoff-scripts` | the project's own sign-off scripts on the final databases |
 | `make liberty-check` | the early and late views of both levels at SS, TT and FF in both modes against flat timing |
 | `make handoff HANDOFF_RUN=NAME` | the hand-off views of both levels with a manifest, under `build/handoff` |
+| `make handoff-sdc HANDOFF_RUN=NAME` | the hand-off constraints alone, each read back against sign-off's timing, under `build/handoff_sdc` (`HANDOFF_SLICE_DIR`, `HANDOFF_TOP_DIR` and `HANDOFF_VIEWS_DIR` name another build's final databases and slice views) |
+| `make handoff-sdc-cases HANDOFF_RUN=NAME` | the constraints' check on three bad files, each of which must fail |
 | `make pictures` | the layout picture `runs/layout.png` |
 | `make signoff` | both levels to GDS, `signoff` on the slice and then the top, the top's timing views (six sessions of two threads side by side), and the project's scripts |
 
