@@ -33,7 +33,7 @@ set commands {
   set_driving_cell set_input_transition set_load set_max_transition
   set_max_capacitance set_max_fanout
 }
-set queries {get_ports get_clocks get_lib_cells list}
+set queries {get_ports get_clocks get_lib_cells list current_design}
 
 set stream [open $sdc]
 set text [read $stream]
