@@ -19,45 +19,47 @@ the texture L1.
 
 ## Status
 
-Release 1.1 (commit `d500349`, tag `v1.1`) is made from one `make signoff`
-from a clean checkout with an empty build folder (runs S12 and T19,
-`runs/release_1_1.rst`). Its clock trees and hold repair follow a plan in
-the design specification (sections 7.1 to 7.3), with the function, RTL,
-bench, outline and data flow of release 1.0 unchanged. Both levels end in
-**SIGNOFF PASS** (29 and 30 passed) in the `make signoff` and under `signoff
-run --release`, the eleven project scripts pass, and the four goals of the
-release are met:
+The current layout is runs S13 and T24 (`runs/s13_t24.rst`), made for
+three mends that needed a new layout: the register-port reset window of
+the AXI4-Lite engine, the pseudo-LRU and previous-fill update of a lookup
+registered at an invalidate's edge, and the raw resets' bounds in the top's
+constraints. The figures below come from the files of commit `32ab816`
+(layout and sign-off) and of the commit that records them (documents).
 
-| Level | Goal | Goal bound | Release 1.0 (S10, T12) | Release 1.1 (S12, T19) |
-|---|---|---|---|---|
-| `dcr_slice` | `clock_power_mw` | at most 2.3 | 3.31 | 1.94 |
-| `dcr_slice` | `placed_cells` | at most 27,600 | 28,620 | 26,676 |
-| `dcr_top` | `clock_power_mw` | at most 1.8 | 2.49 | 1.75 |
-| `dcr_top` | `placed_cells` | at most 17,500 | 17,664 | 16,482 |
+| Level | `signoff` | Notes |
+|---|---|---|
+| `dcr_slice` | **SIGNOFF PASS**: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults | run S13, with the bench of twelve runs of commit `582b93f` (`runs/signoff_s13_slice.txt`) |
+| `dcr_top` | SIGNOFF FAIL on `record` alone (29 passed): the new reset bounds raised `exceptions` from 7 to 9 and `max_delays_ns` from 5.5 to 10, against run T23's record; then **SIGNOFF PASS** with `--record`, which writes the record in place of comparing it | run T24 (`runs/signoff_t24_top.txt`) |
+| project scripts | see `runs/s13_t24.rst` | run on the final databases of runs S13 and T24 |
 
-Release 1.0 (commit `369a537`, tag `v1.0`) keeps its section below. It
-was not rebuilt after the changes of release 1.1.
+Run T24's top was placed, clocked and routed with the rst_n bound of
+commit `446768c`, which counted the registers' mean clock arrival into the
+bound and read the reset paths of slices 4 to 7 up to 120.7 ps short. Its
+routed ECO, final stage and sign-off read the corrected constraints of
+commit `32ab816`, under which every reset path meets its bound with room.
+A `make signoff` of the current commit rebuilds the top from placement
+with the corrected constraints throughout. That run was not made here, so
+release 1.2 is not made: its release run, one `make signoff THREADS=8
+SIGNOFF_CORES=8` from a clean checkout, followed by `signoff run --release`
+on both levels and `make handoff`, is the next step.
 
-Release 1.2, which replaces the block's timing views, is not yet made.
-Its release run, one `make signoff THREADS=8 SIGNOFF_CORES=8` from a clean
-checkout of commit `ab17730` with an empty build folder (runs S12 and
-T22, `runs/t22_t23_top.rst`), ended with both levels in **SIGNOFF PASS**
-(29 and 30 passed), and `signoff run --release` on the slice passed as
-well, but two of the eleven project scripts failed (`9 passed, 2 failed`):
-the clock check at FF, where the slice clock pins stood 20.8 ps apart
-against 20 ps, and the Liberty check, on the block's views only, where a
-fault of the view generator put the slice-facing ports up to 44.8 ps off.
-Both causes are fixed, and run T23 is the top with both fixes (section
-"Toward release 1.2"). The release run must be made again from a clean
-checkout. The figures of the status are those of release 1.1 unless a row
-names run T23. `signoff/pending` lists no item. `.ci/run` passes from
-clean checkouts of commits `ab17730`, `672f34b` and `47a4f44` with an
-empty HOME (`make ci`: 7 passed, 0 failed), as it did from commits
-`d500349` and `5d007d3`.
+Release 1.1 (commit `d500349`, tag `v1.1`) is the last release, made from
+one `make signoff` from a clean checkout (runs S12 and T19,
+`runs/release_1_1.rst`), with both levels in **SIGNOFF PASS** and the
+eleven project scripts passing. Release 1.0 (commit `369a537`, tag `v1.0`)
+keeps its section below. `signoff/pending` lists no item. `.ci/run` passes
+from clean checkouts of commits `ab17730`, `672f34b` and `47a4f44` with an
+empty HOME (`make ci`: 7 passed, 0 failed); the current commit's CI run is
+in `runs/s13_t24.rst`.
 
-RTL freeze is declared at commit `f266eb6`, the last commit that changed
-`rtl/`. Later RTL changes need a reason from a report, a review or a failing
-test, and are listed in `runs/runs.rst`; none has been made.
+RTL freeze is declared at commit `f266eb6`. Later RTL changes need a reason
+from a report, a review or a failing test, and are listed in
+`runs/runs.rst`. Two have been made since, both in commit `446768c` and
+both with a bench run that fails before them (the twelfth run,
+`misses_edges`): the engine's response valids are cleared from the first
+`axi_clk` edge after `axi_rst_n` falls, and miss control drops the
+pseudo-LRU touch and failed flag of a lookup registered at an invalidate's
+edge.
 
 The targets and the figures of release 1.1 (runs S12 and T19) are listed
 below.
