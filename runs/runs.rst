@@ -10,7 +10,7 @@ Each run that decided something is listed below with the stage that it
 reached. Slack is setup at SS and hold at FF, in ps, from the flow's own timing
 with ideal clocks before the clock tree. Overflow is from global routing where
 it was run. Run S3 has a clock tree and repaired hold, and its figures are
-after the global route. Runs S4 to S12, T3 to T12, T16 to T19 and T21 to T23 are routed, and their slack
+after the global route. Runs S4 to S13, T3 to T12, T16 to T19 and T21 to T24 are routed, and their slack
 is from the extracted layout after fill. Their DRC count is that of the
 router. The top's slack is timed on the slice views; from run T4 on, it is
 taken after the ECO stage.
@@ -53,6 +53,8 @@ T20  dcr_top    32   global rt  +5.0    0    +10.1  0         --   --      --   
 T21  dcr_top    32   final      +14.6   0    +6.9   0         0    16,310  --         t20_t21_top.rst
 T22  dcr_top    32   final      +10.7   0    +7.0   0         0    16,306  --         t22_t23_top.rst
 T23  dcr_top    32   final      +10.7   0    +7.1   0         0    16,306  --         t22_t23_top.rst
+S13  dcr_slice  32   final      +9.4    0    +3.0   0         0    26,876  62.1       s13_t24.rst
+T24  dcr_top    32   final      +20.1   0    +8.3   0         0    16,498  --         s13_t24.rst
 ===  =========  ===  =========  ======  ===  =====  ========  ===  ======  =========  ===================
 
 The hold figures of the top are at FF (SS: -18.0 ps in run T3, +5.1 ps in
@@ -140,6 +142,15 @@ generator put up to 44.8 ps off. Run T23 is run T22 from its routed
 database with the ECO that chooses its tree swaps again after a refusal
 (``t22_t23_top.rst``).
 
+Runs S13 and T24 are the layout of the RTL after the two changes below and
+of the corrected reset bounds (``s13_t24.rst``), from a clean clone of
+commit ``446768c`` moved forward between stages, at 8 threads. Run S13
+failed its first sign-off on setup (-4.6 ps), one port register's skew and
+one clock pin's slew, and passes with the routed ECO's new setup and clock
+passes (setup +5.2 ps, hold +3.0 ps at sign-off). Run T24's stages up to
+routing read the rst_n bound of commit ``446768c``, its ECO and final stage
+the corrected one, and it passes sign-off once its record is written again.
+
 Utilization is that of the placed design (cells, taps and macros over the
 core). The floorplan of both runs is sized at 53% (52.8% in S2). The overflow
 of S1 and S2 comes from a trial global route that was not kept (42.7% and
@@ -151,4 +162,17 @@ RTL freeze
 The RTL is frozen at commit ``f266eb6``, the last commit that changed
 ``rtl/``. Runs S4 to S10 and T3 to T12 were made on it. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and is listed here with it.
-No such change has been made.
+
+=========  ===================================================  ==============================
+Commit     Change                                               Reason
+=========  ===================================================  ==============================
+446768c    The AXI4-Lite engine clears BVALID and RVALID from   A response that reached the
+           the first ``axi_clk`` edge after ``axi_rst_n``       engine in the edges before its
+           falls, by the synchronizer's output                  reset was given after a short
+                                                                pulse, to no open access
+446768c    Miss control drops the pseudo-LRU touch and failed   They landed on the state that
+           flag of a lookup registered at an invalidate's edge  the invalidate had just cleared
+=========  ===================================================  ==============================
+
+The bench's twelfth run (``misses_edges``) fails on the RTL before both
+changes and passes after them.
