@@ -64,8 +64,8 @@ with the same figures (``s5_slice.rst``); its slice is signed off. The top's
 utilization is not reported, because its core is mostly the slice
 instances.
 
-The layout picture ``layout.png`` (the slice of run S12 beside the block of
-run T19) is made by ``make pictures``.
+The layout picture ``layout.png`` (the slice of run S13 beside the block of
+run T24) is made by ``make pictures``.
 
 Run S6 passes every check of the slice's sign-off but ir (0.543% on VSS
 against 0.5%, ``s6_slice.rst``). Run S7 moves the large clock buffers out of

@@ -15,7 +15,7 @@ a 4-way metadata cache, and returns one descriptor per tap in tap order,
 answering cleared blocks from its clear table and fetching all others through
 the texture L1.
 
-![Routed slice of run S12 (left) and the routed block of run T23 (right)](runs/layout.png)
+![Routed slice of run S13 (left) and the routed block of run T24 (right)](runs/layout.png)
 
 ## Status
 
