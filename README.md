@@ -61,33 +61,33 @@ both with a bench run that fails before them (the twelfth run,
 pseudo-LRU touch and failed flag of a lookup registered at an invalidate's
 edge.
 
-The targets and the figures of release 1.1 (runs S12 and T19) are listed
-below.
+The targets and their figures are listed below. A figure from a run
+other than runs S13 and T24 names its run.
 
 | Target | Value | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | slice setup +16.3 ps at SS, hold +8.1 ps at FF (`signoff`, passes); top on the slice views setup +36.8 ps at SS, hold +7.2 ps at FF (`signoff`, passes); flat setup +12.9 ps at SS, hold +7.2 ps at FF, above the block's margins of 10 and 5 ps; run T23: top setup +11.0 ps, hold +7.1 ps, flat +10.7 and +6.6 ps | runs S12, T19, T23, `signoff`, `make flat-timing` |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | slice setup +5.2 ps at SS, hold +3.0 ps at FF (`signoff`, passes; hold under the slice's margin of 5 ps, listed as open); top on the slice views setup +20.5 ps at SS, hold +8.3 ps at FF (`signoff`, passes); flat timing in `runs/s13_t24.rst` | runs S13, T24, `signoff`, `make flat-timing` |
 | Throughput, all hits | 8 taps per clock | 8.000 | bench `tap_rate` |
 | Throughput, fetched, L1 round trip R up to `ROB_DEPTH` - 1 (31 at 32 entries) | 8 taps per clock | 8.000 up to R = 23, 7.760 at R = 24, 6.400 at R = 31 (**missed** above R = 23) | bench `tap_rate_fetch` (R = 23), `tap_rate_fetch_beyond` (R = 24); R = 31 measured once, `runs/fetch_rate.rst` |
 | Hit latency, cleared or constant | 12 cycles at most | 9 | bench `hit_latency` |
 | Rebank | no file names the withdrawn shape; bench latency equals the model's | none found; equal on 40 taps | `make rebank-check`, bench |
-| Cells | about 24,000 a slice, 205,000 placed in all | 24,044 synthesized and 26,673 routed a slice; 16,198 routed at the top; 229,582 in all | runs S12, T19 |
-| SLVT | 25% of cells at most | 0.00% slice, 0.02% top (1 and 70 cells) | `make slvt-check-final` |
+| Cells | about 24,000 a slice, 205,000 placed in all | 24,026 synthesized and 26,876 routed a slice; 16,498 routed at the top; 231,506 in all | `signoff` figures |
+| SLVT | 25% of cells at most | release 1.1 (runs S12, T19): 0.00% slice, 0.02% top (1 and 70 cells); runs S13 and T24 in `runs/s13_t24.rst` | `make slvt-check-final` |
 | Die area | 12,150 um2 a slice, 120,000 um2 the block | 12,083.4 and 119,510.3 um2 (both pass) | `signoff` goals |
-| Utilization | 53% at the partition floorplan | 52.8% at the floorplan, 61.4% routed | `make floorplan-check`, run S12 |
+| Utilization | 53% at the partition floorplan | 52.8% at the floorplan, 62.1% routed | `make floorplan-check`, `signoff` figures |
 | Channels | 12 um at most | 11.88 um | channel check |
 | Outline | about 1:6 | 134.784 x 886.68 um, 1:6.58 | run T19 |
-| IR drop | 0.5% slice, 2.5% top | slice 0.31%; top 2.17% on the worst rail (both pass) | `signoff` ir |
-| Power | | 58.2 mW a slice and 470.9 mW for the block on the workload | `signoff` power |
-| Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | slice clock pins 12.3 ps apart at SS and 15.4 ps at FF; column and top registers within 17.4 ps; port registers within 7.1 ps at the top and 25.7 ps in the slice (all pass); run T23: slice clock pins 15.8 ps apart at SS and 18.1 ps at FF, column and top registers within 18.6 ps (pass) | `make clock-check-top`, `make clock-check-slice` |
-| Clock pin slew | 60 ps at TT | slice 52.9 ps, top 49.0 ps | `signoff` clocks |
-| Block views | release 1.1: Liberty within the derived tolerance of flat timing at every port group; release 1.2: early and late views of both levels within 2 ps optimistic and 10 ps pessimistic of flat timing, clock tree paths within 2 ps | release 1.1: largest rest 22.8 ps (`tap` output hold at SS, limit 48.4 ps), passes; run T23: 342 rows within +0.9 and -1.2 ps, clock tree paths within +0.5 and +1.5 ps, passes | `make liberty-check` |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, top on M2-M7 | runs S12, T19 |
-| Scan | nine block chains, each flushed | 9 chains, 65,900 scan flip-flops, no mismatch | `make scan-flush-top` |
+| IR drop | 0.5% slice, 2.5% top | slice 0.32%; top 2.17% on the worst rail (both pass) | `signoff` ir |
+| Power | | 58.2 mW a slice and 471.0 mW for the block on the workload | `signoff` power |
+| Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | release 1.1: slice clock pins 12.3 ps apart at SS and 15.4 ps at FF; column and top registers within 17.4 ps; port registers within 7.1 ps at the top and 25.7 ps in the slice (all pass); run T23: slice clock pins 15.8 ps apart at SS and 18.1 ps at FF, column and top registers within 18.6 ps (pass); runs S13 and T24 in `runs/s13_t24.rst` | `make clock-check-top`, `make clock-check-slice` |
+| Clock pin slew | 60 ps at TT | slice 59.8 ps, top 45.5 ps (both pass; the slice's margin of 0.2 ps is listed as open) | `signoff` clocks |
+| Block views | release 1.1: Liberty within the derived tolerance of flat timing at every port group; release 1.2: early and late views of both levels within 2 ps optimistic and 10 ps pessimistic of flat timing, clock tree paths within 2 ps | release 1.1: largest rest 22.8 ps (`tap` output hold at SS, limit 48.4 ps), passes; run T23: 342 rows within +0.9 and -1.2 ps, clock tree paths within +0.5 and +1.5 ps, passes; runs S13 and T24 in `runs/s13_t24.rst` | `make liberty-check` |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, top on M2-M7 | `signoff` routing |
+| Scan | nine block chains, each flushed | release 1.1: 9 chains, 65,900 scan flip-flops, no mismatch; runs S13 and T24 in `runs/s13_t24.rst` | `make scan-flush-top` |
 
 The block misses its planned cell count at the smallest accepted ROB depth
-(32 entries): a slice routes at 26,673 cells against about 24,000, and the
-block holds 229,582 against 205,000 (design specification, section 10.1).
+(32 entries): a slice routes at 26,876 cells against about 24,000, and the
+block holds 231,506 against 205,000 (design specification, section 10.1).
 Release 1.1's trees took it down from release 1.0's 246,316. See
 `runs/s1_s2_rob_depth.rst`.
 
@@ -103,11 +103,15 @@ The open items are listed below. None of them fails a sign-off check.
 | Level | Item | Figure | Cause and state |
 |---|---|---|---|
 | block | fetched tap rate below the reorder depth | 6.400 taps per clock at R = 31 against 8; 7.760 at R = 24; 8.000 up to R = 23 | An entry lives R + 8 cycles from its allocation to the acceptance of its descriptor, so 32 entries carry one tap per clock only up to R = 23. Meeting R = 31 needs 40 entries, which the planned cell count already misses at 32 |
-| block | planned cell count | 229,582 cells against about 205,000 planned, at `ROB_DEPTH` 32 | Taps, port buffers, hold cells and clock buffers added after synthesis (design specification, section 10.1); the design is neither padded nor cut |
-| `dcr_top` | clock power margin | 1.75 mW against the goal of 1.8 mW | Leaves of 40 registers keep the clock pin slew at 49.0 ps; leaves of 50 gave 1.63 mW and broke the 60 ps limit (run T18). No tree between the two was tried |
-| block | release 1.2 not made | -- | The release run from commit `ab17730` failed two project scripts; both causes are fixed and run T23 passes them (section "Toward release 1.2"). The release run must be made again from a clean checkout |
+| block | planned cell count | 231,506 cells against about 205,000 planned, at `ROB_DEPTH` 32 (runs S13 and T24) | Taps, port buffers, hold cells and clock buffers added after synthesis (design specification, section 10.1); the design is neither padded nor cut |
+| `dcr_top` | clock power margin | 1.735 mW against the goal of 1.8 mW (run T24) | Leaves of 40 registers keep the clock pin slew at 45.5 to 49.0 ps; leaves of 50 gave 1.63 mW and broke the 60 ps limit (run T18). No tree between the two was tried |
+| block | release 1.2 not made | -- | Runs S13 and T24 are signed off, but not from one `make signoff` of one commit: the top's stages up to routing read the rst_n bound of commit `446768c`, and a `make signoff` of the current commit rebuilds the top from placement. That run, `signoff run --release` on both levels and `make handoff` were not made |
+| `dcr_top` | run T24's record written again | `exceptions` 7 to 9, `max_delays_ns` 5.5 to 10 | The reset bounds are set for each raw reset and mode apart. `runs/signoff.csv` now holds run T24's figures, written by a sign-off run with `--record` |
+| `dcr_slice` | thin hold and clock pin slew margins | hold +3.0 ps at FF at sign-off, under the slice's margin of 5 ps for flat timing at the top; clock pin slew 59.8 ps at TT against 60 ps | The routed ECO of run S13 slowed one branch buffer of the tree by 11.7 ps to bring a port register within 50 ps of the mean, and sped another for slew (`runs/s13_t24.rst`). Both pins hang on branch buffers, not leaves, a choice of the tree builder that the tree stage does not correct |
+| `dcr_top` | intermediate databases of run T24 overwritten | -- | A `make pictures` and the views' make rebuilt the top's placed and tree stages after the constraints changed, and were stopped. The final, routed and ECO databases, GDS and SPEF stand, and every check reads those |
+| block | two surviving mutants argued, not proved | top 91, slice 93 | Each changes the allocation of one ROB entry, not its reset (`doc/verification.rst`, section 3). The bench's core reset with done entries catches the reset mutant that a copy of the RTL was patched with |
 | block | view generator's parasitic reading has no check of its own | -- | `make liberty-check` caught both faults of the reading against flat timing (runs T21 and T22); the Liberty cases' small block, whose nets crossing into a slice carry under 1 fF, shows neither by a figure |
-| `dcr_top` | thin clock balance margin | slice clock pins 18.1 ps apart at FF in run T23, against 20 ps | The routed drift of the pins (4.2 ps after the tree stage, 24.0 ps routed) is trimmed by the ECO's threshold-flavour swaps alone, within the hold floor of 7 ps |
+| `dcr_top` | thin clock balance margin | slice clock pins 18.1 ps apart at FF in run T23, against 20 ps; run T24 in `runs/s13_t24.rst` | The routed drift of the pins is trimmed by the ECO's threshold-flavour swaps alone, within the hold floor of 7 ps |
 
 ## Sign-off
 
