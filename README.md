@@ -30,7 +30,7 @@ constraints. The figures below come from the files of commit `32ab816`
 |---|---|---|
 | `dcr_slice` | **SIGNOFF PASS**: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults | run S13, with the bench of twelve runs of commit `582b93f` (`runs/signoff_s13_slice.txt`) |
 | `dcr_top` | SIGNOFF FAIL on `record` alone (29 passed): the new reset bounds raised `exceptions` from 7 to 9 and `max_delays_ns` from 5.5 to 10, against run T23's record; then **SIGNOFF PASS** with `--record`, which writes the record in place of comparing it | run T24 (`runs/signoff_t24_top.txt`) |
-| project scripts | see `runs/s13_t24.rst` | run on the final databases of runs S13 and T24 |
+| project scripts | 9 of the first 10 passed, `clock-check-slice` failed (port register 41.7 ps early, against 30 ps); `liberty-check` in `runs/s13_t24.rst` | run on the final databases of runs S13 and T24 |
 
 Run T24's top was placed, clocked and routed with the rst_n bound of
 commit `446768c`, which counted the registers' mean clock arrival into the
@@ -47,7 +47,7 @@ Release 1.1 (commit `d500349`, tag `v1.1`) is the last release, made from
 one `make signoff` from a clean checkout (runs S12 and T19,
 `runs/release_1_1.rst`), with both levels in **SIGNOFF PASS** and the
 eleven project scripts passing. Release 1.0 (commit `369a537`, tag `v1.0`)
-keeps its section below. `signoff/pending` lists no item. `.ci/run` passes
+keeps its section below. `signoff/pending` lists the slice's clock check. `.ci/run` passes
 from clean checkouts of commits `ab17730`, `672f34b` and `47a4f44` with an
 empty HOME (`make ci`: 7 passed, 0 failed); the current commit's CI run is
 in `runs/s13_t24.rst`.
@@ -66,24 +66,24 @@ other than runs S13 and T24 names its run.
 
 | Target | Value | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | slice setup +5.2 ps at SS, hold +3.0 ps at FF (`signoff`, passes; hold under the slice's margin of 5 ps, listed as open); top on the slice views setup +20.5 ps at SS, hold +8.3 ps at FF (`signoff`, passes); flat timing in `runs/s13_t24.rst` | runs S13, T24, `signoff`, `make flat-timing` |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | slice setup +5.2 ps at SS, hold +3.0 ps at FF (`signoff`, passes; hold under the slice's margin of 5 ps, listed as open); top on the slice views setup +20.5 ps at SS, hold +8.3 ps at FF (`signoff`, passes); flat setup +20.1 ps at SS, hold +3.0 ps at FF, inside a slice (passes) | runs S13, T24, `signoff`, `make flat-timing` |
 | Throughput, all hits | 8 taps per clock | 8.000 | bench `tap_rate` |
 | Throughput, fetched, L1 round trip R up to `ROB_DEPTH` - 1 (31 at 32 entries) | 8 taps per clock | 8.000 up to R = 23, 7.760 at R = 24, 6.400 at R = 31 (**missed** above R = 23) | bench `tap_rate_fetch` (R = 23), `tap_rate_fetch_beyond` (R = 24); R = 31 measured once, `runs/fetch_rate.rst` |
 | Hit latency, cleared or constant | 12 cycles at most | 9 | bench `hit_latency` |
 | Rebank | no file names the withdrawn shape; bench latency equals the model's | none found; equal on 40 taps | `make rebank-check`, bench |
 | Cells | about 24,000 a slice, 205,000 placed in all | 24,026 synthesized and 26,876 routed a slice; 16,498 routed at the top; 231,506 in all | `signoff` figures |
-| SLVT | 25% of cells at most | release 1.1 (runs S12, T19): 0.00% slice, 0.02% top (1 and 70 cells); runs S13 and T24 in `runs/s13_t24.rst` | `make slvt-check-final` |
+| SLVT | 25% of cells at most | slice 0.07% (120 of 168,554 cells), top 22.40% (99,049 of 442,262 cells, fill included; 0.02% in run T19, cause not traced), both pass | `make slvt-check-final` |
 | Die area | 12,150 um2 a slice, 120,000 um2 the block | 12,083.4 and 119,510.3 um2 (both pass) | `signoff` goals |
 | Utilization | 53% at the partition floorplan | 52.8% at the floorplan, 62.1% routed | `make floorplan-check`, `signoff` figures |
 | Channels | 12 um at most | 11.88 um | channel check |
 | Outline | about 1:6 | 134.784 x 886.68 um, 1:6.58 | run T19 |
 | IR drop | 0.5% slice, 2.5% top | slice 0.32%; top 2.17% on the worst rail (both pass) | `signoff` ir |
 | Power | | 58.2 mW a slice and 471.0 mW for the block on the workload | `signoff` power |
-| Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | release 1.1: slice clock pins 12.3 ps apart at SS and 15.4 ps at FF; column and top registers within 17.4 ps; port registers within 7.1 ps at the top and 25.7 ps in the slice (all pass); run T23: slice clock pins 15.8 ps apart at SS and 18.1 ps at FF, column and top registers within 18.6 ps (pass); runs S13 and T24 in `runs/s13_t24.rst` | `make clock-check-top`, `make clock-check-slice` |
+| Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | slice clock pins 9.7 ps apart at SS and 16.8 ps at FF; column and top registers within 17.6 ps; top port registers within 4.3 ps (pass); slice port registers: `u_rob/completion_tag[2]` 41.7 ps before the mean at SS, against 30 ps (**fails**, in `signoff/pending`), 29.3 ps at FF | `make clock-check-top`, `make clock-check-slice` |
 | Clock pin slew | 60 ps at TT | slice 59.8 ps, top 45.5 ps (both pass; the slice's margin of 0.2 ps is listed as open) | `signoff` clocks |
 | Block views | release 1.1: Liberty within the derived tolerance of flat timing at every port group; release 1.2: early and late views of both levels within 2 ps optimistic and 10 ps pessimistic of flat timing, clock tree paths within 2 ps | release 1.1: largest rest 22.8 ps (`tap` output hold at SS, limit 48.4 ps), passes; run T23: 342 rows within +0.9 and -1.2 ps, clock tree paths within +0.5 and +1.5 ps, passes; runs S13 and T24 in `runs/s13_t24.rst` | `make liberty-check` |
 | Layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, top on M2-M7 | `signoff` routing |
-| Scan | nine block chains, each flushed | release 1.1: 9 chains, 65,900 scan flip-flops, no mismatch; runs S13 and T24 in `runs/s13_t24.rst` | `make scan-flush-top` |
+| Scan | nine block chains, each flushed | 9 chains, 65,908 scan flip-flops, no mismatch; the slice's 8 chains, 7,927 flip-flops | `make scan-flush-top`, `make scan-flush-slice` |
 
 The block misses its planned cell count at the smallest accepted ROB depth
 (32 entries): a slice routes at 26,876 cells against about 24,000, and the
@@ -98,7 +98,7 @@ cycles (design specification, section 3.3), so one tap per clock a slice
 holds only up to R = 23, the bound that the interface specification gives
 in section 5.1. At R = 31 the block takes 6.400 taps per clock.
 
-The open items are listed below. None of them fails a sign-off check.
+The open items are listed below. The slice's early port register fails the project's clock check. None of them fails a check of `signoff`.
 
 | Level | Item | Figure | Cause and state |
 |---|---|---|---|
@@ -111,7 +111,7 @@ The open items are listed below. None of them fails a sign-off check.
 | `dcr_top` | intermediate databases of run T24 overwritten | -- | A `make pictures` and the views' make rebuilt the top's placed and tree stages after the constraints changed, and were stopped. The final, routed and ECO databases, GDS and SPEF stand, and every check reads those |
 | block | two surviving mutants argued, not proved | top 91, slice 93 | Each changes the allocation of one ROB entry, not its reset (`doc/verification.rst`, section 3). The bench's core reset with done entries catches the reset mutant that a copy of the RTL was patched with |
 | block | view generator's parasitic reading has no check of its own | -- | `make liberty-check` caught both faults of the reading against flat timing (runs T21 and T22); the Liberty cases' small block, whose nets crossing into a slice carry under 1 fF, shows neither by a figure |
-| `dcr_top` | thin clock balance margin | slice clock pins 18.1 ps apart at FF in run T23, against 20 ps; run T24 in `runs/s13_t24.rst` | The routed drift of the pins is trimmed by the ECO's threshold-flavour swaps alone, within the hold floor of 7 ps |
+| `dcr_slice` | port register clocked early | `u_rob/completion_tag[2]` 41.7 ps before the flip-flop mean at SS, against the clock check's 30 ps (sign-off's limit of 50 ps passes at 41.7) | The register hangs on a branch buffer of the tree, which the routed ECO slowed by 11.7 ps, as far as a flavour swap reaches. Moving it onto a leaf needs a routed clock change or another tree, neither made. Listed in `signoff/pending` |
 
 ## Sign-off
 
@@ -120,11 +120,12 @@ configured in `signoff/` for `dcr_slice` and `dcr_top`. Only a run that ends
 in SIGNOFF PASS at every level is signed off. The sign-off runs of the
 release 1.1 run are kept under `runs/` (`signoff_dcr_slice.txt`,
 `signoff_dcr_top.txt`). `runs/signoff.csv` holds the recorded figures of
-run S12 and, for the top, of run T23, each written by a whole run of its
+run S12 and, for the top, of run T24, each written by a whole run of its
 level with `--record`, and a release run's record check compares with
 them. CI runs the function checks (lock, design, bench, coverage, mutants)
 and the early check of the constraints and taps on each level.
-`signoff/pending` lists no item.
+`signoff/pending` lists one item of the project's own, the slice's clock
+check (port register 41.7 ps before the mean at SS, against 30 ps).
 
 `make signoff` builds both levels to GDS, runs `signoff` on the slice and then
 on the top, and then the project's own scripts for what the command does not
