@@ -139,3 +139,39 @@ tree databases of run T24 were overwritten, and its final, routed and ECO
 databases, GDS and SPEF, which every check reads, were not. The views and
 the project's scripts were then made with those files held as they were
 (``make -o``).
+
+4 Project scripts
+=================
+
+The eleven project scripts ran on the final databases of runs S13 and
+T24, with the top's views measured first as six sessions side by side.
+Ten passed and one failed:
+
+=========================  ======  ===============================================
+Script                     Result  Figure
+=========================  ======  ===============================================
+``scan-flush-slice``       pass    8 chains, 7,927 scan flip-flops
+``scan-flush-top``         pass    9 chains, 65,908 scan flip-flops
+``clock-check-slice``      FAIL    port register ``u_rob/completion_tag[2]`` 41.7 ps
+                                   before the mean at SS, against 30 ps; 29.3 ps
+                                   at FF
+``clock-check-top``        pass    slice clock pins 9.7 ps apart at SS and 16.8 ps
+                                   at FF, column and top registers 17.6 ps
+``flat-timing``            pass    setup +20.1 ps at SS, hold +3.0 ps at FF (inside a
+                                   slice), +5.9 ps at TT
+``slvt-check-final``       pass    slice 0.07%, top 22.40% with fill (99,049 SLVT
+                                   cells; 0.02% in run T19, cause not traced)
+``floorplan-check``        pass
+``rebank-check``           pass
+``top-floorplan``          pass    7 channels, widest 11.88 um
+``nested-gds-check``       pass
+``liberty-check``          pass    342 rows and 18 clock tree paths within bounds
+=========================  ======  ===============================================
+
+The slice's early port register hangs on a branch buffer that the routed
+ECO slowed as far as a flavour swap reaches. The clock check's bound of
+30 ps is the design specification's, tighter than sign-off's 50 ps, and
+the ECO's bound of 50 ps was taken from sign-off's. The item stands in
+``signoff/pending``. The SLVT share of the top rose from run T19's 0.02%
+to 22.40%, almost all of it in cells that the final stage placed; the
+cause was not traced before the run was recorded.

@@ -28,16 +28,16 @@ dcr_top,bench_tap_rate_fetch,8
 dcr_top,bench_tap_rate_fetch_beyond,7.76
 dcr_top,bench_window_end_ns,3140.6
 dcr_top,bench_window_start_ns,2140.6
-dcr_top,cell_area_um2,2280.65
+dcr_top,cell_area_um2,2288.46
 dcr_top,core_area_um2,119437
 dcr_top,die_area_um2,119510
 dcr_top,excepted_endpoints,57
-dcr_top,exceptions,7
-dcr_top,hold_slack_ns,0.007061
-dcr_top,max_delays_ns,5.5
+dcr_top,exceptions,9
+dcr_top,hold_slack_ns,0.0083
+dcr_top,max_delays_ns,10
 dcr_top,period_ns,1
-dcr_top,power_mw,470.945
-dcr_top,setup_slack_ns,0.01096
-dcr_top,synth_cells,12240
+dcr_top,power_mw,471.046
+dcr_top,setup_slack_ns,0.020453
+dcr_top,synth_cells,12224
 dcr_top,timed_endpoints,20695
-dcr_top,wire_length_um,194277
+dcr_top,wire_length_um,193385

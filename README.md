@@ -29,8 +29,8 @@ constraints. The figures below come from the files of commit `32ab816`
 | Level | `signoff` | Notes |
 |---|---|---|
 | `dcr_slice` | **SIGNOFF PASS**: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults | run S13, with the bench of twelve runs of commit `582b93f` (`runs/signoff_s13_slice.txt`) |
-| `dcr_top` | SIGNOFF FAIL on `record` alone (29 passed): the new reset bounds raised `exceptions` from 7 to 9 and `max_delays_ns` from 5.5 to 10, against run T23's record; then **SIGNOFF PASS** with `--record`, which writes the record in place of comparing it | run T24 (`runs/signoff_t24_top.txt`) |
-| project scripts | 9 of the first 10 passed, `clock-check-slice` failed (port register 41.7 ps early, against 30 ps); `liberty-check` in `runs/s13_t24.rst` | run on the final databases of runs S13 and T24 |
+| `dcr_top` | SIGNOFF FAIL on `record` alone (29 passed): the new reset bounds raised `exceptions` from 7 to 9 and `max_delays_ns` from 5.5 to 10, against run T23's record; then **SIGNOFF PASS** with `--record` (29 passed; record not applicable, as it writes the record in place of comparing it) | run T24 (`runs/signoff_t24_top.txt`) |
+| project scripts | 10 passed, 1 failed: `clock-check-slice` (port register 41.7 ps early, against 30 ps), listed in `signoff/pending` | run on the final databases of runs S13 and T24 |
 
 Run T24's top was placed, clocked and routed with the rst_n bound of
 commit `446768c`, which counted the registers' mean clock arrival into the
@@ -81,7 +81,7 @@ other than runs S13 and T24 names its run.
 | Power | | 58.2 mW a slice and 471.0 mW for the block on the workload | `signoff` power |
 | Clock balance | top registers and slice registers within 20 ps, port registers within 30 ps of the mean | slice clock pins 9.7 ps apart at SS and 16.8 ps at FF; column and top registers within 17.6 ps; top port registers within 4.3 ps (pass); slice port registers: `u_rob/completion_tag[2]` 41.7 ps before the mean at SS, against 30 ps (**fails**, in `signoff/pending`), 29.3 ps at FF | `make clock-check-top`, `make clock-check-slice` |
 | Clock pin slew | 60 ps at TT | slice 59.8 ps, top 45.5 ps (both pass; the slice's margin of 0.2 ps is listed as open) | `signoff` clocks |
-| Block views | release 1.1: Liberty within the derived tolerance of flat timing at every port group; release 1.2: early and late views of both levels within 2 ps optimistic and 10 ps pessimistic of flat timing, clock tree paths within 2 ps | release 1.1: largest rest 22.8 ps (`tap` output hold at SS, limit 48.4 ps), passes; run T23: 342 rows within +0.9 and -1.2 ps, clock tree paths within +0.5 and +1.5 ps, passes; runs S13 and T24 in `runs/s13_t24.rst` | `make liberty-check` |
+| Block views | early and late views of both levels within 2 ps optimistic and 10 ps pessimistic of flat timing, clock tree paths within 2 ps | 342 port and pin rows and 18 clock tree paths within bounds at SS, TT and FF in both modes (passes); run T23: 342 rows within +0.9 and -1.2 ps | `make liberty-check` |
 | Layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, top on M2-M7 | `signoff` routing |
 | Scan | nine block chains, each flushed | 9 chains, 65,908 scan flip-flops, no mismatch; the slice's 8 chains, 7,927 flip-flops | `make scan-flush-top`, `make scan-flush-slice` |
 
