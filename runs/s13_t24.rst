@@ -160,7 +160,7 @@ Script                     Result  Figure
 ``flat-timing``            pass    setup +20.1 ps at SS, hold +3.0 ps at FF (inside a
                                    slice), +5.9 ps at TT
 ``slvt-check-final``       pass    slice 0.07%, top 22.40% with fill (99,049 SLVT
-                                   cells; 0.02% in run T19, cause not traced)
+                                   cells, 98,425 of them fill; 0.02% in run T19)
 ``floorplan-check``        pass
 ``rebank-check``           pass
 ``top-floorplan``          pass    7 channels, widest 11.88 um
@@ -173,5 +173,7 @@ ECO slowed as far as a flavour swap reaches. The clock check's bound of
 30 ps is the design specification's, tighter than sign-off's 50 ps, and
 the ECO's bound of 50 ps was taken from sign-off's. The item stands in
 ``signoff/pending``. The SLVT share of the top rose from run T19's 0.02%
-to 22.40%, almost all of it in cells that the final stage placed; the
-cause was not traced before the run was recorded.
+to 22.40%. Of its 99,049 SLVT cells 98,425 are fill cells (FILLER and
+FILLERxp5) that the final stage placed, and 624 are logic cells, most of
+them BUFx6f. Why the fill took the SLVT flavour in this run and not in run
+T19 was not traced.

@@ -72,7 +72,7 @@ other than runs S13 and T24 names its run.
 | Hit latency, cleared or constant | 12 cycles at most | 9 | bench `hit_latency` |
 | Rebank | no file names the withdrawn shape; bench latency equals the model's | none found; equal on 40 taps | `make rebank-check`, bench |
 | Cells | about 24,000 a slice, 205,000 placed in all | 24,026 synthesized and 26,876 routed a slice; 16,498 routed at the top; 231,506 in all | `signoff` figures |
-| SLVT | 25% of cells at most | slice 0.07% (120 of 168,554 cells), top 22.40% (99,049 of 442,262 cells, fill included; 0.02% in run T19, cause not traced), both pass | `make slvt-check-final` |
+| SLVT | 25% of cells at most | slice 0.07% (120 of 168,554 cells), top 22.40% (99,049 of 442,262 cells, of which 98,425 are SLVT fill cells and 624 logic cells; 0.02% in run T19), both pass | `make slvt-check-final` |
 | Die area | 12,150 um2 a slice, 120,000 um2 the block | 12,083.4 and 119,510.3 um2 (both pass) | `signoff` goals |
 | Utilization | 53% at the partition floorplan | 52.8% at the floorplan, 62.1% routed | `make floorplan-check`, `signoff` figures |
 | Channels | 12 um at most | 11.88 um | channel check |
