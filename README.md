@@ -49,8 +49,9 @@ one `make signoff` from a clean checkout (runs S12 and T19,
 eleven project scripts passing. Release 1.0 (commit `369a537`, tag `v1.0`)
 keeps its section below. `signoff/pending` lists the slice's clock check. `.ci/run` passes
 from clean checkouts of commits `ab17730`, `672f34b` and `47a4f44` with an
-empty HOME (`make ci`: 7 passed, 0 failed); the current commit's CI run is
-in `runs/s13_t24.rst`.
+empty HOME (`make ci`: 7 passed, 0 failed), and from a clean checkout of
+commit `f8940bf`, which has the bench of twelve runs, the mends and the
+corrected constraints (7 passed, 0 failed, 16 min).
 
 RTL freeze is declared at commit `f266eb6`. Later RTL changes need a reason
 from a report, a review or a failing test, and are listed in
