@@ -177,3 +177,14 @@ to 22.40%. Of its 99,049 SLVT cells 98,425 are fill cells (FILLER and
 FILLERxp5) that the final stage placed, and 624 are logic cells, most of
 them BUFx6f. Why the fill took the SLVT flavour in this run and not in run
 T19 was not traced.
+
+5 Hand-off constraints
+======================
+
+``make handoff-sdc`` and ``make handoff-sdc-cases`` ran on the final
+databases of runs S13 and T24 with the constraints of commit ``f58cedf``.
+The four files (both levels, both modes) were read alone in OpenSTA and
+matched sign-off's arrival and slack at every port within 0.01 ps, for
+``-max`` at SS and ``-min`` at FF (worst 0.0003 ps), with no unconstrained
+port. The check failed on each of its three bad files. The whole ``make
+handoff`` was not run.
