@@ -279,7 +279,7 @@ $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_2_route.stamp
 # slice. The swaps are chosen on extracted parasitics and made on the routed
 # database, whose wires stand. The bounds are derived in flow/slice/hold_eco.tcl.
 HOLD_FLOOR_PS  := 8
-SETUP_FLOOR_PS := 20
+SETUP_FLOOR_PS := 25
 CLOCK_SLEW_PS  := 66
 EARLY_PS       := 50
 ECO_SETTINGS   := HOLD_FLOOR_PS=$(HOLD_FLOOR_PS) SETUP_FLOOR_PS=$(SETUP_FLOOR_PS) \

@@ -91,6 +91,73 @@ proc register_leaf_nets {net} {
   return $leaves
 }
 
+proc is_register {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match SDFH* $name] || [string match DFF* $name] || [string match DLL* $name]}]
+}
+
+proc buffer_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    set name [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match BUF* $name] || [string match INV* $name])} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The builder can leave a register on a branch net beside the buffers of the
+# level below, where it is clocked a level early (run S13: a port register
+# 41.7 ps before the flip-flop mean at SS, against the 30 ps of the clock
+# balance target). Each such register moves onto the nearest leaf net, one
+# that drives registers and no buffer, so that every register sits at the
+# full depth of the tree.
+set leaf_nets {}
+set branch_nets {}
+foreach net [register_leaf_nets $clock_net] {
+  if {[buffer_loads $net]} {
+    lappend branch_nets $net
+  } else {
+    lappend leaf_nets $net
+  }
+}
+if {![llength $leaf_nets]} {
+  error "cts: the register tree has no leaf net"
+}
+set branch_registers 0
+foreach net $branch_nets {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_register [$iterm getInst]]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] register_x register_y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaf_nets {
+      lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+      set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "cts: %s moved from branch net %s to leaf net %s, %.1f um from its buffer" \
+      [[$iterm getInst] getName] [$net getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    incr branch_registers
+  }
+}
+figure cts_branch_registers_moved $branch_registers
+foreach net $branch_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      error "cts: [[$iterm getInst] getName] still on branch net [$net getName]"
+    }
+  }
+}
+
 # A macro clock pin loads 25 fF, as much as a whole leaf of registers. Each
 # one gets a buffer of its own, driven from the parent of the leaf buffer
 # nearest to it, so that it is clocked with the registers of that leaf.

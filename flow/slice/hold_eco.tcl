@@ -75,7 +75,9 @@ set floor $::env(HOLD_FLOOR_PS)
 # ----------------------------------------------------------------------------
 
 # The flow's extraction reads setup about 13 ps better than sign-off's
-# (run S13: +8.3 ps here, -4.6 ps at sign-off, on one path). Each cell on the
+# (run S13: +8.3 ps here, -4.6 ps at sign-off, on one path; after the ECO,
+# +17.5 ps here on the worst path and +5.2 ps at sign-off), so the floor of
+# 25 ps aims at about 12 ps at sign-off. Each cell on the
 # worst path to an endpoint under SETUP_FLOOR_PS at SS takes the faster
 # flavour, kept where the endpoint gains and hold through the cell at FF
 # stays at the hold floor or above.
@@ -129,7 +131,9 @@ figure eco_setup_swaps $setup_swaps
 # A register that the tree builder hangs on a branch buffer in place of a
 # leaf is clocked early and sees a long branch wire (run S13: one port
 # register 62 ps before the mean arrival, and one clock pin at 72 ps of slew
-# at SS, 62 ps at TT in sign-off). The branch buffer of a clock pin over
+# at SS, 62 ps at TT in sign-off). The tree stage now moves such registers
+# onto leaves (flow/slice/cts.tcl), and this pass stays as a backstop for a
+# pin that routing leaves slow or early. The branch buffer of a clock pin over
 # CLOCK_SLEW_PS at SS takes the faster flavour. Then that of a register more
 # than EARLY_PS before the mean arrival at SS takes the slower one, unless
 # it was swapped for slew. Sign-off
@@ -238,6 +242,37 @@ figure eco_hold_endpoints [llength $ends]
 # paths are taken first
 set hold_paths [lmap end $ends {list [$end pin] [lreverse [lmap pin [[$end path] pins] {get_full_name $pin}]]}]
 
+# A slower cell on a clock path delays the capture of every register that it
+# clocks as well as the launch. Run S13's hold pass slowed two leaf buffers
+# of ROB entry trees for one scan hop each, and left others on those leaves
+# at +3.0 to +4.8 ps at FF, as it judged a swap by the endpoint alone. A swap
+# is therefore also refused if any other endpoint falls under the floor, or
+# one already under it loses more than 0.05 ps.
+proc hold_under_floor {} {
+  set slacks {}
+  foreach end [find_timing_paths -path_delay min -corner ff -group_path_count 10000 \
+    -endpoint_path_count 1 -slack_max $::floor] {
+    dict set slacks [get_full_name [$end pin]] [picoseconds [$end slack]]
+  }
+  return $slacks
+}
+
+proc others_lost {end_pin before after} {
+  set end_name [get_full_name $end_pin]
+  dict for {name slack} $after {
+    if {$name eq $end_name} {
+      continue
+    }
+    if {![dict exists $before $name]} {
+      return ", $name to [format %.1f $slack] ps"
+    }
+    if {$slack < [dict get $before $name] - 0.05} {
+      return ", $name [format %.1f [dict get $before $name]] to [format %.1f $slack] ps"
+    }
+  }
+  return ""
+}
+
 foreach hold_path $hold_paths {
   lassign $hold_path end_pin pins
   foreach name $pins {
@@ -259,16 +294,18 @@ foreach hold_path $hold_paths {
       break
     }
     set next $stem[dict get $slower $flavour]
+    set others_before [hold_under_floor]
     swap_cell $inst $next
     set after [hold_slack $end_pin]
     set setup [sta::worst_slack -max -corner ss]
-    if {$after > $before && $setup >= $setup_start} {
+    set lost [others_lost $end_pin $others_before [hold_under_floor]]
+    if {$after > $before && $setup >= $setup_start && $lost eq ""} {
       keep_swap $inst $next
       puts "hold_eco: [get_full_name $end_pin] [format %.1f $before] to [format %.1f $after] ps, $name $cell to $next"
     } else {
       swap_cell $inst $cell
       puts "hold_eco: [get_full_name $end_pin] [format %.1f $before] ps, $name to $next refused\
-        (hold [format %.1f $after] ps, setup WNS at SS [format %.1f $setup] ps)"
+        (hold [format %.1f $after] ps, setup WNS at SS [format %.1f $setup] ps$lost)"
     }
   }
   if {[hold_slack $end_pin] < $floor} {
