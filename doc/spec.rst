@@ -375,6 +375,15 @@ before the tree is built and gets a BUFx12 of its own, driven from the
 parent of the leaf buffer nearest to it. Clock wires are routed on M4 to
 M6 and estimated as M5 (19.3 ohm/um, 0.172 fF/um).
 
+The builder can leave a register on a branch net, beside the buffers of
+the level below, where it is clocked a level early. Run S13 had two: the
+port register ``u_rob/completion_tag[2]``, 41.7 ps before the flip-flop
+mean at SS against the 30 ps of section 7, and one pseudo-LRU register,
+whose long branch wire gave its clock pin 72 ps of slew at SS. The tree
+stage therefore moves every register on a net that also drives buffers
+onto the nearest leaf net, one that drives registers alone, before the
+macro clock buffers are hung.
+
 The plan, the tree that run S12 built from it and the routed slice of run
 S12 are listed below. The tree-stage figures are estimates, and the clock
 power there is the estimate at TT with the workload's activity (release 1.0
