@@ -44,6 +44,10 @@ Mutants caught, all        30 of 30      26 of 30
 Mutants caught, control    19 of 20      19 of 20
 =========================  ============  ============
 
+The sign-off runs of the release 1.2 run (runs S14 and T25, commit
+``3eaa6a0``) read 100% line and branch coverage at both levels, and drew
+the same mutants with the same verdicts and the same survivors.
+
 3 Surviving mutants
 ===================
 

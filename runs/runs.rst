@@ -10,7 +10,7 @@ Each run that decided something is listed below with the stage that it
 reached. Slack is setup at SS and hold at FF, in ps, from the flow's own timing
 with ideal clocks before the clock tree. Overflow is from global routing where
 it was run. Run S3 has a clock tree and repaired hold, and its figures are
-after the global route. Runs S4 to S13, T3 to T12, T16 to T19 and T21 to T24 are routed, and their slack
+after the global route. Runs S4 to S14, T3 to T12, T16 to T19 and T21 to T25 are routed, and their slack
 is from the extracted layout after fill. Their DRC count is that of the
 router. The top's slack is timed on the slice views; from run T4 on, it is
 taken after the ECO stage.
@@ -55,6 +55,8 @@ T22  dcr_top    32   final      +10.7   0    +7.0   0         0    16,306  --   
 T23  dcr_top    32   final      +10.7   0    +7.1   0         0    16,306  --         t22_t23_top.rst
 S13  dcr_slice  32   final      +9.4    0    +3.0   0         0    26,876  62.1       s13_t24.rst
 T24  dcr_top    32   final      +20.1   0    +8.3   0         0    16,498  --         s13_t24.rst
+S14  dcr_slice  32   final      +14.4   0    +8.1   0         0    26,878  62.1       release_1_2.rst
+T25  dcr_top    32   final      +26.2   0    +8.3   0         0    16,314  --         release_1_2.rst
 ===  =========  ===  =========  ======  ===  =====  ========  ===  ======  =========  ===================
 
 The hold figures of the top are at FF (SS: -18.0 ps in run T3, +5.1 ps in
@@ -64,8 +66,8 @@ with the same figures (``s5_slice.rst``); its slice is signed off. The top's
 utilization is not reported, because its core is mostly the slice
 instances.
 
-The layout picture ``layout.png`` (the slice of run S13 beside the block of
-run T24) is made by ``make pictures``.
+The layout picture ``layout.png`` (the slice of run S14 beside the block of
+run T25) is made by ``make pictures``.
 
 Run S6 passes every check of the slice's sign-off but ir (0.543% on VSS
 against 0.5%, ``s6_slice.rst``). Run S7 moves the large clock buffers out of
@@ -150,6 +152,16 @@ one clock pin's slew, and passes with the routed ECO's new setup and clock
 passes (setup +5.2 ps, hold +3.0 ps at sign-off). Run T24's stages up to
 routing read the rst_n bound of commit ``446768c``, its ECO and final stage
 the corrected one, and it passes sign-off once its record is written again.
+
+Runs S14 and T25 are the release 1.2 run: one ``make signoff THREADS=8
+SIGNOFF_CORES=8`` from a clean checkout of commit ``3eaa6a0`` with an empty
+build folder, which ran through without a stop in 3 h 40 min
+(``release_1_2.rst``). The slice's tree stage moves registers that the tree
+builder left on branch nets onto leaves, and its routed ECO judges each
+hold swap on every endpoint. Both levels end in SIGNOFF PASS, in the
+``make signoff`` and under ``signoff run --release``, and the eleven
+project scripts pass, the slice's clock check among them (port registers
+within 23.8 ps of the mean at SS, against 30 ps).
 
 Utilization is that of the placed design (cells, taps and macros over the
 core). The floorplan of both runs is sized at 53% (52.8% in S2). The overflow
