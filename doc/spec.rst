@@ -173,7 +173,10 @@ rises again. Every other fill beat is ignored.
 
 An invalidate clears all 256 valid bits, the pseudo-LRU state and the
 previous-fill state in one cycle, and loads the error-injection mask. If a miss is outstanding, it becomes stale: its fill
-serves the waiting tap and is not installed.
+serves the waiting tap and is not installed. A lookup registered at the edge at which the
+invalidate's beat is acted on was compared against the valid bits before
+it, so miss control drops that lookup's pseudo-LRU touch and failed flag,
+which would otherwise land one edge later on the cleared state.
 
 The registered ``tap_ready`` for the next cycle is high only if the replay
 queue holds at most three taps after the current edge, counting the tap

@@ -33,6 +33,9 @@ run records and `signoff/pending` from `3eaa6a0`.
 | `dcr_top` | **SIGNOFF PASS**: 30 passed; not applicable: frozen, antenna, rebuilt, faults | run T25 (`runs/signoff_dcr_top.txt`) |
 | project scripts | 11 passed, 0 failed | run on the final databases of runs S14 and T25 |
 
+`.ci/run` passes from a clean checkout of commit `f3ae543`, which records
+release 1.2, with an empty HOME (`make ci`: 7 passed, 0 failed, 14 min).
+
 RTL freeze is declared at commit `f266eb6`. Later RTL changes need a reason
 from a report, a review or a failing test, and are listed in
 `runs/runs.rst`. Two have been made since, both in commit `446768c` and
